@@ -1,0 +1,100 @@
+..
+   ==========================================================================
+   interface.rst    Euxenite-ESC ports and registers
+   ==========================================================================
+
+==================================
+Euxenite-ESC ports and registers
+==================================
+
+1. Ports
+========
+
+Every signal port has its own pad cell. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``. The ports are listed in the following
+table.
+
+================= === ===== ====== ================ ===========================================
+Port              Dir Width Side   Timed against    Function
+================= === ===== ====== ================ ===========================================
+``clk``           in  1     S      clock            core clock, 150 MHz
+``rst_n``         in  1     S      asynchronous     chip reset, active low, 16 CLK cycles minimum
+``bclk``          out 1     S      clock            CLK4 to the backplane
+``bsync``         out 1     S      BCLK             superframe mark
+``link0_data``    in  4     N      BCLK             link 0 nibble
+``link0_slot``    in  1     N      BCLK             link 0 slot mark
+``link1..3_*``    in  4, 1  N      BCLK             links 1 to 3, as link 0
+``link4..7_*``    in  4, 1  W      BCLK             links 4 to 7, as link 0
+``eng0_data``     out 8     E      ECLK0            engine port 0 byte
+``eng0_valid``    out 1     E      ECLK0            engine port 0 byte valid
+``eclk0``         out 1     E      clock            CLK2 at 270 degrees
+``eng1_data``     out 8     E      ECLK1            engine port 1 byte
+``eng1_valid``    out 1     E      ECLK1            engine port 1 byte valid
+``eclk1``         out 1     E      clock            CLK2 at 270 degrees
+``test_mode``     in  1     S      static           clock and reset bypass for scan
+``scan_en``       in  1     S      CLK in shift     scan enable
+``scan_in``       in  4     S      CLK in shift     scan chain inputs
+``scan_out``      out 4     S      CLK in shift     scan chain outputs, low unless ``test_mode``
+================= === ===== ====== ================ ===========================================
+
+2. Port timing
+==============
+
+The timing at the pins is given in the following table. Times count from
+the rising edge of the named clock at its own pin.
+
+=================== ======================================================
+Signal              Timing
+=================== ======================================================
+``link*``           valid from 3.5 ns to 13.5 ns after BCLK, sampled on the next BCLK edge
+``bsync``           changes at the middle of a BCLK period
+``eng*_data, valid`` at least 5.5 ns before and 1.0 ns after each rising ECLK edge, into 10 pF
+=================== ======================================================
+
+3. Configuration registers
+==========================
+
+The registers are written by configuration packets on link 0 (see the
+specification, section 7) and cannot be read back. The address map is
+given in the following table, for a chip built with ``LINES`` = L.
+
+=============== ================== ================================================ ===================
+Address         Register           Data                                             Reset value
+=============== ================== ================================================ ===================
+0x000 + n       line map, entry n  bit 15 enable, bits 8:6 link, bits 5:0 line      enabled, link n / L,
+(n < 8L)                                                                            line n mod L
+0x200 + t       tone map, entry t  bits 7:0 engine tone of block tone t             t
+(t < 16)
+0x300           common exponent    bits 3:0                                         0
+0x3F0           soft reset         bit 0 receive, bit 1 transmit, bit 2 datapath    none
+=============== ================== ================================================ ===================
+
+A line-map write whose line is L or more, or whose entry is 8L or more,
+is ignored, as is any bit not listed. A soft reset write with no bit set
+has no effect.
+
+4. Meeting requests
+===================
+
+Where two requests can meet on one register or resource, the outcome is
+fixed as the following table gives.
+
+================================================== ==========================================================
+Requests                                           Outcome
+================================================== ==========================================================
+line-map or tone-map write while a half drains     queued; applied after the drain ends, before the next close
+line-map write and a window close in one cycle     the write is applied first and the close waits a cycle
+two writes to one entry in the queue               applied in order, the later one stands
+exponent write during a window                     the window keeps the exponent it opened with
+four links writing one SRAM in a CLK4 period       each link has its own CLK cycle, all four are written
+sample for a half that is not filling              dropped, and its line's validity bit in that half is cleared
+fragment result while its half drains              the validity bit is written, ahead of the bitmap
+fragment result for an idle half                   ignored
+soft reset write at a window close                 the close completes, the reset sequence then clears the domain
+soft reset write during a reset sequence           ignored
+receive reset during a fragment                    the fragment is lost, its bit stays clear
+datapath reset during a drain                      the drain stops, the transmitters drop the partial packet
+                                                   and the next window opens at the next block start
+transmit reset during a packet                     the rest of the packet is discarded, sending resumes at the
+                                                   next packet start
+================================================== ==========================================================

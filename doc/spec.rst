@@ -1,0 +1,543 @@
+..
+   ==========================================================================
+   spec.rst    Euxenite-ESC specification
+   ==========================================================================
+
+======================================
+Euxenite-ESC error-sample concentrator
+======================================
+
+1. Design
+=========
+
+Euxenite-ESC collects the clipped error reports of up to 384 DSL lines
+from eight line-card links and hands them, tone by tone, to two vectoring
+engines. Each link receiver checks the reports of its lines, the samples
+are realigned to one common exponent, and a write crossbar turns the
+line-major stream into tone-major windows in a ping-pong store of twelve
+SRAMs. A read sequencer drains every window to two engine ports, even
+tones on port 0 and odd tones on port 1. The chip is also the timing
+master of the backplane: it drives BCLK and a superframe mark, ``bsync``,
+to the line cards.
+
+The chip is one flat level, ``esc_chip``, in IHP SG13G2 with its pad
+ring. Its core, ``esc_core``, runs from a 150 MHz pad clock and two
+clocks divided from it on chip.
+
+The sizing parameter ``LINES`` is the number of lines per link, a multiple
+of 4 from 16 to 48. The chip is built with ``LINES`` = 40 (section 11),
+so it serves 320 lines. Every rate below holds at any ``LINES``.
+
+The following symbols are used throughout.
+
+====== ============================= =====================
+Symbol Meaning                       At ``LINES`` = 40
+====== ============================= =====================
+L      lines per link                40
+F      timeslots per frame, 5L/4     50
+N      lines served, 8L              320
+W      CLK cycles per window, 160L   6,400
+====== ============================= =====================
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+All clocks come from the ``clk`` pad. The table below lists them.
+
+======== ============ =========== ==================================================
+Clock    Period (ns)  Source      Use
+======== ============ =========== ==================================================
+CLK      6.6667       ``clk`` pad crossbar, SRAMs, sequencer, configuration, timer
+CLK2     13.3334      CLK / 2     engine transmitters
+CLK4     26.6668      CLK / 4     link receivers and unpackers
+BCLK     26.6668      CLK4        ``bclk`` pad, backplane clock at 0 degrees
+ECLK0/1  13.3334      CLK2        ``eclk0`` and ``eclk1`` pads, at 270 degrees
+======== ============ =========== ==================================================
+
+The clock generator ``esc_clkgen`` sits at the centre of the core. A
+2-bit counter ``div_count`` advances on every CLK rising edge. CLK2 is the
+inverse of bit 0 and CLK4 the inverse of bit 1, so both rise on the CLK
+edge where the counter wraps to 0, and CLK4 rises with CLK2. The CLK cycle
+that starts at that edge is phase 0 of the CLK4 period, and phases 1 to 3
+follow.
+
+Each divided clock leaves the generator through a clock mux wrapper that
+selects CLK in test mode. CLK passes an equal mux with its select tied, so
+the three domain roots leave the generator through the same cell. The
+instances are ``u_core/u_clkgen/u_clk_mux``, ``u_clk2_mux`` and
+``u_clk4_mux``, each holding one ``sg13g2_mux2_2`` named ``u_cell``.
+
+ECLK0 and ECLK1 come from two CLK falling-edge registers
+(``u_core/u_clkgen/eclk0_q`` and ``eclk1_q``) that sample the inverted bit
+0 of the counter. Each rises 1.5 CLK periods after CLK2, at 270 degrees.
+BCLK is the CLK4 root driven to the ``bclk`` pad.
+
+2.2 Resets
+----------
+
+``rst_n`` is asynchronous and active low. It is synchronized into four
+reset domains by reset synchronizer wrappers, asserted asynchronously and
+released on the second rising edge of the domain's clock.
+
+=============== ======== ========================================== ==========================
+Domain          Clock    Contents                                   Cleared by
+=============== ======== ========================================== ==========================
+control         CLK      divider, timer, ``bsync``, configuration   ``rst_n``
+datapath        CLK      crossbar, banks, sequencer                 ``rst_n``, soft reset bit 2
+transmit        CLK2     engine transmitters                        ``rst_n``, soft reset bit 1
+receive         CLK4     link receivers, unpackers                  ``rst_n``, soft reset bit 0
+=============== ======== ========================================== ==========================
+
+The divider is held by the control reset, so CLK2 and CLK4 stop high
+while it is asserted and their domains release after CLK.
+
+``rst_n`` must be held low for at least 16 CLK cycles while ``clk``
+runs. This covers the pad, the reset tree and the two-stage synchronizers.
+After ``rst_n`` rises, the first superframe starts 8 CLK cycles after the
+control domain releases (section 3.3).
+
+A soft reset is requested by a configuration write (section 7). Its
+sequence is fixed, counted in CLK cycles from the commit of the write:
+
+1. Cycle 0: the outgoing crossings of the domains to be reset are held.
+   The crossbar ignores every receiver output while the receive domain is
+   held, and both transmitters drive ``eng_valid`` low and ``eng_data`` to
+   zero on their next CLK2 edge while the transmit or datapath domain is
+   held.
+2. Cycle 8: the reset of each selected domain is asserted, for 32 CLK
+   cycles (8 CLK4 periods).
+3. Cycle 40: the reset is removed and released by the synchronizers.
+4. Cycle 64: the holds are removed.
+
+The soft reset length is therefore 32 CLK cycles and the whole sequence
+64. A second reset write that commits during a sequence is ignored.
+
+After a reset of any domain, the links behind it are ignored until the
+next block start (section 3.3):
+
+* After a receive reset, every link is out of alignment and aligns again
+  only at a block start.
+* After a datapath reset, both halves are idle and the sequencer opens no
+  window until the next block start. Nothing is sent until that window
+  closes.
+* After a transmit reset, each transmitter discards words, with
+  ``eng_valid`` low, until the first word of a packet.
+
+No port accepts or sends a transfer while the logic behind it is in reset:
+link inputs are not captured in receive reset, and ``eng_valid`` is low in
+transmit reset.
+
+2.3 Test mode
+-------------
+
+With ``test_mode`` high, CLK2 and CLK4 are replaced by CLK, the reset
+synchronizers are bypassed so that ``rst_n`` drives every reset directly,
+and the ``scan_out`` ports are enabled. Every flip-flop is a scan
+flip-flop on one of four chains. The falling-edge ECLK registers head a
+chain. Clock gates take ``scan_en`` on their test enable. The SRAMs are
+not scanned. Shift runs at 25 MHz with ``test_mode`` and ``scan_en``
+high. In functional mode ``test_mode`` and ``scan_en`` are low and every
+``scan_out`` is low.
+
+3. Link format
+==============
+
+3.1 Frames
+----------
+
+Each link carries one nibble (``linkK_data``) and a slot mark
+(``linkK_slot``) per BCLK cycle. The line card launches them on the
+rising edge of BCLK. A frame is F timeslots. Timeslot 0 is reserved.
+Timeslot s + 1 carries line s, for s from 0 to L - 1, and timeslots L + 1
+to F - 1 are idle and ignored.
+
+The slot mark is high in timeslot 0 of every frame. In frame 0 of each
+superframe it is also high in timeslot 1, which marks the superframe
+start. It is low in every other timeslot.
+
+A superframe is 32 frames, 32F BCLK cycles or W CLK cycles. A block is
+four superframes.
+
+3.2 Fragments
+-------------
+
+In each superframe every line sends one fragment of 22 nibbles, one
+nibble per frame in its timeslot. The fragment starts in any frame from
+0 to 10 and occupies 22 consecutive frames. Outside its fragment a line
+sends idle nibbles of 0. The fragment layout is given in the following
+table.
+
+====== ==========================================================
+Nibble Content
+====== ==========================================================
+0      header: bit 3 start marker (1), bits 2:1 tone group, bit 0 flag U
+1      block exponent E, 0 to 15
+2..17  four tones, each I[7:4], I[3:0], Q[7:4], Q[3:0]
+18..21 CRC-16 over nibbles 0 to 17, bits 15:12 first
+====== ==========================================================
+
+I and Q are two's complement mantissas. The sample is the mantissa times
+2 to the power E relative to the common exponent (section 5).
+
+A 16-tone block is sent as four fragments in consecutive superframes of
+one block, tone groups 0 to 3. Fragment g carries tones 4g to 4g + 3.
+Flag U marks a fragment that the line card knows to be unreliable. It is
+stored like any other, and its validity bit stays clear.
+
+The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial
+value 0xFFFF, no reflection and no final inversion, taken over the 72 bits
+of nibbles 0 to 17, most significant bit first. Over the bytes of the
+ASCII string "123456789" it gives 0x29B1.
+
+3.3 Superframe timer, bsync and alignment
+-----------------------------------------
+
+A timer in the control domain counts timeslots, frames and superframes
+of the chip. Its window number is 8 bits, starts at 0 after reset and
+wraps. A window whose number is a multiple of 4 starts a block, and the
+window number modulo 4 is the tone group that its fragments must carry.
+
+``bsync`` is launched by CLK at the middle of a BCLK period. It is high for
+one BCLK period before the superframe start edge S of every superframe,
+and for two before that of a block start, so that it is also high at
+S + 1. S is the BCLK rising edge at which the line card first samples
+``bsync`` high, and the chip's superframe starts in the BCLK cycle that
+begins at S.
+
+A line card at offset d launches timeslot 0 of its frame 0 on the BCLK
+edge S + d. The link is aligned while its offset stays within one frame,
+-F to +F inclusive. Its superframe then takes the number of the chip's
+superframe whose edge S is nearest.
+
+A receiver out of alignment looks for slot marks. It aligns at a frame-0
+mark with an offset inside the bound whose superframe starts a block. An
+aligned link loses alignment, and drops every fragment in progress, when
+
+* a slot mark is missing at timeslot 0 or appears in any timeslot but 0,
+  or 1 of frame 0,
+* a frame-0 mark falls outside the bound, or frames do not count 0 to 31
+  between two frame-0 marks.
+
+Every link starts out of alignment after a receive reset.
+
+3.4 Fragment acceptance
+-----------------------
+
+An aligned receiver processes each line in its timeslot, using the line's
+40-bit context (section 9). A line that is not in a fragment starts one
+when its nibble has bit 3 set and the link frame is 0 to 10. The fragment
+is in error when its tone group differs from its superframe's, or flag U
+is set. Error or not, it runs its 22 nibbles, and each of its four
+samples is written. At nibble 21 the receiver reports the fragment good
+when it is not in error and its CRC matches.
+
+A nibble with bit 3 set in frames 11 to 31, outside a fragment, is
+ignored.
+
+A line is finished for the superframe when its fourth sample has been
+emitted, or when the link's frame 10 has ended with no fragment started.
+A link is done when it is out of alignment, or when its frame is 11 or
+later and every line is finished.
+
+4. Store
+========
+
+4.1 Halves and addresses
+------------------------
+
+The twelve SRAMs (RM_IHPSG13_1P_256x32_c2_bm_bist, 256 words of 32 bits)
+form half 0 (SRAMs 0 to 5) and half 1 (SRAMs 6 to 11). Window w fills half
+w mod 2. A sample of link k, line s and window tone t (0 to 3) is stored
+in the half given by its superframe's parity, at
+
+* SRAM j = 3 x (k / 4) + (3 x s) / L, plus 6 for half 1,
+* word t x 64 + 16 x (k mod 4) + (s mod 16),
+
+with integer division. The word holds I in bits 31:16 and Q in bits
+15:0. Each SRAM holds at most 16 lines of each link, so no two samples of
+one window share a word.
+
+4.2 Write crossbar
+------------------
+
+The crossbar captures the outputs of all eight unpackers on the CLK edge
+that ends phase 0, and writes link k in the CLK cycle that it reserves for
+k mod 4. Links 0 to 3 write only SRAMs 0 to 2 and 6 to 8, and links 4 to 7
+only SRAMs 3 to 5 and 9 to 11, so the four writes of a CLK4 period never
+meet on one SRAM in one cycle.
+
+A sample nibble captured by the receiver at CLK4 edge E is written on the
+SRAM clock edge E + 11 + (k mod 4) CLK cycles. This fixed delay is used to
+measure the window latency (section 6.4).
+
+A write is made only while its half is filling. A sample for a half that
+is not filling is dropped, and its line is marked dropped in that half.
+
+4.3 Validity bits
+-----------------
+
+Each half has one validity bit and one drop bit for every link and line
+(2 x 8L of each). Both are cleared when the half opens. When a receiver
+reports the end of a fragment, the validity bit of its line in the
+fragment's half is written with "good and not dropped", while the half
+is filling or draining. A result for an idle half is ignored. So a
+validity bit is set only if the fragment's header, its four samples and
+its CRC all landed in that half since it opened.
+
+5. Unpacker
+===========
+
+The unpacker turns each 8-bit mantissa m with block exponent E into a
+16-bit sample. With the common exponent C of the sample's half (section
+7.3) and shift n = E - C,
+
+* n >= 0: the value is m x 2^n, saturated to -32,767 .. +32,767,
+* n < 0: the value is m shifted right arithmetically by -n (rounded
+  towards minus infinity).
+
+The code -32,768 (0x8000) marks an erased sample and is never produced by
+the unpacker.
+
+6. Windows and engine packets
+=============================
+
+6.1 Window protocol
+-------------------
+
+Each half is idle, filling or draining. The sequencer changes the states
+at the following events only.
+
+Open
+  At the start of chip superframe w, half w mod 2 opens if it is idle: it
+  becomes filling, its validity and drop bits are cleared, and it takes
+  window number w and the common exponent then in force. After a
+  datapath reset, no half opens before a block start. A half that is not
+  idle at its superframe start is not opened, and the window is lost. This
+  cannot happen when links keep to the format.
+
+Close
+  A filling half closes, and becomes draining, in the first cycle in
+  which all three of these hold:
+
+  * its samples are complete (every link is done for its superframe,
+    section 3.4, as seen by the crossbar after its writes) or the chip's
+    timer has passed frame 28 of the window's superframe (the deadline),
+  * no half is draining,
+  * no line-map or tone-map write is pending (section 7.2).
+
+  The drain starts in the same cycle.
+
+End
+  A draining half becomes idle when its last packet word has been handed
+  to the transmitters.
+
+Rate
+  A drain of 2 x (9L + 2) slots of 8 CLK cycles takes 144L + 32 CLK cycles
+  (5,792 at L = 40), against W = 160L. A window closes at the latest at its
+  deadline, frame 29, so its drain ends before frame 29 + 29 of the chip,
+  before the same half opens again at frame 64. A close that waits for the
+  previous drain therefore always comes before its deadline plus one
+  drain, and windows never queue.
+
+6.2 Packets
+-----------
+
+Each window gives two packets on each port: port 0 sends tone 0 and then
+tone 2 of the window, and port 1 tone 1 and then tone 3, in step. A packet
+is
+
+* a 4-byte header: engine tone, window number, common exponent (in bits
+  3:0), flags (bit 0 set when the window closed at its deadline, other bits
+  0),
+* N samples of 4 bytes, logical lines 0 to N - 1: I[15:8], I[7:0],
+  Q[15:8], Q[7:0],
+* a validity bitmap of L bytes: bit b of byte i is logical line 8i + b,
+* the CRC-16 of section 3.2 over all bytes from the header to the bitmap,
+  high byte first.
+
+The engine tone is the tone-to-engine map entry of block tone 4g + t,
+where g is the window number modulo 4 and t the window tone. The
+exponent is the one the half took when it opened, which is also the one
+the unpacker used for all its samples.
+
+Logical line n is read through line-map entry n (section 7.3). A disabled
+entry gives an erased sample (0x8000 for I and Q) and a clear bitmap bit.
+An enabled entry for link k and line s gives the stored word and the
+validity bit of (k, s) in the half.
+
+6.3 Port timing
+---------------
+
+Each port sends one byte per CLK2 cycle while ``engK_valid`` is high, and
+``engK_data`` is zero while it is low. Bytes are counted only while valid
+is high. The sequencer hands each transmitter one word per slot of 8 CLK
+cycles: the header, then one sample per slot, then one bitmap byte per
+slot. A 4-byte word goes out on four consecutive CLK2 cycles, a bitmap byte
+in one followed by three idle cycles. The two CRC bytes follow the last
+bitmap byte directly. One empty slot follows each packet.
+
+Packets have no start signal. Inside a packet ``engK_valid`` is never low
+for more than 3 consecutive CLK2 cycles, and between packets it is low
+for at least 4. An engine therefore takes a gap of 4 cycles or more as a
+packet boundary, and a packet of 6 + 33L bytes as whole. A packet cut by
+a reset is followed by such a gap and is shorter, so it can be dropped.
+
+The bitmap byte of a slot is read in the eight CLK cycles of the slot
+before it, from the validity bits as they stand then. The last CRC results
+of a window land during its drain, at least eight frames before the first
+bitmap byte.
+
+6.4 Latency
+-----------
+
+Without contention (no drain of the other half in progress and no map
+write pending), the first sample byte of a window appears at an engine
+pin at most 20 CLK cycles after the window's last SRAM write (section
+4.2).
+
+7. Configuration
+================
+
+7.1 Packets
+-----------
+
+Configuration packets travel in timeslot 0 of link 0, one nibble per
+frame, while link 0 is aligned. Idle nibbles are 0. A packet is 12
+nibbles:
+
+====== =======================================
+Nibble Content
+====== =======================================
+0      start, 0xA
+1..3   address, bits 11:0, high nibble first
+4..7   data, bits 15:0, high nibble first
+8..11  CRC-16 of section 3.2 over nibbles 0 to 7
+====== =======================================
+
+Between packets the parser looks for 0xA. A packet is held whole until
+its CRC has passed and only then commits. A packet with a bad CRC is
+dropped with no effect. The parser starts over when link 0 loses
+alignment.
+
+7.2 When writes take effect
+---------------------------
+
+* Line-map and tone-map writes wait in a 4-entry queue and are applied, in
+  order, one per CLK cycle while no half is draining. A window does not
+  close while the queue holds a write. A drain lasts under 30 frames and a
+  packet takes 12, so the queue never holds more than three.
+* An exponent write takes effect at once for the next half to open, so
+  the common exponent changes at a superframe start and every sample and
+  header of a window uses one value.
+* A soft reset write starts the sequence of section 2.2.
+* A write to any other address is ignored.
+
+7.3 Registers
+-------------
+
+The registers are listed in doc/interface.rst.
+
+8. Floorplan
+============
+
+The die is 2,640 um square (6.97 mm2) with its seal ring. The seal ring
+and bond pads take 140 um at each edge and the IO cells 180 um, so each
+side has 25 pad sites of 80 um and the core area inside the IO ring is
+2,000 um square. The core ring takes about 20 um each side, leaving a core
+of about 1,960 um square (3.84 mm2), which holds 2.38 mm2 of cells and
+SRAMs at 62%.
+
+The pads are placed as the following table gives.
+
+====== ============================================================================
+Side   Pads, in order
+====== ============================================================================
+North  links 0 to 3 (``data[3:0]``, ``slot`` each), west to east, two core supply pairs
+West   links 4 to 7, north to south, two core supply pairs
+East   ``eng0`` (north half) and ``eng1`` (south half), each ``eclk`` in the middle of its byte,
+       with IO and core supply pairs
+South  ``clk`` at the west end, ``rst_n``, ``bclk``, ``bsync``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, IO and core supply pairs
+====== ============================================================================
+
+The receivers of links 0 to 3 fill a band along the north edge of the
+core and those of links 4 to 7 a band along the west edge. SRAMs 0 to 2
+and 6 to 8 lie below the north band and SRAMs 3 to 5 and 9 to 11 along
+the south edge, each group two rows of three whose pin edges face a
+shared channel that holds the write stage and the read registers. The
+crossbar, line map, sequencer and clock generator fill the centre, and the
+transmitters sit against the east pads.
+
+The power grid has a core ring and straps on TopMetal1 (vertical) and
+TopMetal2 (horizontal), Metal1 rails, and Metal5 stripes across the SRAMs'
+Metal4 supply pins. Every core supply pad joins the ring. A TopMetal2
+shape keeps 5 um from any TopMetal2 line wider than 5 um where they run
+side by side for more than 50 um. Signals use Metal1 to Metal5.
+
+9. Units
+========
+
+The units are listed in the following table in data-flow order.
+
+=============== ====== ===== ===========================================================
+Unit            Clock  Count Function
+=============== ====== ===== ===========================================================
+``esc_link_rx`` CLK4   8     alignment, line contexts, CRC, samples, configuration nibbles
+``esc_unpack``  CLK4   8     exponent realignment and saturation
+``esc_wxbar``   CLK    1     capture from CLK4, write crossbar, validity and drop bits
+``esc_bank``    CLK    12    SRAM wrapper, read register at the macro
+``esc_rseq``    CLK    1     window states, line-map reads, packet words
+``esc_eng_tx``  CLK2   2     capture from CLK, byte serializer, CRC, output registers
+``esc_config``  CLK    1     packet parser, line map, tone map, exponent, soft resets
+``esc_clkgen``  CLK    1     divider, clock muxes, timer, reset synchronizers, BCLK, bsync, ECLK
+=============== ====== ===== ===========================================================
+
+The line context is 40 bits: running CRC (16), partial sample (12),
+nibble position (5), block exponent (4), tone group (2) and error (1). In
+each CLK4 cycle the receiver reads the context of the current timeslot
+through an L:1 multiplexer, updates it with the nibble, and writes it back
+through one clock gate per line.
+
+Crossings between CLK, CLK2 and CLK4 are register to register and timed
+as one CLK period. A CLK4 register is read on the next CLK edge, and a CLK
+word enters CLK2 on the next CLK edge. The crossbar captures at phase 1,
+and the sequencer changes its words to the transmitters only on CLK edges
+where CLK2 falls.
+
+Kit cells are used only behind these wrappers: ``esc_clock_gate``
+(sg13g2_slgcp_1), ``esc_clock_mux`` (sg13g2_mux2_2), ``esc_reset_sync``,
+``esc_sram`` (RM_IHPSG13_1P_256x32_c2_bm_bist, with A_DLY tied high and
+the BIST inputs tied off), ``esc_pad_in`` and ``esc_pad_out``.
+
+10. Timing budgets
+==================
+
+The budgets at the slow corner (1.08 V, 125 C), with 5% OCV, 200 ps of
+setup uncertainty, 50 ps of hold uncertainty and scan flip-flops, are
+given in the following table.
+
+===================== =======================================================================
+Path                  Budget
+===================== =======================================================================
+SRAM read             A_DOUT 5.2 to 5.3 ns after A_CLK, 5.5 with OCV, leaving about 0.65 ns,
+                      so each macro and its 32 read registers share one leaf branch
+CLK4 to CLK           one CLK period, 6.67 ns
+CLK to CLK2, CLK4     one CLK period
+Link inputs           3.5 to 13.5 ns after BCLK at its pin
+Engine outputs        5.5 ns setup and 1.0 ns hold to ECLK at the pins, into 10 pF
+``bsync``             launched half a BCLK period before the edge that samples it
+Insertion             at most 3.5 ns from ``clk`` to every flip-flop and SRAM
+Skew                  at most 0.6 ns in each domain and between CLK and each divided clock
+                      at crossing registers
+===================== =======================================================================
+
+11. Size
+========
+
+The first synthesis at ``LINES`` = 48 decides the built value, the
+largest accepted ``LINES`` whose placed area fits 62% of the core. The
+figures of that synthesis and the corrected planned size are recorded in
+doc/size.rst.
