@@ -1,0 +1,21 @@
+// ==========================================================================
+// esc_pad_out.v    Output pad wrapper, 16 mA
+// ==========================================================================
+
+`default_nettype none
+
+module esc_pad_out (
+  input  wire core,
+  output wire pad
+);
+
+  // Supply pins are joined by the ring's abutment and global connections,
+  // so the instance names only its signal pins.
+  sg13g2_IOPadOut16mA u_cell (
+    .c2p   (core),
+    .pad   (pad)
+  );
+
+endmodule
+
+`default_nettype wire
