@@ -1,0 +1,86 @@
+# ==============================================================================
+# synth.mk    Synthesis, netlist timing and equivalence on gatesyn and eqcheck
+# ==============================================================================
+
+BUILD_DIR      ?= build
+SYNTH_THREADS  ?= 4
+
+KIT_REF        ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_SLOW        := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_SLOW      := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL_LIST       ?= rtl/files.f
+RTL_FILES       = $(shell sed -e 's|//.*||' $(RTL_LIST))
+FUNC_SDC       ?= constraints/esc_chip_func.sdc
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR      ?= $(BUILD_DIR)/synth
+SYNTH_NETLIST  ?= $(SYNTH_DIR)/esc_chip.v
+SYNTH_INPUTS    = tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC)
+
+# Folder, then LINES (empty for the RTL default)
+define synthesize
+	mkdir -p $(1)
+	gatesyn --run-record $(1)/synth.run.json tools/synth.tcl \
+	    $(RTL_LIST) $(FUNC_SDC) $(1) "$(2)" $(SYNTH_THREADS) \
+	    2> $(1)/synth.log || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+	cat $(1)/esc_chip.area.txt
+endef
+
+.PHONY: synth synth-timing eqv
+
+synth: $(SYNTH_DIR)/esc_chip.v
+
+$(SYNTH_DIR)/esc_chip.v: $(SYNTH_INPUTS)
+	$(call synthesize,$(SYNTH_DIR),)
+
+# Sizing runs, such as make synth-lines-48
+synth-lines-%: $(SYNTH_DIR)/lines%/esc_chip.v
+	@true
+
+$(SYNTH_DIR)/lines%/esc_chip.v: $(SYNTH_INPUTS)
+	$(call synthesize,$(SYNTH_DIR)/lines$*,$*)
+
+# ------------------------------------------------------------------------------
+# Netlist timing, slow corner, ideal clocks
+# ------------------------------------------------------------------------------
+
+TIMING_NETLIST ?= $(SYNTH_NETLIST)
+
+synth-timing: $(TIMING_NETLIST)
+	NETLIST=$(TIMING_NETLIST) SDC=$(FUNC_SDC) REPORT_DIR=$(dir $(TIMING_NETLIST)) \
+	STDCELL_LIB=$(STDCELL_SLOW) IO_LIB=$(IO_SLOW) SRAM_LIB=$(SRAM_SLOW) \
+	    sta -no_splash -exit flow/synth_timing.tcl > $(dir $(TIMING_NETLIST))timing.log 2>&1
+	cat $(dir $(TIMING_NETLIST))timing_summary.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ------------------------------------------------------------------------------
+
+EQV_NETLIST    ?= $(SYNTH_NETLIST)
+EQV_DIR        ?= $(BUILD_DIR)/eqv
+EQV_LINES      ?=
+EQV_WALL_S     ?= 3600
+EQV_THREADS    ?= 4
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below. The scan
+# outputs come off both sides, since the RTL ties them low and the layout
+# stitches the chains onto them.
+eqv: $(EQV_NETLIST)
+	rm -rf $(EQV_DIR) && mkdir -p $(EQV_DIR)/in
+	gatesyn ref --top esc_chip --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_SLOW) \
+	    $(if $(EQV_LINES),-G LINES=$(EQV_LINES)) --remove-port scan_out \
+	    --findings $(EQV_DIR)/in/ref.findings -o $(EQV_DIR)/in/ref.v $(RTL_FILES) \
+	    2> $(EQV_DIR)/ref.log || { tail -20 $(EQV_DIR)/ref.log; exit 1; }
+	python3 flow/remove_port.py esc_chip scan_out $(EQV_NETLIST) $(EQV_DIR)/in/net.v
+	sed -e 's|@STDCELL@|$(STDCELL_SLOW)|; s|@IO@|$(IO_SLOW)|; s|@SRAM@|$(SRAM_SLOW)|' \
+	    -e 's|@WALL@|$(EQV_WALL_S)|; s|@THREADS@|$(EQV_THREADS)|' \
+	    tools/eqv_job.yaml > $(EQV_DIR)/job.yaml
+	cd $$(realpath $(EQV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -20 eqcheck.out; exit $$status
