@@ -1,0 +1,447 @@
+# ==============================================================================
+# check_floorplan.tcl    Placed chip against the floorplan and scan targets
+# ==============================================================================
+
+source [file dirname [info script]]/read_layout.tcl
+
+if { [info exists ::env(EDIT_FILE)] && $::env(EDIT_FILE) != "" } {
+  source $::env(EDIT_FILE)
+}
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set failures 0
+
+proc result { ok item detail } {
+  if { $ok } {
+    puts [format "PASS  %-22s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-22s %s" $item $detail]
+    incr ::failures
+  }
+}
+
+proc um { dbu } { return [ord::dbu_to_microns $dbu] }
+
+# Settings of the flow, read from config.mk (plain "export NAME = value" lines).
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+set die_side         2640.0
+set core_margin      20.0
+set io_depth         320.0
+set sites_per_side   25
+set pad_pitch        80.0
+set utilization_band {0.56 0.68}
+set sram_master      RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_rows        {north_upper {0 1 2} north_lower {6 7 8} south_upper {3 4 5} south_lower {9 10 11}}
+set signal_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layers    {TopMetal1 TopMetal2}
+set chain_count      4
+set chain_tolerance  0.01
+
+# ------------------------------------------------------------------------------
+# Die and core
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set die_ok [expr { [um [$die xMin]] == 0 && [um [$die yMin]] == 0 \
+                   && [um [$die xMax]] == $die_side && [um [$die yMax]] == $die_side }]
+result $die_ok "die" [format "%.2f x %.2f um, target %.0f um square" \
+                        [um [$die dx]] [um [$die dy]] $die_side]
+
+set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set planned [dict get $settings CORE_AREA]
+set core_ok 1
+foreach have $core_box want $planned {
+  if { abs($have - $want) > 0.01 } { set core_ok 0 }
+}
+foreach edge $core_box outer [list $io_depth $io_depth [expr {$die_side - $io_depth}] [expr {$die_side - $io_depth}]] {
+  if { abs($edge - $outer) < $core_margin - 0.5 } { set core_ok 0 }
+}
+result $core_ok "core" [format "%.2f %.2f %.2f %.2f um (config %s), at least %.0f um inside the pads" \
+                          {*}$core_box $planned $core_margin]
+
+# ------------------------------------------------------------------------------
+# Placement and utilization
+# ------------------------------------------------------------------------------
+
+set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+set cell_area 0.0
+set unplaced {}
+set srams [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isPad] || [$master getType] == "COVER" } { continue }
+  if { ![$inst isPlaced] } { lappend unplaced [$inst getName] }
+  if { [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]] } { continue }
+  set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master getName] == $sram_master } {
+    if { [regexp {bank[^0-9/]*([0-9]+)} [$inst getName] -> bank] } {
+      dict set srams [scan $bank %d] $inst
+    }
+  }
+}
+result [expr { [llength $unplaced] == 0 }] "placed" "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
+
+set utilization [expr { $cell_area / $core_area }]
+lassign $utilization_band low high
+result [expr { $utilization >= $low && $utilization <= $high }] "utilization" \
+  [format "%.1f %% of the core (cells and SRAMs), band %.0f to %.0f %%" \
+     [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# ------------------------------------------------------------------------------
+# SRAM groups, orientation and halos
+# ------------------------------------------------------------------------------
+
+set found [lsort -integer [dict keys $srams]]
+result [expr { $found == {0 1 2 3 4 5 6 7 8 9 10 11} }] "SRAM count" "banks $found"
+
+# Each upper SRAM is R0 (pins on its bottom edge) and faces the MX SRAM below
+# it across the channel, whose pins are on its top edge.
+set orientation_ok 1
+set orientation_notes {}
+foreach {upper lower} {north_upper north_lower south_upper south_lower} {
+  foreach top_bank [dict get $sram_rows $upper] bottom_bank [dict get $sram_rows $lower] {
+    if { ![dict exists $srams $top_bank] || ![dict exists $srams $bottom_bank] } { continue }
+    set top    [dict get $srams $top_bank]
+    set bottom [dict get $srams $bottom_bank]
+    set top_box    [$top getBBox]
+    set bottom_box [$bottom getBBox]
+    set facing [expr { [$top getOrient] == "R0" && [$bottom getOrient] == "MX" \
+                       && [$top_box yMin] > [$bottom_box yMax] \
+                       && [$top_box xMin] == [$bottom_box xMin] }]
+    if { !$facing } {
+      set orientation_ok 0
+      lappend orientation_notes "SRAM $top_bank [$top getOrient] over SRAM $bottom_bank [$bottom getOrient]"
+    }
+  }
+}
+result $orientation_ok "SRAM orientation" \
+  [expr { $orientation_ok ? "every pin edge faces its channel" : [join $orientation_notes ", "] }]
+
+set north_low  [expr { min([[[dict get $srams 6] getBBox] yMin], [[[dict get $srams 0] getBBox] yMin]) }]
+set south_high [expr { max([[[dict get $srams 3] getBBox] yMax], [[[dict get $srams 9] getBBox] yMax]) }]
+set groups_ok [expr { [um $north_low] > [um [$core yMax]] - 1000.0 && [um $south_high] < [um [$core yMin]] + 400.0 \
+                      && [[[dict get $srams 9] getBBox] yMin] - [$core yMin] < [ord::microns_to_dbu 15.0] }]
+result $groups_ok "SRAM groups" "SRAMs 0-2 and 6-8 in the north, 3-5 and 9-11 along the south edge"
+
+# No standard cell may enter an SRAM or its halo.
+lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
+set keep_outs {}
+dict for {bank sram} $srams {
+  set box [$sram getBBox]
+  lappend keep_outs [list $bank [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
+                       [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if { ![string match CORE* [[$inst getMaster] getType]] } { continue }
+  set cell [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out bank lx ly ux uy
+    if { [$cell xMax] > $lx && [$cell xMin] < $ux && [$cell yMax] > $ly && [$cell yMin] < $uy } {
+      lappend intruders "[$inst getName] near SRAM $bank"
+    }
+  }
+}
+result [expr { [llength $intruders] == 0 }] "SRAM halos" \
+  [format "%d cells inside a %.1f x %.1f um halo %s" [llength $intruders] [um $halo_x] [um $halo_y] [lrange $intruders 0 2]]
+
+# The clock generator room holds the clock generator and nothing else.
+set room_ok 0
+set room_note "no clkgen_room region"
+foreach region [$block getRegions] {
+  if { [$region getName] != "clkgen_room" } { continue }
+  set room [lindex [$region getBoundaries] 0]
+  set strangers 0
+  set members 0
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } { continue }
+    set cell [$inst getBBox]
+    set inside [expr { [$cell xMin] >= [$room xMin] && [$cell xMax] <= [$room xMax] \
+                       && [$cell yMin] >= [$room yMin] && [$cell yMax] <= [$room yMax] }]
+    set clkgen [regexp {(^|[^A-Za-z0-9_])u_clkgen[^A-Za-z0-9_]} [$inst getName]]
+    if { $inside && $clkgen } { incr members }
+    if { $inside && !$clkgen && [[$inst getMaster] getType] == "CORE" } { incr strangers }
+  }
+  set centre_x [expr { ([$room xMin] + [$room xMax]) / 2 }]
+  set core_centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+  set room_ok [expr { $members > 0 && abs($centre_x - $core_centre_x) < [ord::microns_to_dbu 100] }]
+  set room_note [format "%d clock generator cells and %d other cells in %.0f x %.0f um at (%.0f, %.0f)" \
+                   $members $strangers [um [$room getDX]] [um [$room getDY]] \
+                   [um [$room xMin]] [um [$room yMin]]]
+}
+result $room_ok "clock generator room" $room_note
+
+# ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
+
+proc port_side { port } {
+  switch -regexp -- $port {
+    {^link[0-3]_} { return N }
+    {^link[4-7]_} { return W }
+    {^(eng[01]_|eclk[01])} { return E }
+    default { return S }
+  }
+}
+
+proc pad_side { box die_side depth } {
+  set cx [expr { ([um [$box xMin]] + [um [$box xMax]]) / 2 }]
+  set cy [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2 }]
+  if { $cy > $die_side - $depth } { return N }
+  if { $cy < $depth } { return S }
+  if { $cx < $depth } { return W }
+  return E
+}
+
+set side_count [dict create N 0 S 0 E 0 W 0]
+set pad_of_port [dict create]
+set core_supply_pads {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match sg13g2_IOPad* [$master getName]] } { continue }
+  dict incr side_count [pad_side [$inst getBBox] $die_side $io_depth]
+  if { [$master getName] in {sg13g2_IOPadVdd sg13g2_IOPadVss} } {
+    lappend core_supply_pads $inst
+  }
+  set pad_pin [$inst findITerm pad]
+  if { $pad_pin != "NULL" && [$pad_pin getNet] != "NULL" } {
+    foreach bterm [[$pad_pin getNet] getBTerms] {
+      dict set pad_of_port [$bterm getName] $inst
+    }
+  }
+}
+set count_ok 1
+dict for {side count} $side_count {
+  if { $count > $sites_per_side } { set count_ok 0 }
+}
+result $count_ok "pads per side" "N [dict get $side_count N], W [dict get $side_count W],\
+ E [dict get $side_count E], S [dict get $side_count S] of $sites_per_side sites each"
+
+set wrong_side {}
+set missing {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } { continue }
+  if { ![dict exists $pad_of_port $port] } { lappend missing $port; continue }
+  set side [pad_side [[dict get $pad_of_port $port] getBBox] $die_side $io_depth]
+  if { $side != [port_side $port] } { lappend wrong_side "$port on $side" }
+}
+result [expr { [llength $wrong_side] == 0 && [llength $missing] == 0 }] "signal pad sides" \
+  "[llength $wrong_side] on a wrong side [lrange $wrong_side 0 5], [llength $missing] without a pad"
+
+proc pad_centre { pad_of_port port axis } {
+  set box [[dict get $pad_of_port $port] getBBox]
+  if { $axis == "x" } { return [expr { ([$box xMin] + [$box xMax]) / 2 }] }
+  return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+set order_notes {}
+set south_x {}
+foreach port [dict keys $pad_of_port] {
+  if { [port_side $port] == "S" } { lappend south_x [list [pad_centre $pad_of_port $port x] $port] }
+}
+if { [lindex [lsort -integer -index 0 $south_x] 0 1] != "clk" } { lappend order_notes "clk is not the west end of the south side" }
+foreach {first second axis sense} {0 1 x 1  1 2 x 1  2 3 x 1  4 5 y -1  5 6 y -1  6 7 y -1} {
+  if { $sense * ([pad_centre $pad_of_port link${second}_slot $axis] - [pad_centre $pad_of_port link${first}_data\[0\] $axis]) <= 0 } {
+    lappend order_notes "link $second is not after link $first"
+  }
+}
+set middle [ord::microns_to_dbu [expr { $die_side / 2 }]]
+foreach engine {0 1} sense {1 -1} {
+  foreach port [list eng${engine}_valid eclk$engine {*}[lmap bit {0 1 2 3 4 5 6 7} {string cat eng${engine}_data\[$bit\]}]] {
+    if { $sense * ([pad_centre $pad_of_port $port y] - $middle) <= 0 } { lappend order_notes "$port is in the wrong half" }
+  }
+  set clock_y [pad_centre $pad_of_port eclk$engine y]
+  set above 0
+  foreach bit {0 1 2 3 4 5 6 7} {
+    if { [pad_centre $pad_of_port eng${engine}_data\[$bit\] y] > $clock_y } { incr above }
+  }
+  if { $above != 4 } { lappend order_notes "eclk$engine has $above of its byte above it" }
+}
+result [expr { [llength $order_notes] == 0 }] "pad order" \
+  [expr { [llength $order_notes] ? [join $order_notes ", "] : "clk south-west, links in order, engines by half, eclk mid-byte" }]
+
+# ------------------------------------------------------------------------------
+# Routing layers and the power grid
+# ------------------------------------------------------------------------------
+
+set layers_ok [expr { [dict get $settings MAX_ROUTING_LAYER] == "Metal5" \
+                      && [dict get $settings MIN_ROUTING_LAYER] in $signal_layers }]
+set stray {}
+foreach net [$block getNets] {
+  set supply [expr { [$net getSigType] in {POWER GROUND} }]
+  set wire [$net getWire]
+  if { $wire != "NULL" && !$supply } {
+    foreach shape [$wire getShapes] {
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers } {
+        lappend stray "[$net getName] on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+  if { !$supply && [llength [$net getSWires]] > 0 } { lappend stray "[$net getName] has special wires" }
+}
+result [expr { $layers_ok && [llength $stray] == 0 }] "routing layers" \
+  "signals [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], [llength $stray] stray [lrange $stray 0 2]"
+
+# Ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 over SRAMs.
+set supply_layers_seen [dict create]
+set tm2_shapes {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if { $net == "NULL" } { continue }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] } { continue }
+      set layer [[$shape getTechLayer] getName]
+      dict incr supply_layers_seen $layer
+      if { $layer == "TopMetal2" } { lappend tm2_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+    }
+  }
+}
+set grid_ok 1
+foreach layer {Metal1 Metal5 TopMetal1 TopMetal2} {
+  if { ![dict exists $supply_layers_seen $layer] } { set grid_ok 0 }
+}
+result $grid_ok "power grid layers" [join [lmap {layer count} $supply_layers_seen {string cat $layer ":" $count}] " "]
+
+# TM2.bR: 5 um between TopMetal2 shapes where one is wider than 5 um and
+# they run side by side for more than 50 um.
+set wide [ord::microns_to_dbu 5.0]
+set run  [ord::microns_to_dbu 50.0]
+set close_pairs 0
+foreach a $tm2_shapes {
+  lassign $a ax0 ay0 ax1 ay1
+  if { min($ax1 - $ax0, $ay1 - $ay0) <= $wide } { continue }
+  foreach b $tm2_shapes {
+    if { $a == $b } { continue }
+    lassign $b bx0 by0 bx1 by1
+    set overlap_x [expr { min($ax1, $bx1) - max($ax0, $bx0) }]
+    set overlap_y [expr { min($ay1, $by1) - max($ay0, $by0) }]
+    set gap_y [expr { max($by0 - $ay1, $ay0 - $by1) }]
+    set gap_x [expr { max($bx0 - $ax1, $ax0 - $bx1) }]
+    if { ($overlap_x > $run && $gap_y > 0 && $gap_y < $wide) || ($overlap_y > $run && $gap_x > 0 && $gap_x < $wide) } {
+      incr close_pairs
+    }
+  }
+}
+result [expr { $close_pairs == 0 }] "TopMetal2 spacing" "$close_pairs pairs closer than 5 um beside a wide shape"
+
+set unjoined {}
+foreach pad $core_supply_pads {
+  set box [$pad getBBox]
+  set net_name [expr { [[$pad getMaster] getName] == "sg13g2_IOPadVdd" ? "VDD" : "VSS" }]
+  set joined 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] || [[$shape getTechLayer] getName] ni $supply_layers } { continue }
+      if { [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax] \
+             && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax] } { set joined 1 }
+    }
+  }
+  if { !$joined } { lappend unjoined [$pad getName] }
+}
+result [expr { [llength $core_supply_pads] > 0 && [llength $unjoined] == 0 }] "supply pads joined" \
+  "[expr {[llength $core_supply_pads] - [llength $unjoined]}] of [llength $core_supply_pads] core supply pads reach the ring [lrange $unjoined 0 3]"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc is_scan_flop { inst } { return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]] }
+
+# Follows a net through buffers and inverters to the scan data pins it reaches.
+proc scan_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { [is_scan_flop $inst] && $pin == "SCD" } {
+      lappend loads $inst
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend loads {*}[scan_loads [$output getNet]]
+        }
+      }
+    } else {
+      foreach output [$inst getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } { continue }
+        foreach far [[$output getNet] getITerms] {
+          set pad [$far getInst]
+          if { ![[$pad getMaster] isPad] } { continue }
+          foreach bterm [[[$pad findITerm pad] getNet] getBTerms] {
+            if { [string match scan_out* [$bterm getName]] } { lappend loads END }
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  if { [is_scan_flop $inst] } { incr scan_flops }
+  if { [regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]] } { lappend plain_flops [$inst getName] }
+}
+
+if { $scan_flops == 0 } {
+  result 0 "scan chains" "no scan flip-flops in the layout"
+} else {
+  set lengths {}
+  set chain_notes {}
+  set heads {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[[dict get $pad_of_port "scan_in\[$chain\]"] findITerm p2c] getNet]
+    set length 0
+    set seen [dict create]
+    while { 1 } {
+      set next [lsearch -all -inline -not [scan_loads $net] {}]
+      if { [llength $next] != 1 } { lappend chain_notes "chain $chain forks or stops after $length flops"; break }
+      set inst [lindex $next 0]
+      if { $inst == "END" } { break }
+      if { [dict exists $seen [$inst getName]] } { lappend chain_notes "chain $chain loops"; break }
+      dict set seen [$inst getName] 1
+      if { $length == 0 } { lappend heads [$inst getName] }
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    lappend lengths $length
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set balanced [expr { $longest > 0 && ($longest - $shortest) <= $chain_tolerance * $longest }]
+  set covered [expr { [tcl::mathop::+ {*}$lengths] == $scan_flops && [llength $plain_flops] == 0 }]
+  set headed [regexp {eclk[01]_q} [lindex $heads 0]]
+  result [expr { $balanced && $covered && $headed && [llength $chain_notes] == 0 }] "scan chains" \
+    "lengths $lengths, $scan_flops scan flops, [llength $plain_flops] plain flops, chain 0 headed by [lindex $heads 0] [join $chain_notes {, }]"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if { $failures > 0 } {
+  puts "Floorplan check: $failures items failed."
+  exit 1
+}
+puts "Floorplan check: all items passed."

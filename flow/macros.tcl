@@ -1,0 +1,182 @@
+# ==============================================================================
+# macros.tcl    SRAM groups and clock generator room
+# ==============================================================================
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+# ------------------------------------------------------------------------------
+# SRAMs by bank number
+# ------------------------------------------------------------------------------
+
+# The bank number is the first number after "bank" in the instance path
+# (u_bank_3, g_bank[3].u_bank and the like).
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "RM_IHPSG13_1P_256x32_c2_bm_bist" } { continue }
+  if { ![regexp {bank[^0-9/]*([0-9]+)} [$inst getName] -> bank] } {
+    utl::error FLW 911 "No bank number in SRAM instance [$inst getName]."
+  }
+  dict set srams [scan $bank %d] $inst
+}
+if { [lsort -integer [dict keys $srams]] != {0 1 2 3 4 5 6 7 8 9 10 11} } {
+  utl::error FLW 912 "Expected SRAMs 0 to 11, found [lsort -integer [dict keys $srams]]."
+}
+
+# ------------------------------------------------------------------------------
+# Group geometry
+# ------------------------------------------------------------------------------
+
+# The pins are on the bottom edge in R0. In each group the upper row stays R0
+# and the lower row is MX, so both pin edges face the channel between them.
+set sram_width   416.64
+set sram_height  118.78
+set column_gap   30.0
+set channel      100.0
+set north_band   440.0
+set west_band    560.0
+
+set group_width [expr { 3 * $sram_width + 2 * $column_gap }]
+set group_x     [expr { $core_lx + $west_band }]
+
+set south_lower [expr { $core_ly }]
+set south_upper [expr { $south_lower + $sram_height + $channel }]
+set north_upper [expr { $core_uy - $north_band - $sram_height }]
+set north_lower [expr { $north_upper - $channel - $sram_height }]
+
+set rows [dict create \
+  north_upper [list $north_upper R0 {0 1 2}] \
+  north_lower [list $north_lower MX {6 7 8}] \
+  south_upper [list $south_upper R0 {3 4 5}] \
+  south_lower [list $south_lower MX {9 10 11}]]
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Macros sit on the placement grid: x on a site, y on a row.
+set site_width 0.48
+set row_height 3.78
+
+dict for {row spec} $rows {
+  lassign $spec y orientation banks
+  set y [expr { $core_ly + round(($y - $core_ly) / $row_height) * $row_height }]
+  set column 0
+  foreach bank $banks {
+    set x [expr { $group_x + $column * ($sram_width + $column_gap) }]
+    set x [expr { round($x / $site_width) * $site_width }]
+    set inst [dict get $srams $bank]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    incr column
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Read registers at the pin edges
+# ------------------------------------------------------------------------------
+
+# A_DOUT leaves about 0.65 ns at the slow corner, so the 32 read registers of
+# each SRAM are held in a strip just outside its halo on the pin edge.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set strip_depth 16.0
+
+dict for {bank inst} $srams {
+  set box [$inst getBBox]
+  if { [$inst getOrient] == "R0" } {
+    set strip_uy [expr { [ord::dbu_to_microns [$box yMin]] - $halo_y }]
+    set strip_ly [expr { $strip_uy - $strip_depth }]
+  } else {
+    set strip_ly [expr { [ord::dbu_to_microns [$box yMax]] + $halo_y }]
+    set strip_uy [expr { $strip_ly + $strip_depth }]
+  }
+
+  set readers {}
+  foreach iterm [$inst getITerms] {
+    if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } { continue }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [[$load getMTerm] getName] == "D" } { lappend readers [$load getInst] }
+    }
+  }
+  if { [llength $readers] == 0 } {
+    utl::warn FLW 915 "SRAM $bank has no read registers on A_DOUT."
+    continue
+  }
+
+  set region [odb::dbRegion_create $block read_strip_$bank]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $strip_ly] \
+    [$box xMax] [ord::microns_to_dbu $strip_uy]
+  set group [odb::dbGroup_create $region read_strip_$bank]
+  foreach reader $readers {
+    $group addInst $reader
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Receiver bands
+# ------------------------------------------------------------------------------
+
+# The registers of links 0 to 3 are held in the north band and those of links
+# 4 to 7 in the west band, next to their pads. Their logic follows them.
+set north_floor [expr { $north_upper + $sram_height + $halo_y }]
+set bands [dict create \
+  north [list $core_lx $north_floor $core_ux $core_uy] \
+  west  [list $core_lx $core_ly [expr { $group_x - $halo_x }] $north_floor]]
+
+dict for {band box} $bands {
+  set region [odb::dbRegion_create $block ${band}_band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  dict set bands $band [odb::dbGroup_create $region ${band}_band]
+}
+set band_members [dict create north 0 west 0]
+foreach inst [$block getInsts] {
+  if { [regexp {u_link_rx([0-9]+)[^0-9]} [$inst getName] -> link] } {
+    set band [expr { $link < 4 ? "north" : "west" }]
+    [dict get $bands $band] addInst $inst
+    dict incr band_members $band
+  }
+}
+utl::info FLW 916 "Receiver bands: [dict get $band_members north] cells north, [dict get $band_members west] west."
+
+# ------------------------------------------------------------------------------
+# Clock generator room
+# ------------------------------------------------------------------------------
+
+# The clock generator gets an exclusive fence at the centre of the core, sized
+# for its cells at half density, so the three domain roots start together.
+set clkgen_insts {}
+set clkgen_area 0.0
+foreach inst [$block getInsts] {
+  if { [regexp {(^|[^A-Za-z0-9_])u_clkgen[^A-Za-z0-9_]} [$inst getName]] } {
+    lappend clkgen_insts $inst
+    set master [$inst getMaster]
+    set clkgen_area [expr { $clkgen_area + [ord::dbu_to_microns [$master getWidth]] \
+                              * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+}
+if { [llength $clkgen_insts] == 0 } {
+  utl::error FLW 913 "No clock generator cells (u_clkgen) found."
+}
+
+set fence_side [expr { max(40.0, ceil(sqrt($clkgen_area / 0.5) / $row_height) * $row_height) }]
+set centre_x [expr { ($core_lx + $core_ux) / 2 }]
+set centre_y [expr { ($south_upper + $sram_height + $north_lower) / 2 }]
+set fence_lx [ord::microns_to_dbu [expr { $centre_x - $fence_side / 2 }]]
+set fence_ly [ord::microns_to_dbu [expr { $centre_y - $fence_side / 2 }]]
+set fence_ux [ord::microns_to_dbu [expr { $centre_x + $fence_side / 2 }]]
+set fence_uy [ord::microns_to_dbu [expr { $centre_y + $fence_side / 2 }]]
+
+set region [odb::dbRegion_create $block clkgen_room]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_lx $fence_ly $fence_ux $fence_uy
+set group [odb::dbGroup_create $region clkgen_room]
+foreach inst $clkgen_insts {
+  $group addInst $inst
+}
+utl::info FLW 914 "Clock generator room of [format %.1f $fence_side] um for [llength $clkgen_insts] cells."
