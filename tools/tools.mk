@@ -1,0 +1,79 @@
+# ==============================================================================
+# tools.mk    Layout flow on laypnr
+# ==============================================================================
+
+PROJECT_DIR  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR    ?= $(PROJECT_DIR)/build
+
+# ------------------------------------------------------------------------------
+# Tools and threads
+# ------------------------------------------------------------------------------
+
+LAYPNR       ?= $(shell command -v laypnr)
+FLOW_THREADS ?= 6
+
+# ------------------------------------------------------------------------------
+# Flow inputs and folders
+# ------------------------------------------------------------------------------
+
+SYNTH_NETLIST ?= $(BUILD_DIR)/synth/esc_chip.v
+FLOW_NETLIST  ?= $(SYNTH_NETLIST)
+FLOW_SDC      ?= $(PROJECT_DIR)/constraints/esc_chip_func.sdc
+FLOW_VARIANT  ?= base
+FLOW_BUILD    ?= $(BUILD_DIR)/flow
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)
+FLOW_DEFS    = $(FLOW_BUILD)/def/$(FLOW_VARIANT)
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+
+# Runs one Tcl script of the layout flow with the flow's settings loaded.
+LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
+
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
+                    macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
+PLACE_HOOKS     = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage is rebuilt only when its own inputs change. The stock flow would
+# resynthesize on every call, so the netlist and constraints are copied in
+# here and the stages are run through its unconditional do- targets.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+	$(FLOW_MAKE) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+	$(FLOW_MAKE) do-place
+
+# OpenROAD cannot read the router's databases, so every stage is also saved
+# as DEF.
+$(FLOW_DEFS)/%.def: $(FLOW_RESULTS)/%.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  $(FLOW_HOME)/scripts/write_def.tcl
+
+$(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/report_timing.tcl
+	mkdir -p $(@D)
+	$(call LAYOUT_RUN,$(PROJECT_DIR)/flow/report_timing.tcl)
+
+FLOORPLAN_DEF = $(FLOW_DEFS)/2_floorplan.def
+PLACED_DEF    = $(FLOW_DEFS)/3_place.def
+TIMING_REPORT = $(FLOW_REPORTS)/timing_groups.rpt
