@@ -54,7 +54,19 @@ proc pad_of { block entry } {
       return [$iterm getInst]
     }
   }
-  utl::error FLW 902 "Port $entry reaches no pad cell."
+
+  # Synthesis drops the pad of an input that drives nothing yet, such as
+  # scan_in before the chains are stitched. The pad is put back under the
+  # name that the netlist of the chip gives it.
+  if { [$bterm getIoType] != "INPUT" } {
+    utl::error FLW 902 "Port $entry reaches no pad cell."
+  }
+  set name "pad_[string map {\[ _ \] {}} $entry]\\/u_cell"
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_IOPadIn] $name]
+  [$pad findITerm pad] connect [$bterm getNet]
+  [$pad findITerm p2c] connect [odb::dbNet_create $block "[string map {\[ _ \] {}} $entry]_core"]
+  utl::warn FLW 906 "Port $entry had no pad cell; $name was added."
+  return $pad
 }
 
 # ------------------------------------------------------------------------------
