@@ -170,7 +170,7 @@ module esc_chip #(
   // --------------------------------------------------------------------------
 
   // Supply pads drive no net, so they are marked keep to survive synthesis
-  /* verilator lint_off PINCONNECTEMPTY */
+  /* verilator lint_off PINMISSING */
   (* keep *) sg13g2_IOPadVdd   pad_vdd_n0 ();
   (* keep *) sg13g2_IOPadVss   pad_vss_n0 ();
   (* keep *) sg13g2_IOPadVdd   pad_vdd_n1 ();
@@ -194,7 +194,7 @@ module esc_chip #(
   (* keep *) sg13g2_IOPadVss   pad_vss_s1 ();
   (* keep *) sg13g2_IOPadIOVdd pad_iovdd_s1 ();
   (* keep *) sg13g2_IOPadIOVss pad_iovss_s1 ();
-  /* verilator lint_on PINCONNECTEMPTY */
+  /* verilator lint_on PINMISSING */
 
   // --------------------------------------------------------------------------
   // Core

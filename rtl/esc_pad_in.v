@@ -17,10 +17,12 @@ module esc_pad_in (
 
   // Supply pins are joined by the ring's abutment and global connections,
   // so the instance names only its signal pins.
+  /* verilator lint_off PINMISSING */
   sg13g2_IOPadIn u_cell (
     .pad   (pad_net),
     .p2c   (core)
   );
+  /* verilator lint_on PINMISSING */
 
 endmodule
 
