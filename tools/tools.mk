@@ -21,13 +21,15 @@ FLOW_NETLIST  ?= $(SYNTH_NETLIST)
 FLOW_SDC      ?= $(PROJECT_DIR)/constraints/esc_chip_func.sdc
 FLOW_VARIANT  ?= base
 FLOW_BUILD    ?= $(BUILD_DIR)/flow
+FLOW_CONFIG   ?= $(PROJECT_DIR)/flow/config.mk
+FLOW_SCRIPTS   = $(dir $(FLOW_CONFIG))
 
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)
 FLOW_DEFS    = $(FLOW_BUILD)/def/$(FLOW_VARIANT)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
@@ -35,9 +37,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Runs one Tcl script of the layout flow with the flow's settings loaded.
 LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
 
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
                     macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
-PLACE_HOOKS     = $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl)
+PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -70,9 +72,9 @@ $(FLOW_DEFS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 
-$(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/report_timing.tcl
+$(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_timing.tcl
 	mkdir -p $(@D)
-	$(call LAYOUT_RUN,$(PROJECT_DIR)/flow/report_timing.tcl)
+	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_timing.tcl)
 
 FLOORPLAN_DEF = $(FLOW_DEFS)/2_floorplan.def
 PLACED_DEF    = $(FLOW_DEFS)/3_place.def
