@@ -36,17 +36,19 @@ place: $(PLACED_DEF) $(TIMING_REPORT)
 timing: $(TIMING_REPORT)
 	cat $(TIMING_REPORT)
 
-picture: $(PROJECT_DIR)/doc/placed.png
+PICTURE ?= $(PROJECT_DIR)/doc/placed.png
 
-$(PROJECT_DIR)/doc/placed.png: $(PLACED_DEF) $(PROJECT_DIR)/flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(PROJECT_DIR)/flow/config.mk DEF_FILE=$(PLACED_DEF) \
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED_DEF) $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(FLOW_CONFIG) DEF_FILE=$(PLACED_DEF) \
 	  IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/picture.tcl
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_CHECK = FLOW_CONFIG=$(PROJECT_DIR)/flow/config.mk $(OPENROAD) -exit -no_init \
+FLOORPLAN_CHECK = FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -exit -no_init \
                   -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/check_floorplan.tcl
 
 # The check runs on the placed chip, and then on every bad case under
