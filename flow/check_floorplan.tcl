@@ -360,6 +360,18 @@ foreach pad $core_supply_pads {
 result [expr { [llength $core_supply_pads] > 0 && [llength $unjoined] == 0 }] "supply pads joined" \
   "[expr {[llength $core_supply_pads] - [llength $unjoined]}] of [llength $core_supply_pads] core supply pads reach the ring [lrange $unjoined 0 3]"
 
+set floating {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isPad] } { continue }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr { [llength $floating] == 0 }] "cell supplies" \
+  "[llength $floating] supply pins off the grid [lrange $floating 0 3]"
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -112,3 +112,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   utl::info FLW 933 "Scan chain $chain: [llength [lindex $chains $chain]] flops."
 }
+
+# The new gates need their supply pins on the grid.
+global_connect
