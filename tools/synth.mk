@@ -69,16 +69,17 @@ EQV_WALL_S     ?= 3600
 EQV_THREADS    ?= 4
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
-# so it runs in the real folder with its inputs one level below. The scan
-# outputs come off both sides, since the RTL ties them low and the layout
-# stitches the chains onto them.
+# so it runs in the real folder with its inputs one level below. The job holds
+# scan_en and test_mode at 0, where the stitched scan outputs are low like the
+# RTL's, and the reference keeps the scan_in pads that nothing reads before
+# stitching.
 eqv: $(EQV_NETLIST)
 	rm -rf $(EQV_DIR) && mkdir -p $(EQV_DIR)/in
 	gatesyn ref --top esc_chip --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_SLOW) \
-	    $(if $(EQV_LINES),-G LINES=$(EQV_LINES)) --remove-port scan_out \
+	    $(if $(EQV_LINES),-G LINES=$(EQV_LINES)) --all-boxes \
 	    --findings $(EQV_DIR)/in/ref.findings -o $(EQV_DIR)/in/ref.v $(RTL_FILES) \
 	    2> $(EQV_DIR)/ref.log || { tail -20 $(EQV_DIR)/ref.log; exit 1; }
-	python3 flow/remove_port.py esc_chip scan_out $(EQV_NETLIST) $(EQV_DIR)/in/net.v
+	cp $(EQV_NETLIST) $(EQV_DIR)/in/net.v
 	sed -e 's|@STDCELL@|$(STDCELL_SLOW)|; s|@IO@|$(IO_SLOW)|; s|@SRAM@|$(SRAM_SLOW)|' \
 	    -e 's|@WALL@|$(EQV_WALL_S)|; s|@THREADS@|$(EQV_THREADS)|' \
 	    tools/eqv_job.yaml > $(EQV_DIR)/job.yaml
