@@ -22,9 +22,14 @@ set flop [get_lib_cells */sg13g2_dfrbpq_1]
 set_disable_timing -from CLK -to RESET_B $flop
 set_disable_timing -from RESET_B -to Q $flop
 
+# Macro clock pins are A_CLK, so this leaves the SRAM reads out.
+proc flop_clock_pins {clock} {
+    return [get_pins -of_objects [all_registers -clock [get_clocks $clock] -cells] -filter "name == CLK"]
+}
+
 set groups [list \
     "SRAM read"      [list -from [get_pins -of_objects $macros -filter "direction == output"]] \
-    "CLK to CLK"     [list -from [get_clocks CLK]  -to [get_clocks CLK]] \
+    "CLK to CLK"     [list -from [flop_clock_pins CLK] -to [get_clocks CLK]] \
     "CLK4 to CLK"    [list -from [get_clocks CLK4] -to [get_clocks CLK]] \
     "CLK2 to CLK"    [list -from [get_clocks CLK2] -to [get_clocks CLK]] \
     "CLK to CLK2"    [list -from [get_clocks CLK]  -to [get_clocks CLK2]] \
