@@ -80,10 +80,13 @@ dict for {row spec} $rows {
 # Read registers at the pin edges
 # ------------------------------------------------------------------------------
 
-# A_DOUT leaves about 0.65 ns at the slow corner, so the 32 read registers of
-# each SRAM are held in a strip just outside its halo on the pin edge.
+# A_DOUT leaves about 0.65 ns at the slow corner, so the read registers of
+# each SRAM sit in a strip just outside its halo on the pin edge. The strip is
+# cut into slices of four bits, so that every register stays within about
+# 30 um of its own pin.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set strip_depth 16.0
+set slice_bits  4
 
 dict for {bank inst} $srams {
   set box [$inst getBBox]
@@ -98,22 +101,36 @@ dict for {bank inst} $srams {
   set readers {}
   foreach iterm [$inst getITerms] {
     if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } { continue }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     foreach load [[$iterm getNet] getITerms] {
-      if { [[$load getMTerm] getName] == "D" } { lappend readers [$load getInst] }
+      if { [[$load getMTerm] getName] == "D" } { lappend readers [list $pin_x [$load getInst]] }
     }
   }
   if { [llength $readers] == 0 } {
     utl::warn FLW 915 "SRAM $bank has no read registers on A_DOUT."
     continue
   }
+  set readers [lsort -integer -index 0 $readers]
 
-  set region [odb::dbRegion_create $block read_strip_$bank]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [ord::microns_to_dbu $strip_ly] \
-    [$box xMax] [ord::microns_to_dbu $strip_uy]
-  set group [odb::dbGroup_create $region read_strip_$bank]
-  foreach reader $readers {
-    $group addInst $reader
+  # Slices meet halfway between the last pin of one and the first of the next.
+  set slice_lx [$box xMin]
+  for {set first 0} {$first < [llength $readers]} {incr first $slice_bits} {
+    set last [expr { min($first + $slice_bits, [llength $readers]) - 1 }]
+    if { $last == [llength $readers] - 1 } {
+      set slice_ux [$box xMax]
+    } else {
+      set slice_ux [expr { ([lindex $readers $last 0] + [lindex $readers [expr {$last + 1}] 0]) / 2 }]
+    }
+    set name read_${bank}_[expr { $first / $slice_bits }]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $slice_lx [ord::microns_to_dbu $strip_ly] $slice_ux [ord::microns_to_dbu $strip_uy]
+    set group [odb::dbGroup_create $region $name]
+    foreach reader [lrange $readers $first $last] {
+      $group addInst [lindex $reader 1]
+    }
+    set slice_lx $slice_ux
   }
 }
 
@@ -143,6 +160,29 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 916 "Receiver bands: [dict get $band_members north] cells north, [dict get $band_members west] west."
+
+# ------------------------------------------------------------------------------
+# Transmitters at the east pads
+# ------------------------------------------------------------------------------
+
+# Each transmitter is held in the column between its SRAM group and the east
+# pads, beside its own engine port: eng0 in the north, eng1 in the south.
+set column_lx [expr { $group_x + $group_width + $halo_x }]
+set senders [dict create \
+  0 [list $column_lx $north_lower $core_ux [expr { $north_upper + $sram_height }]] \
+  1 [list $column_lx $south_lower $core_ux [expr { $south_upper + $sram_height }]]]
+
+dict for {engine box} $senders {
+  set region [odb::dbRegion_create $block sender_$engine]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region sender_$engine]
+  foreach inst [$block getInsts] {
+    if { [regexp "u_eng_tx${engine}\[^0-9\]" [$inst getName]] } {
+      $group addInst $inst
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Clock generator room
