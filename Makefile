@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place timing picture model bench early ci-flow floorplan-check
+.PHONY: all synth floorplan place timing grid picture model bench early ci-flow floorplan-check
 
 all: place
 
@@ -35,6 +35,9 @@ place: $(PLACED_DEF) $(TIMING_REPORT)
 
 timing: $(TIMING_REPORT)
 	cat $(TIMING_REPORT)
+
+grid: $(GRID_REPORT)
+	tail -2 $(GRID_REPORT)
 
 PICTURE ?= $(PROJECT_DIR)/doc/placed.png
 
