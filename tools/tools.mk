@@ -76,6 +76,11 @@ $(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)re
 	mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_timing.tcl)
 
+$(FLOW_REPORTS)/grid_ir.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_grid.tcl
+	mkdir -p $(@D)
+	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_grid.tcl)
+
 FLOORPLAN_DEF = $(FLOW_DEFS)/2_floorplan.def
 PLACED_DEF    = $(FLOW_DEFS)/3_place.def
 TIMING_REPORT = $(FLOW_REPORTS)/timing_groups.rpt
+GRID_REPORT   = $(FLOW_REPORTS)/grid_ir.rpt
