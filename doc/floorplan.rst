@@ -1,0 +1,151 @@
+..
+   ==========================================================================
+   floorplan.rst    Euxenite-ESC floorplan, pad ring and power grid
+   ==========================================================================
+
+================================
+Euxenite-ESC floorplan
+================================
+
+1. Die and core
+===============
+
+The chip is one flat level in a 2,640 um square die. Each edge holds 70 um
+for the seal ring, a 70 um bond pad row and 180 um of IO cells, so the IO
+ring starts 320 um from the die edge and its corners are 180 um square. A
+side between the corners is 2,640 - 2 x 320 = 2,000 um long, which gives
+25 pad sites of 80 um.
+
+The core is fixed from the die before anything is placed. It starts 20 um
+inside the IO ring, rounded to the cell grid (0.48 um sites, 3.78 um rows),
+as the following table gives.
+
+================ =================================== ==============
+Item             Corners (um)                        Size
+================ =================================== ==============
+Die              0, 0 to 2640, 2640                  6.97 mm2
+IO ring inside   320, 320 to 2320, 2320              2,000 um
+Core             340.32, 340.20 to 2299.68, 2298.24  3.836 mm2
+================ =================================== ==============
+
+The 20 um between the IO ring and the core hold the core ring (section 4)
+and 4 um of clearance to the pads.
+
+2. Pad ring
+===========
+
+The pads follow the side table of the specification (section 8). The
+following table gives them in order, west to east on the north and south
+sides and north to south on the west and east sides.
+
+====== ===================================================================== =====
+Side   Pads in order                                                         Pads
+====== ===================================================================== =====
+North  link 0, VDD, VSS, link 1, link 2, VDD, VSS, link 3                    24
+West   link 4, VDD, VSS, link 5, link 6, VDD, VSS, link 7                    24
+East   eng0 byte 7-4, eclk0, byte 3-0, valid, IOVDD, VDD, VSS, IOVSS,        24
+       eng1 byte 7-4, eclk1, byte 3-0, valid
+South  clk, rst_n, VDD, VSS, bclk, bsync, IOVDD, IOVSS, test_mode, scan_en,  22
+       scan_in 0-3, VDD, VSS, scan_out 0-3, IOVDD, IOVSS
+====== ===================================================================== =====
+
+Each link is data bits 0 to 3 and then the slot mark. A supply pad must
+not abut another pad, so the spare length of a side (80 um on the north,
+west and east sides, 240 um on the south) is shared out as equal gaps on
+both sides of every supply pad and filled with IO fillers. An input port
+whose pad was dropped by synthesis gets its pad back under its netlist
+name.
+
+3. Macros and regions
+=====================
+
+The twelve SRAMs (416.64 x 118.78 um, pins on the bottom edge in R0) form
+two groups of two rows of three. The upper row of a group is R0 and the
+lower row MX, so both pin edges face a shared channel of 100.46 um. The
+columns are 30 um apart, so that vertical routes can pass the group. The
+positions are given in the following table.
+
+=============== ============ ============ ============= ===========================
+Row             SRAMs        y (um)       Orientation   x (um)
+=============== ============ ============ ============= ===========================
+North, upper    0, 1, 2      1738.80      R0            900.90, 1347.30, 1794.18
+North, lower    6, 7, 8      1519.56      MX            900.90, 1347.30, 1794.18
+South, upper    3, 4, 5      559.44       R0            900.90, 1347.30, 1794.18
+South, lower    9, 10, 11    340.20       MX            900.90, 1347.30, 1794.18
+=============== ============ ============ ============= ===========================
+
+Every SRAM has a 10 um halo in which no row is left. The placement regions
+of the following table hold chosen registers, and any other cell may use
+them too, except in the clock generator room.
+
+======================= ===================================== ==============================
+Region                  Extent (um)                           Holds
+======================= ===================================== ==============================
+North band              340.32, 1868.24 to 2299.68, 2298.24   registers of links 0 to 3
+West band               340.32, 340.20 to 890.32, 1868.24     registers of links 4 to 7
+Read slices             16 deep, 10 from each pin edge        4 read registers each, at
+                                                              their own A_DOUT pins
+Sender 0                2220.24, 1520.68 to 2299.68, 1858.24  ``u_eng_tx0``
+Sender 1                2220.24, 340.20 to 2299.68, 677.76    ``u_eng_tx1``
+Clock generator room    71.8 um square at the core centre     ``u_clkgen`` alone (fence)
+======================= ===================================== ==============================
+
+The band sizes follow from the receivers. Each receiver has about
+107,000 um2 of registers (1,704 scan flip-flops), so a band of four holds
+0.43 mm2 of registers and about as much again of logic and buffers. The
+north band is 1,959 x 430 um (0.84 mm2) and the west band 550 x 1,528 um
+(0.84 mm2). The west band sets the x of the SRAM groups (900.90 um), and
+the column left at the east edge (79 um) holds the transmitters. The room
+of the clock generator is sized for its cells at half density.
+
+4. Power grid
+=============
+
+The core ring and the straps run on the top metals, and signals stay on
+Metal1 to Metal5. The following table gives the grid.
+
+================= ============ ============ ============ ===============================
+Part              Layer        Width (um)   Pitch (um)   Notes
+================= ============ ============ ============ ===============================
+Core ring         TopMetal1,   5.0          --           4.0 from the core, 2.0 between
+                  TopMetal2                              VSS (inner) and VDD
+Straps            TopMetal1    3.0          75.6         vertical, offset 13.6
+Straps            TopMetal2    3.0          75.6         horizontal, offset 13.6
+Rails             Metal1       0.44         3.78         along the rows
+SRAM stripes      Metal5       1.8          24.0         across VDD!, VDDARRAY!, VSS!
+Pad straps        TopMetal1,   3.0          10.0         three for each core supply pad
+                  TopMetal2
+================= ============ ============ ============ ===============================
+
+No TopMetal2 shape is wider than 5 um, so the 5 um spacing of TM2.bR never
+applies. The grid reaches each SRAM through its Metal5 stripes, which
+cross the upright Metal4 supply pins and rise to the TopMetal1 straps.
+
+Each core supply pad is joined to its ring by three straps. VDD lands on
+the pad's TopMetal2 pin, 23.5 to 38.5 um inside the pad. VSS lands on the
+pad's TopMetal1 bus, 2 to 20 um inside the pad, over TopMetal1 on the north
+and south sides and over TopMetal2 on the west and east sides, so that it
+crosses the VDD ring on the other layer.
+
+5. Scan
+=======
+
+After the floorplan every flip-flop is swapped for its scan twin
+(``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbp_*`` where Q_N is used), with
+``scan_en`` on SCE. After global placement the flip-flops are stitched into
+four chains of equal length (to one flip-flop) along a serpentine of 40 um
+stripes. The falling-edge ECLK registers head chain 0. Each chain ends in an
+AND with ``test_mode`` that drives its ``scan_out`` pad, so ``scan_out`` is
+low in the functional mode.
+
+6. Checks
+=========
+
+``make floorplan-check`` holds the placed DEF and the settings to this
+floorplan and exits non-zero on any miss. It checks the die and core, the
+utilization (56 to 68 % of the core for cells and SRAMs), the SRAM groups,
+orientations and halos, the clock generator room, the pads on each side
+and their order, the layers of signals and supplies, TM2.bR, the pad
+straps, the supply pins of every cell and the scan chains (within 1 % of
+each other). The bad floorplan of ``tests/cases/floorplan_flipped_sram``
+must fail it.
