@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place timing grid picture model bench early ci-flow floorplan-check
+.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check
 
 all: place
 
@@ -39,6 +39,9 @@ timing: $(TIMING_REPORT)
 grid: $(GRID_REPORT)
 	tail -2 $(GRID_REPORT)
 
+congestion: $(ROUTE_REPORT)
+	head -12 $(ROUTE_REPORT)
+
 PICTURE ?= $(PROJECT_DIR)/doc/placed.png
 
 picture: $(PICTURE)
@@ -70,4 +73,4 @@ floorplan-check: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/esc_chip.toml --early $(PLACED_DEF)
 
-ci-flow: place floorplan-check picture
+ci-flow: place congestion floorplan-check picture

@@ -1,5 +1,5 @@
 # ==============================================================================
-# macros.tcl    SRAM groups and clock generator room
+# macros.tcl    SRAM placement and the floorplan regions
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -33,6 +33,8 @@ if { [lsort -integer [dict keys $srams]] != {0 1 2 3 4 5 6 7 8 9 10 11} } {
 
 # The pins are on the bottom edge in R0. In each group the upper row stays R0
 # and the lower row is MX, so both pin edges face the channel between them.
+# The north and west bands are left to the receivers, which the placer puts
+# there by itself. Fencing them in doubled the wire length.
 set sram_width   416.64
 set sram_height  118.78
 set column_gap   30.0
@@ -133,33 +135,6 @@ dict for {bank inst} $srams {
     set slice_lx $slice_ux
   }
 }
-
-# ------------------------------------------------------------------------------
-# Receiver bands
-# ------------------------------------------------------------------------------
-
-# The registers of links 0 to 3 are held in the north band and those of links
-# 4 to 7 in the west band, next to their pads. Their logic follows them.
-set north_floor [expr { $north_upper + $sram_height + $halo_y }]
-set bands [dict create \
-  north [list $core_lx $north_floor $core_ux $core_uy] \
-  west  [list $core_lx $core_ly [expr { $group_x - $halo_x }] $north_floor]]
-
-dict for {band box} $bands {
-  set region [odb::dbRegion_create $block ${band}_band]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
-  dict set bands $band [odb::dbGroup_create $region ${band}_band]
-}
-set band_members [dict create north 0 west 0]
-foreach inst [$block getInsts] {
-  if { [regexp {u_link_rx([0-9]+)[^0-9]} [$inst getName] -> link] } {
-    set band [expr { $link < 4 ? "north" : "west" }]
-    [dict get $bands $band] addInst $inst
-    dict incr band_members $band
-  }
-}
-utl::info FLW 916 "Receiver bands: [dict get $band_members north] cells north, [dict get $band_members west] west."
 
 # ------------------------------------------------------------------------------
 # Transmitters at the east pads
