@@ -80,7 +80,14 @@ $(FLOW_REPORTS)/grid_ir.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_g
 	mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_grid.tcl)
 
+# The trial route keeps the part of the log from its congestion report on.
+$(FLOW_REPORTS)/route_trial.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_route.tcl
+	mkdir -p $(@D)
+	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_route.tcl) > $@.log
+	sed -n '/Final congestion report/,$$p' $@.log > $@
+
 FLOORPLAN_DEF = $(FLOW_DEFS)/2_floorplan.def
 PLACED_DEF    = $(FLOW_DEFS)/3_place.def
 TIMING_REPORT = $(FLOW_REPORTS)/timing_groups.rpt
 GRID_REPORT   = $(FLOW_REPORTS)/grid_ir.rpt
+ROUTE_REPORT  = $(FLOW_REPORTS)/route_trial.rpt
