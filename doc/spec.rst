@@ -503,8 +503,12 @@ through one clock gate per line.
 
 Crossings between CLK, CLK2 and CLK4 are register to register and timed
 as one CLK period. A CLK4 register is read on the next CLK edge, and a CLK
-word enters CLK2 on the next CLK edge. The crossbar captures at phase 1,
-and the sequencer changes its words to the transmitters only on CLK edges
+word enters CLK2 on the next CLK edge. A CLK register read in CLK2 or CLK4
+changes only on CLK edges where that clock does not rise, so every
+transfer takes exactly one CLK period in silicon and in zero-delay
+simulation alike. The crossbar captures at phase 1, the receivers read a
+copy of the timer taken at phase 2, and the sequencer and the
+configuration change their signals to the transmitters only on CLK edges
 where CLK2 falls.
 
 Kit cells are used only behind these wrappers: ``esc_clock_gate``

@@ -1,0 +1,23 @@
+// ==========================================================================
+// esc_clock_mux.v    Clock multiplexer wrapper around the kit cell
+// ==========================================================================
+
+`default_nettype none
+
+module esc_clock_mux (
+  input  wire clk0,
+  input  wire clk1,
+  input  wire select,
+  output wire clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule
+
+`default_nettype wire
