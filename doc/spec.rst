@@ -323,12 +323,16 @@ Close
   which all three of these hold:
 
   * its samples are complete (every link is done for its superframe,
-    section 3.4, as seen by the crossbar after its writes) or the chip's
-    timer has passed frame 28 of the window's superframe (the deadline),
+    section 3.4, as seen by the crossbar after its writes, and the chip's
+    timer is at frame 2 of the window's superframe or later) or the
+    timer has passed frame 28 of that superframe (the deadline),
   * no half is draining,
   * no line-map or tone-map write is pending (section 7.2).
 
-  The drain starts in the same cycle.
+  The drain starts in the same cycle. The frame-2 condition matters only
+  at a block start where links align: a link up to one frame late is not
+  yet aligned when the window opens, and would otherwise count as done
+  and close the window empty.
 
 End
   A draining half becomes idle when its last packet word has been handed
