@@ -42,7 +42,7 @@ set core_margin      20.0
 set io_depth         320.0
 set sites_per_side   25
 set pad_pitch        80.0
-set utilization_band {0.56 0.68}
+set utilization_band {0.50 0.62}
 set sram_master      RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_rows        {north_upper {0 1 2} north_lower {6 7 8} south_upper {3 4 5} south_lower {9 10 11}}
 set signal_layers    {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -95,6 +95,8 @@ foreach inst [$block getInsts] {
 }
 result [expr { [llength $unplaced] == 0 }] "placed" "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
 
+# The chip is sized so that its placed cells and SRAMs fit 62 % of the core.
+# Far below that, the netlist has lost logic.
 set utilization [expr { $cell_area / $core_area }]
 lassign $utilization_band low high
 result [expr { $utilization >= $low && $utilization <= $high }] "utilization" \
@@ -160,6 +162,35 @@ foreach inst [$block getInsts] {
 }
 result [expr { [llength $intruders] == 0 }] "SRAM halos" \
   [format "%d cells inside a %.1f x %.1f um halo %s" [llength $intruders] [um $halo_x] [um $halo_y] [lrange $intruders 0 2]]
+
+# Receivers and transmitters by the centre of their registers: links 0 to 3
+# above the north SRAM group's floor, links 4 to 7 within 100 um of the SRAM
+# groups' west edge or west of it, each transmitter east of the groups and in
+# the half of its engine port.
+set centres [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {(u_link_rx|u_eng_tx)([0-9]+)[^0-9]} [$inst getName] -> unit number] } { continue }
+  lassign [$inst getLocation] x y
+  dict lappend centres $unit$number [list $x $y]
+}
+set north_floor [[[dict get $srams 6] getBBox] yMin]
+set groups_west [[[dict get $srams 9] getBBox] xMin]
+set groups_east [[[dict get $srams 11] getBBox] xMax]
+set die_middle  [ord::microns_to_dbu [expr { $die_side / 2 }]]
+set astray {}
+dict for {unit points} $centres {
+  set x [expr { [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] }]
+  regexp {([0-9]+)$} $unit -> number
+  if { [string match u_link_rx* $unit] } {
+    set ok [expr { $number < 4 ? $y >= $north_floor : $x <= $groups_west + [ord::microns_to_dbu 100] }]
+  } else {
+    set ok [expr { $x >= $groups_east && ($number == 0 ? $y >= $die_middle : $y < $die_middle) }]
+  }
+  if { !$ok } { lappend astray [format "%s at (%.0f, %.0f)" $unit [um $x] [um $y]] }
+}
+result [expr { [dict size $centres] == 10 && [llength $astray] == 0 }] "unit sides" \
+  "[dict size $centres] receivers and transmitters, [llength $astray] away from their pads [join $astray {, }]"
 
 # The clock generator room holds the clock generator and nothing else.
 set room_ok 0

@@ -33,8 +33,7 @@ if { [lsort -integer [dict keys $srams]] != {0 1 2 3 4 5 6 7 8 9 10 11} } {
 
 # The pins are on the bottom edge in R0. In each group the upper row stays R0
 # and the lower row is MX, so both pin edges face the channel between them.
-# The north and west bands are left to the receivers, which the placer puts
-# there by itself. Fencing them in doubled the wire length.
+# The north and west bands hold the receivers.
 set sram_width   416.64
 set sram_height  118.78
 set column_gap   30.0
@@ -134,6 +133,77 @@ dict for {bank inst} $srams {
     }
     set slice_lx $slice_ux
   }
+}
+
+# ------------------------------------------------------------------------------
+# Receivers at their pads
+# ------------------------------------------------------------------------------
+
+# Each receiver gets a region by its own pads, sized for its cells at 70 %:
+# links 0 to 3 side by side under the north edge, links 4 to 7 one above the
+# other along the west edge. A region keeps all other cells out, so it holds
+# the receiver's logic too, the fan-in cones of its registers traced back to
+# the next register or port. Cells shared by two links stay free.
+proc is_register { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [$master isPad] \
+                 || [$inst findITerm CLK] != "NULL" || [$inst findITerm GCLK] != "NULL" }]
+}
+
+set owner [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {u_link_rx([0-9]+)[^0-9]} [$inst getName] -> link] } { continue }
+  dict set owner [$inst getName] $link
+  set queue [list $inst]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } { continue }
+      foreach source [[$iterm getNet] getITerms] {
+        if { ![$source isOutputSignal] } { continue }
+        set driver [$source getInst]
+        if { [is_register $driver] } { continue }
+        set name [$driver getName]
+        if { [dict exists $owner $name] } {
+          if { [dict get $owner $name] != $link } { dict set owner $name shared }
+          continue
+        }
+        dict set owner $name $link
+        lappend queue $driver
+      }
+    }
+  }
+}
+
+set link_cells [dict create]
+set link_area  [dict create]
+dict for {name link} $owner {
+  if { $link == "shared" } { continue }
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  dict lappend link_cells $link $inst
+  dict incr link_area $link [expr { [$master getWidth] * [$master getHeight] / 1000000 }]
+}
+
+set receiver_density 0.70
+set north_share [expr { ($core_ux - $core_lx) / 4 }]
+set west_share  [expr { ($north_upper + $sram_height + $halo_y - $core_ly) / 4 }]
+dict for {link cells} $link_cells {
+  set needed [expr { [dict get $link_area $link] / $receiver_density }]
+  if { $link < 4 } {
+    set lx [expr { $core_lx + $link * $north_share }]
+    set box [list $lx [expr { $core_uy - $needed / $north_share }] [expr { $lx + $north_share }] $core_uy]
+  } else {
+    set uy [expr { $north_upper + $sram_height + $halo_y - ($link - 4) * $west_share }]
+    set box [list $core_lx [expr { $uy - $west_share }] [expr { $core_lx + $needed / $west_share }] $uy]
+  }
+  set region [odb::dbRegion_create $block receiver_$link]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region receiver_$link]
+  foreach inst $cells { $group addInst $inst }
+  utl::info FLW 916 [format "Receiver %d: %d cells, %.0f um2, region %.0f %.0f %.0f %.0f" \
+                       $link [llength $cells] [dict get $link_area $link] {*}$box]
 }
 
 # ------------------------------------------------------------------------------
