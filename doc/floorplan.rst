@@ -74,29 +74,33 @@ South, upper    3, 4, 5      559.44       R0            900.90, 1347.30, 1794.18
 South, lower    9, 10, 11    340.20       MX            900.90, 1347.30, 1794.18
 =============== ============ ============ ============= ===========================
 
-Every SRAM has a 10 um halo in which no row is left. The placement regions
-of the following table hold chosen registers, and any other cell may use
-them too, except in the clock generator room.
+Every SRAM has a 10 um halo in which no row is left. A placement region
+keeps every cell that is not its own out, so each region holds a unit
+whole. The regions are given in the following table.
 
-======================= ===================================== ==============================
+======================= ===================================== ==================================
 Region                  Extent (um)                           Holds
-======================= ===================================== ==============================
-North band              340.32, 1868.24 to 2299.68, 2298.24   registers of links 0 to 3
-West band               340.32, 340.20 to 890.32, 1868.24     registers of links 4 to 7
-Read slices             16 deep, 10 from each pin edge        4 read registers each, at
-                                                              their own A_DOUT pins
+======================= ===================================== ==================================
+Receivers 0 to 3        489.8 wide from x = 340.32, 324 deep  one link each, west to east,
+                        under the core's north edge           with the cones of its registers
+Receivers 4 to 7        414 wide from the core's west edge,   one link each, north to south,
+                        381.8 high from y = 1867.58 down      with the cones of its registers
+Read slices             16 deep, 10 from each pin edge        4 read registers each, at their
+                                                              own A_DOUT pins
 Sender 0                2220.24, 1520.68 to 2299.68, 1858.24  ``u_eng_tx0``
 Sender 1                2220.24, 340.20 to 2299.68, 677.76    ``u_eng_tx1``
-Clock generator room    71.8 um square at the core centre     ``u_clkgen`` alone (fence)
-======================= ===================================== ==============================
+Clock generator room    79 um square at the core centre       ``u_clkgen``
+======================= ===================================== ==================================
 
-The band sizes follow from the receivers. Each receiver has about
-107,000 um2 of registers (1,704 scan flip-flops), so a band of four holds
-0.43 mm2 of registers and about as much again of logic and buffers. The
-north band is 1,959 x 430 um (0.84 mm2) and the west band 550 x 1,528 um
-(0.84 mm2). The west band sets the x of the SRAM groups (900.90 um), and
-the column left at the east edge (79 um) holds the transmitters. The room
-of the clock generator is sized for its cells at half density.
+A receiver is its registers and the logic in their fan-in cones, traced
+back to the next register or port, about 110,000 um2 and 3,250 cells at
+``LINES`` = 36. Its region is sized for 70 % density, so it is 324 um deep
+in the north and 414 um wide in the west. The bands that the SRAM groups
+leave are larger (440 um in the north, 560 um in the west), and the rest
+of each band takes other logic. The west band sets the x of the SRAM
+groups (900.90 um), and the column left at the east edge (79 um) holds the
+transmitters. The room of the clock generator is sized for its cells at
+half density.
 
 4. Power grid
 =============
@@ -143,8 +147,9 @@ low in the functional mode.
 
 ``make floorplan-check`` holds the placed DEF and the settings to this
 floorplan and exits non-zero on any miss. It checks the die and core, the
-utilization (56 to 68 % of the core for cells and SRAMs), the SRAM groups,
-orientations and halos, the clock generator room, the pads on each side
+utilization (50 to 62 % of the core for cells and SRAMs), the SRAM groups,
+orientations and halos, the sides of the receivers and transmitters, the
+clock generator room, the pads on each side
 and their order, the layers of signals and supplies, TM2.bR, the pad
 straps, the supply pins of every cell and the scan chains (within 1 % of
 each other). The bad floorplan of ``tests/cases/floorplan_flipped_sram``

@@ -1,11 +1,18 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct
-standin,d8a5f5f+,place,-12.819,-22603.1,,0.096,,,89.8
-standin_strips,d8a5f5f+,place,-12.386,,,0.092,,,89.8
+standin,d8a5f5f+,place,-12.819,-22603.1,,,,,89.8
+standin_strips,d8a5f5f+,place,-12.386,,,,,,89.8
 own,0d9a5f5,floorplan failed,,,,,,,
-a_head,1323b95,place,-1.324,-14.905,-0.222,0.087,,2404406,62.7
-a_nobands,1323b95+,place,-1.273,-13.903,-0.228,0.096,,2292217,59.7
-a_nostrips,1323b95+,place,-1.307,-14.949,-0.238,0.097,,2403828,62.7
-padconnect,1323b95+,place,-1.324,-14.905,-0.222,0.087,,2404406,62.7
-b_head,e66f051,place,-1.324,-14.905,-0.222,0.087,,2404406,62.7
-c_senders,e66f051+,place,-1.015,-14.241,-0.225,0.087,,2405918,62.7
-d_slices,c3f844e,place,-0.996,-14.042,-0.229,0.087,,2405999,62.7
+a_head,1323b95,place,-1.324,-14.905,-0.222,538206,,2404406,62.7
+a_nobands,1323b95+,place,-1.273,-13.903,-0.228,0,,2292217,59.7
+a_nostrips,1323b95+,place,-1.307,-14.949,-0.238,,,2403828,62.7
+padconnect,1323b95+,place,-1.324,-14.905,-0.222,,,2404406,62.7
+b_head,e66f051,place,-1.324,-14.905,-0.222,,,2404406,62.7
+c_senders,e66f051+,place,-1.015,-14.241,-0.225,,,2405918,62.7
+d_slices,c3f844e,place,-0.996,-14.042,-0.229,,,2405999,62.7
+d_slices_route,c3f844e,global route failed,,,,586775,,,
+e_perlink,c3f844e+,place,,-14.164,,607539,,,
+f_cones,c3f844e+,place,,-14.654,,45609,,,
+g_link7,c3f844e+,place,,-13.840,,0,,,
+h_free,c3f844e+,place,-0.942,-13.834,,1,,2290522,59.7
+i_l36,41bca15,place,-1.158,-14.109,-0.226,0,,2152646,56.1
+j_snug,198317b,place,-1.439,-14.370,-0.231,0,,2179410,56.8
