@@ -41,7 +41,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=align +seed=2",
+      "+test=errors +seed=3",
+      "+test=config +seed=4",
+      "+test=softreset +seed=5",
+      "+test=rstn +seed=6",
+      "+test=contention +seed=7",
+      "+test=workload +seed=8"
     ]
   },
   "spec": "doc/spec.rst",
