@@ -16,3 +16,4 @@ g_link7,c3f844e+,place,,-13.840,,0,,,
 h_free,c3f844e+,place,-0.942,-13.834,,1,,2290522,59.7
 i_l36,41bca15,place,-1.158,-14.109,-0.226,0,,2152646,56.1
 j_snug,198317b,place,-1.439,-14.370,-0.231,0,,2179410,56.8
+base,838ce09,place,-1.439,-14.370,-0.231,0,,2179410,56.8
