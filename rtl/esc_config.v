@@ -89,7 +89,6 @@ module esc_config #(
   reg [15:0] crc_q;
   reg [27:0] fields_q;
   reg        packet_end_q;
-  reg        commit_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,10 +96,8 @@ module esc_config #(
       crc_q        <= 16'd0;
       fields_q     <= 28'd0;
       packet_end_q <= 1'b0;
-      commit_q     <= 1'b0;
     end else begin
       packet_end_q <= nibble_valid_q & (count_q == 4'd11) & ~stream_lost;
-      commit_q     <= packet_end_q & (crc_q == 16'd0);
 
       if (stream_lost) begin
         count_q <= 4'd0;
@@ -117,6 +114,13 @@ module esc_config #(
       end
     end
   end
+
+  // A nibble is taken at the phase-1 edge, so a packet always commits in
+  // phase 2 and the soft reset sequence steps on phase-3 edges, where
+  // neither CLK2 nor CLK4 rises. The reset synchronizers then see each
+  // removal one CLK period before their next edge, in silicon and in
+  // zero-delay simulation alike.
+  wire commit = packet_end_q & (crc_q == 16'd0);
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -153,7 +157,7 @@ module esc_config #(
   wire [19:0] entry_new  = tone_target ? entry_tone : entry_line;
   wire [19:0] entry_head = queue_q[read_pointer_q];
 
-  wire push = commit_q & (line_target | tone_target) & (queue_count_q != 3'd4);
+  wire push = commit & (line_target | tone_target) & (queue_count_q != 3'd4);
   wire pop  = seq_idle & (queue_count_q != 3'd0);
 
   always @(posedge clk or negedge rst_n) begin
@@ -283,7 +287,7 @@ module esc_config #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       exponent_q <= 4'd0;
-    else if (commit_q & exponent_target)
+    else if (commit & exponent_target)
       exponent_q <= data[3:0];
   end
 
@@ -302,7 +306,7 @@ module esc_config #(
 
   reg       quiet_request;
 
-  wire sequence_start = commit_q & reset_target & ~sequence_active_q;
+  wire sequence_start = commit & reset_target & ~sequence_active_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -75,11 +75,11 @@ module esc_link_rx #(
   // A card that launches timeslot 0 of its frame 0 on BCLK edge S + d has
   // that nibble in data_q from edge S + d + 1, and timeslot 1 (the second
   // mark of frame 0) from edge S + d + 2. At edge S + d + 2 this register
-  // still samples the timer value of the CLK4 cycle that began at S + d + 1,
-  // which is chip slot d + 1 counted from S. The bound -F <= d <= F is
-  // therefore met exactly when that sample lies from frame 31 slot 1 to
-  // frame 1 slot 1, and the nearest chip superframe is the next one when
-  // the sample is still in frame 31.
+  // samples the timer copy taken at the phase-2 edge of the CLK4 cycle that
+  // began at S + d + 1, which is chip slot d + 1 counted from S. The bound
+  // -F <= d <= F is therefore met exactly when that sample lies from frame
+  // 31 slot 1 to frame 1 slot 1, and the nearest chip superframe is the
+  // next one when the sample is still in frame 31.
 
   wire       timer_frame_last = (tm_frame == 5'd31);
   wire       timer_in_bound   = (timer_frame_last & (tm_slot != 6'd0))
