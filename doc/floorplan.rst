@@ -154,3 +154,13 @@ and their order, the layers of signals and supplies, TM2.bR, the pad
 straps, the supply pins of every cell and the scan chains (within 1 % of
 each other). The bad floorplan of ``tests/cases/floorplan_flipped_sram``
 must fail it.
+
+7. Placed chip
+==============
+
+The picture ``doc/placed.png`` shows the placed chip of run ``base``, with
+the registers and named cells coloured by unit: receivers green,
+unpackers yellow, crossbar cyan, banks magenta, sequencer red,
+configuration dark green and clock generator blue. The SRAMs are the
+purple blocks. Cells without a unit name (most of the logic) are not
+coloured.
