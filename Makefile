@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check
+.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check ci
 
 all: place
 
@@ -74,3 +74,12 @@ early: $(PLACED_DEF)
 	signoff run signoff/esc_chip.toml --early $(PLACED_DEF)
 
 ci-flow: place congestion floorplan-check picture
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Sign-off of sources and bench, the full-size flow as far as it goes, the
+# early sign-off, the floorplan check and the netlist proof.
+ci:
+	scripts/ci.sh

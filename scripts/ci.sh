@@ -1,0 +1,42 @@
+#!/bin/bash
+# ==============================================================================
+# ci.sh    Checks run on every landing
+# ==============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+  fi
+  tail -n 25 "$log"
+}
+
+# Sign-off of the sources and the testbench
+step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+
+# Full-size flow as far as it goes
+step synth     make synth
+step place     make place
+step floorplan make floorplan-check
+step early     make early
+step equiv     make eqv
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
