@@ -1,0 +1,80 @@
+..
+   ==========================================================================
+   design_review.rst    Review findings on the plan and their cover
+   ==========================================================================
+
+=====================================
+Euxenite-ESC design review findings
+=====================================
+
+1. Review
+=========
+
+The plan was reviewed against the requirements before design work, by
+people with no part in it, in two rounds. Each finding below is a case
+that breaks the plan as it stood. The fix is now in the specification,
+and the last column names the testbench run (``+test=NAME``), model or
+flow check that covers it. Severity S is serious and M minor.
+
+2. Findings of the first round
+==============================
+
+The first round gave the following findings.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+S1   S   At 48 lines the flip-flops, SRAMs and          The core is fixed from the die first and       first synthesis (size datasheet),
+         multiplexers need about 2.6 mm2, more than     ``LINES`` is the largest value that fits 62%   floorplan check, early sign-off
+         62% of the core that a 7 mm2 die allows
+S2   S   Four links of five pads and three supply       Two core supply pairs on the north and west    floorplan check (pads per side)
+         pairs need 26 pad sites on a side of 25        sides, the rest south and east
+S3   S   Line cards at free superframe phases let one   ``bsync`` from the chip, links aligned within  ``align``, ownership model
+         link's window w+1 samples reach a half that    one frame, a link outside the bound is out
+         still holds window w                           of alignment and its lines are invalid
+S4   S   A datapath reset loses a sample while the      Samples carry their superframe parity,         ``softreset``, ``rstn``, pipeline
+         receiver's CRC still passes, so a stale word   validity needs all four samples landed in      model
+         goes out as valid                              the half since it opened, links are ignored
+                                                        until the next block start after any reset
+S5   S   A line card one superframe late labels its     ``bsync`` marks block starts, a fragment of    ``errors``
+         tones with the wrong group                     another tone group is in error
+S6   S   Closing on the last CRC puts 976 cycles        The window closes on its last sample write,    ``workload`` (window latency figure)
+         between the last write and the first sample    the bitmap goes at the end of each packet
+S7   S   Packets of 384 samples miss the drain time     A packet carries 8L samples                    ``workload`` (drain figure)
+         below 48 lines
+S8   S   A configuration packet takes effect in the     Packets commit whole after their CRC, the      ``config``
+         middle of a window                             exponent changes between windows, map
+                                                        writes wait for the end of a drain
+M1   M   Timeslot and line numbering disagree           Line s is in timeslot s + 1                    ``config`` (first and last lines)
+M2   M   Generator, pad, hold and SRAM read budget      Budgets restated, ECLK registers in the        insertion script, sign-off timing
+         lines are wrong                                generator, SRAM read registers at the macro
+M3   M   A falling-edge register inside a chain         The falling-edge ECLK registers head their     scan shift simulation
+         shifts one bit short                           chain
+M4   M   TopMetal2 spacing is looser than the kit's     5 um beside any TopMetal2 line wider than      own TopMetal2 spacing check, DRC
+         TM2.bR rule                                    5 um over a run of 50 um
+==== === ============================================== ============================================== =====================================
+
+3. Findings of the second round
+===============================
+
+The second round gave the following findings.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+R1   S   A window's samples complete while the          A window closes only when its samples are      ``contention``, both models
+         previous window still drains, so a swap mixes  complete (or at its deadline), no half drains
+         two windows                                    and no map write waits
+R2   S   Slot marks repeat every frame, so a link 24    The slot mark is also high in timeslot 1 of    ``align``
+         cycles early looks 36 cycles late              frame 0, and the offset is measured from it
+R3   S   One idle line holds every close until the      A line counts as finished once its link's      ``contention`` (one silent line)
+         deadline, 2,700 cycles after the last write    frame 10 ends with no fragment started
+R4   S   The second packet of a window reports the      Each half keeps the exponent in force when it  ``config`` (exponent change)
+         next window's exponent                         opens, for its samples and all its headers
+R5   S   A domain reset lands around a crossing's       Outgoing crossings are held from 8 CLK cycles  ``softreset``
+         capture edge and a half-cleared word is taken  before the reset until 24 after its release,
+                                                        the transmitters go quiet on a CLK2 edge
+R6   M   After a transmit reset a port resumes in the   A transmitter discards words until the first   ``softreset``
+         middle of a packet                             word of a packet, and the gap rule lets an
+                                                        engine drop the cut one
+==== === ============================================== ============================================== =====================================
