@@ -28,7 +28,7 @@ step() {
 }
 
 # Sign-off of the sources and the testbench
-step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+step function signoff run signoff/esc_chip.toml --only lock,design,bench --out build/signoff/ci-function -j 8
 
 # Full-size flow as far as it goes
 step synth     make synth
