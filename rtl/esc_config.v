@@ -300,11 +300,14 @@ module esc_config #(
   // Cycles count from the commit: holds at 0, reset from 8 to 39, holds
   // released at 64. The outputs are registers because they reach the
   // asynchronous inputs of the reset synchronizers.
+  //
+  // The sequence starts and ends on phase-3 edges, where CLK2 falls, so
+  // quiet changes with the receive hold and the transmitters take it on
+  // the next CLK2 edge. A copy of quiet that waited for a CLK2 falling
+  // edge of its own would quieten the ports one CLK2 period late.
   reg       sequence_active_q;
   reg [5:0] sequence_count_q;
   reg [2:0] sequence_domains_q;
-
-  reg       quiet_request;
 
   wire sequence_start = commit & reset_target & ~sequence_active_q;
 
@@ -315,13 +318,13 @@ module esc_config #(
       sequence_domains_q <= 3'd0;
       soft_reset         <= 3'd0;
       hold_rx            <= 1'b0;
-      quiet_request      <= 1'b0;
+      quiet              <= 1'b0;
     end else if (sequence_start) begin
       sequence_active_q  <= 1'b1;
       sequence_count_q   <= 6'd0;
       sequence_domains_q <= data[2:0];
       hold_rx            <= data[0];
-      quiet_request      <= data[1] | data[2];
+      quiet              <= data[1] | data[2];
     end else if (sequence_active_q) begin
       sequence_count_q <= sequence_count_q + 6'd1;
       if (sequence_count_q == 6'd7)
@@ -331,19 +334,9 @@ module esc_config #(
       if (sequence_count_q == 6'd63) begin
         sequence_active_q <= 1'b0;
         hold_rx           <= 1'b0;
-        quiet_request     <= 1'b0;
+        quiet             <= 1'b0;
       end
     end
-  end
-
-  // Transmitter quiet
-  // The request moves to the output only on edges where CLK2 falls, so the
-  // transmitters never sample it on the edge where it changes.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      quiet <= 1'b0;
-    else if (!phase[0])
-      quiet <= quiet_request;
   end
 
 endmodule
