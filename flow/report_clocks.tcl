@@ -1,0 +1,161 @@
+# ==============================================================================
+# report_clocks.tcl    Clock insertion and skew against the chip targets
+# ==============================================================================
+
+source [file dirname [info script]]/read_timing.tcl
+
+set insertion_limit 3.5
+set skew_limit      0.6
+set crossing_groups {CLK4 CLK  CLK CLK2  CLK2 CLK  CLK CLK4}
+set sram_master     RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Arrivals from the clk pin
+# ------------------------------------------------------------------------------
+
+# Times count from the pad's input pin, so the board driver that the SDC puts
+# on clk is left out. Every flip-flop and SRAM of the kit samples on the
+# rising edge at its own clock pin, also where the source edge is falling.
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+  if { [get_property $pin liberty_port] != "" } { set clk_pin $pin }
+}
+set pin_arrival(rise) [get_property $clk_pin arrival_max_rise]
+set pin_arrival(fall) [get_property $clk_pin arrival_max_fall]
+
+proc latency { pin edge } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival == "" } { return "" }
+  return [expr { $arrival - $::pin_arrival($edge) }]
+}
+
+proc spread { sinks edge } {
+  set times {}
+  set untimed 0
+  foreach pin $sinks {
+    set time [latency $pin $edge]
+    if { $time == "" } { incr untimed; continue }
+    lappend times [list $time [get_full_name $pin]]
+  }
+  set times [lsort -real -index 0 $times]
+  return [list $times $untimed]
+}
+
+# ------------------------------------------------------------------------------
+# Sinks by domain
+# ------------------------------------------------------------------------------
+
+# A clock that generates others also names their registers as its own, so
+# each clock pin goes by the clock that reaches it.
+set falling [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -fall_clock $clock] {
+    dict set falling [get_full_name $pin] 1
+  }
+}
+set domains [dict create]
+foreach pin [all_registers -clock_pins] {
+  set edge [expr { [dict exists $falling [get_full_name $pin]] ? "fall" : "rise" }]
+  set master [get_property [get_property [get_property $pin instance] liberty_cell] name]
+  foreach clock [get_property $pin clocks] {
+    dict lappend domains [list [get_name $clock] $edge ""] $pin
+    if { $master == $sram_master } { dict lappend domains [list [get_name $clock] $edge SRAMs] $pin }
+  }
+}
+set rows {}
+foreach key [lsort -index 0 [dict keys $domains]] {
+  lappend rows [list {*}$key [dict get $domains $key]]
+}
+
+set output [open $::env(REPORT_FILE) w]
+puts $output "Clock insertion and skew, corner $corner, mode $mode"
+puts $output "Database [file tail $::env(ODB_FILE)], parasitics $parasitics"
+puts $output "Late arrivals with the mode's derates, from the clk pin; skew is their spread."
+puts $output ""
+puts $output [format "%-6s %-5s %-6s %6s %9s %9s %9s %9s  %s" \
+                Clock Edge Group Sinks "Root (ns)" "Min (ns)" "Max (ns)" "Skew (ns)" "Latest sink"]
+
+foreach row $rows {
+  lassign $row name edge part sinks
+  lassign [spread $sinks $edge] times untimed
+  set root 0.0
+  set clock [get_clocks $name]
+  if { [get_property $clock is_generated] } {
+    set root [latency [get_property $clock sources] $edge]
+  }
+  set earliest [lindex $times 0 0]
+  set latest   [lindex $times end 0]
+  set skew     [expr { $latest - $earliest }]
+  puts $output [format "%-6s %-5s %-6s %6d %9.3f %9.3f %9.3f %9.3f  %s" \
+                  $name $edge [expr { $part == "" ? "all" : $part }] [llength $times] $root $earliest $latest $skew [lindex $times end 1]]
+
+  set label [join [concat $name $part [expr { $edge == "fall" ? "falling edge" : "" }]]]
+  if { $untimed > 0 } {
+    result 0 "$label clocked" "$untimed clock pins get no clock arrival"
+  }
+  result [expr { $latest <= $insertion_limit }] "$label insertion" \
+    [format "%.3f to %.3f ns, limit %.1f ns" $earliest $latest $insertion_limit]
+  # The falling-edge registers are two, each its own forwarded clock, and the
+  # SRAM rows are part of their domain's spread.
+  if { $edge == "rise" && $part == "" } {
+    result [expr { $skew <= $skew_limit }] "$label skew" \
+      [format "%.3f ns over %d sinks, limit %.1f ns" $skew [llength $times] $skew_limit]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Crossing register pairs
+# ------------------------------------------------------------------------------
+
+# Scan data pins keep their setup arcs with the scan enable held low, so the
+# chain's hops between domains are counted apart and left out of the pairs.
+proc clock_pin_of { pin } {
+  set instance [get_property $pin instance]
+  return [lindex [get_pins -of_objects $instance -filter "is_register_clock == true"] 0]
+}
+
+puts $output ""
+puts $output [format "%-12s %6s %6s %9s %9s  %s" Crossing Pairs "Scan" "Min (ns)" "Max (ns)" "Widest pair (launch clock pin -> capture clock pin)"]
+
+foreach {from to} $crossing_groups {
+  if { [llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0 } { continue }
+  set group "$from to $to"
+  set pairs [dict create]
+  set scan_hops 0
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if { [string match */SCD [get_full_name [get_property $path endpoint]]] } { incr scan_hops; continue }
+    set launch  [clock_pin_of [get_property $path startpoint]]
+    if { $launch == "" } { continue }
+    set capture [get_property $path endpoint_clock_pin]
+    set key "[get_full_name $launch] [get_full_name $capture]"
+    if { [dict exists $pairs $key] } { continue }
+    dict set pairs $key [expr { [latency $capture rise] - [latency $launch rise] }]
+  }
+  if { [dict size $pairs] == 0 } {
+    puts $output [format "%-12s %6d %6d %9s %9s  %s" $group 0 $scan_hops - - "no register pair"]
+    continue
+  }
+  set sorted [lsort -real -stride 2 -index 1 [dict get $pairs]]
+  set low  [lindex $sorted 1]
+  set high [lindex $sorted end]
+  set widest [expr { abs($low) > abs($high) ? [lindex $sorted 0] : [lindex $sorted end-1] }]
+  puts $output [format "%-12s %6d %6d %9.3f %9.3f  %s" $group [dict size $pairs] $scan_hops $low $high \
+                  [join $widest " -> "]]
+  set worst [expr { max(abs($low), abs($high)) }]
+  result [expr { $worst <= $skew_limit }] "$group pair skew" \
+    [format "%.3f to %.3f ns over %d pairs, limit %.1f ns" $low $high [dict size $pairs] $skew_limit]
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+puts $output ""
+puts $output [join $verdicts "\n"]
+close $output
+
+if { $failures > 0 } {
+  puts "Clock report ($corner, $mode): $failures items failed."
+  exit 1
+}
+puts "Clock report ($corner, $mode): all items passed."
