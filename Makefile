@@ -76,6 +76,92 @@ early: $(PLACED_DEF)
 ci-flow: place congestion floorplan-check picture
 
 # ------------------------------------------------------------------------------
+# Layout reports
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-report crossing-report port-report tm2-check final-check report-cases
+
+# The reports read the routed chip with its extracted wires. REPORT_STAGE
+# picks an earlier database of the variant (4_cts, say), whose wires are then
+# estimated from the placement.
+REPORT_STAGE ?= 6_final
+REPORT_ODB    = $(FLOW_RESULTS)/$(REPORT_STAGE).odb
+REPORT_SPEF   = $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+REPORT_GDS   ?= $(FLOW_RESULTS)/6_final.gds
+FINAL_DEF     = $(FLOW_DEFS)/6_final.def
+PYTHON_EXE   ?= python3
+
+# Runs flow/$(1) once for each corner and each mode in $(2), each in a
+# session of its own, and writes $(3)_STAGE_CORNER_MODE.rpt. With $(4), an
+# edit sourced after the constraints, it runs at the slow corner only.
+REPORT_RUN = ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner EDIT_FILE=$(4) \
+             MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc REPORT_FILE=$$stem.rpt \
+             $(call LAYOUT_RUN,$(FLOW_SCRIPTS)$(1)) > $$stem.log 2>&1
+
+define REPORT_INPUTS
+	@test -f $(REPORT_ODB) || { echo "$(REPORT_ODB) is missing"; exit 1; }
+	@test -z "$(REPORT_SPEF)" -o -f "$(REPORT_SPEF)" || { echo "$(REPORT_SPEF) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+endef
+
+define TIMING_REPORTS
+	$(REPORT_INPUTS)
+	@failed=0; for corner in slow fast; do for mode in $(2); do \
+	  stem=$(FLOW_REPORTS)/$(3)_$(REPORT_STAGE)_$${corner}_$$mode; \
+	  if $(call REPORT_RUN,$(1)); then grep -h ' report (' $$stem.log; \
+	  else grep -h -E '^FAIL| report \(' $$stem.log || tail -n 5 $$stem.log; failed=1; fi; \
+	done; done; exit $$failed
+endef
+
+# Every case under tests/cases/$(2)_* holds an edit that must make flow/$(1)
+# fail on the item that its expected.txt names.
+define REPORT_CASES
+	$(REPORT_INPUTS)
+	@corner=slow; mode=func; for case in $(PROJECT_DIR)/tests/cases/$(2)_*; do \
+	  stem=$(FLOW_REPORTS)/$$(basename $$case); \
+	  if $(call REPORT_RUN,$(1),,,$$case/edit.tcl); then \
+	    echo "$$(basename $$case): the report passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$stem.rpt || \
+	    { echo "$$(basename $$case): failed, but not on the expected item"; exit 1; }; \
+	  echo "$$(basename $$case): failed as expected"; \
+	done
+endef
+
+clock-report:
+	$(call TIMING_REPORTS,report_clocks.tcl,func shift,clocks)
+
+crossing-report:
+	$(call TIMING_REPORTS,report_crossings.tcl,func,crossings)
+
+port-report:
+	$(call TIMING_REPORTS,report_ports.tcl,func shift,ports)
+
+tm2-check:
+	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	$(PYTHON_EXE) scripts/check_tm2.py $(REPORT_GDS) --report $(FLOW_REPORTS)/tm2_$(basename $(notdir $(REPORT_GDS))).rpt
+
+# The floorplan check on the routed chip, utilization included.
+final-check: $(FINAL_DEF)
+	DEF_FILE=$(FINAL_DEF) $(FLOORPLAN_CHECK)
+
+report-cases:
+	$(call REPORT_CASES,report_clocks.tcl,clocks)
+	$(call REPORT_CASES,report_crossings.tcl,crossings)
+	$(call REPORT_CASES,report_ports.tcl,ports)
+	@for case in $(PROJECT_DIR)/tests/cases/tm2_*; do \
+	  gds=$(FLOW_BUILD)/$$(basename $$case).gds; \
+	  $(PYTHON_EXE) $$case/layout.py $$gds || exit 1; \
+	  if $(PYTHON_EXE) scripts/check_tm2.py $$gds > $$gds.log; then \
+	    echo "$$(basename $$case): the check passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$gds.log || \
+	    { echo "$$(basename $$case): failed, but not on the expected item"; exit 1; }; \
+	  echo "$$(basename $$case): failed as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
