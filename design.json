@@ -43,10 +43,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=align +seed=2",
+      "+test=align +seed=9 +rotate=2",
+      "+test=align +seed=10 +rotate=4",
+      "+test=align +seed=11 +rotate=6",
       "+test=errors +seed=3",
       "+test=config +seed=4",
       "+test=softreset +seed=5",
-      "+test=rstn +seed=6",
+      "+test=rstn +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=contention +seed=7",
       "+test=workload +seed=8"
     ]
