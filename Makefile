@@ -5,7 +5,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check ci
+.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check ci \
+        scan-sim reset-sim
 
 all: place
 
@@ -68,6 +69,50 @@ floorplan-check: $(PLACED_DEF)
 	  grep -q -f $$case/expected.txt $(FLOW_BUILD)/$$(basename $$case).log || \
 	    { echo "$$(basename $$case): failed, but not on the expected item"; exit 1; }; \
 	  echo "$$(basename $$case): failed as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Simulation checks
+# ------------------------------------------------------------------------------
+
+SIM_BUILD   = $(BUILD_DIR)/simchk
+SCAN_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+STITCH_LOG ?= $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)/3_3_place_gp.log
+
+WRITE_NETLIST = ODB_FILE=$(abspath $(SCAN_ODB)) $(call LAYOUT_RUN,$(FLOW_SCRIPTS)write_netlist.tcl)
+
+# Shift through every chain of the layout's netlist, then through each broken
+# copy under tests/cases, each of which must fail.
+scan-sim:
+	@test -f $(SCAN_ODB) || { echo "SCAN FAIL: no layout database at $(SCAN_ODB)"; exit 1; }
+	@mkdir -p $(SIM_BUILD)
+	@NETLIST_FILE=$(SIM_BUILD)/scan_netlist.v $(WRITE_NETLIST) > $(SIM_BUILD)/scan_netlist.log 2>&1 || \
+	  { echo "SCAN FAIL: no netlist written, see $(SIM_BUILD)/scan_netlist.log"; exit 1; }
+	tools/scan_sim.sh $(SIM_BUILD)/scan_netlist.v $(STITCH_LOG) scan
+	@for case in $(PROJECT_DIR)/tests/cases/scan_*; do \
+	  name=$$(basename $$case); \
+	  NETLIST_FILE=$(SIM_BUILD)/$$name.v EDIT_FILE=$$case/edit.tcl $(WRITE_NETLIST) > $(SIM_BUILD)/$$name.edit.log 2>&1 || \
+	    { echo "$$name: the edit was not applied, see $(SIM_BUILD)/$$name.edit.log"; exit 1; }; \
+	  if tools/scan_sim.sh $(SIM_BUILD)/$$name.v $(STITCH_LOG) $$name > $(SIM_BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a broken chain"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(SIM_BUILD)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 'SCAN FAIL' $(SIM_BUILD)/$$name.log)"; \
+	done
+
+# Four-state run of the RTL from reset, then of each patched copy under
+# tests/cases, each of which must fail.
+reset-sim:
+	tools/reset_sim.sh
+	@for case in $(PROJECT_DIR)/tests/cases/fourstate_*; do \
+	  name=$$(basename $$case); \
+	  if tools/reset_sim.sh $$case/rtl.patch $$name > $(SIM_BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a register without reset"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(SIM_BUILD)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 'RESET FAIL' $(SIM_BUILD)/$$name.log)"; \
 	done
 
 early: $(PLACED_DEF)
