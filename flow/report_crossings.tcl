@@ -14,10 +14,21 @@ set hold_relation  [format %.3f 0.0]
 
 proc ns { seconds } { return [expr { $seconds * 1e9 }] }
 
-# Edge distance of a path: its capture edge less its launch edge.
+# Edge distance of a path: its capture edge less its launch edge. The launch
+# cycle is what the data arrival holds beyond the path's own arrival, which
+# counts from the start of its clock's cycle, a falling edge half a period on.
+set falling [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -fall_clock $clock] {
+    dict set falling [get_full_name [get_property $pin instance]] [expr { [get_property $clock period] / 2 }]
+  }
+}
+
 proc relation { path } {
-  set launch [expr { [$path data_arrival_time] - [[$path path] arrival] }]
-  set distance [ns [expr { [$path target_clk_time] - $launch }]]
+  set launch [ns [expr { [$path data_arrival_time] - [[$path path] arrival] }]]
+  set start [get_full_name [get_property [get_property $path startpoint] instance]]
+  if { [dict exists $::falling $start] } { set launch [expr { $launch + [dict get $::falling $start] }] }
+  set distance [expr { [ns [$path target_clk_time]] - $launch }]
   return [format %.3f [expr { abs($distance) < 0.0005 ? 0.0 : $distance }]]
 }
 
@@ -142,9 +153,9 @@ foreach {from to} $crossing_groups {
                     && [lsearch -exact -not -all $hold_relations $hold_relation] == {} \
                     && $delays == 0 && $untimed_count == 0 }]
   result $plain "$group constraint" \
-    [format "setup %s ns, hold %s ns, %d under set_max_delay, %d launches untimed %s, against %s and %s ns" \
-       [listed $setup_relations] [listed $hold_relations] $delays $untimed_count [lrange $untimed 0 1] \
-       $setup_relation $hold_relation]
+    [string trim [format "setup %s ns, hold %s ns against %s and %s, %d under set_max_delay, %d launches untimed %s" \
+       [listed $setup_relations] [listed $hold_relations] $setup_relation $hold_relation \
+       $delays $untimed_count [lrange $untimed 0 1]]]
   result [expr { $setup_slack != "-" && $setup_slack >= 0 && $hold_slack != "-" && $hold_slack >= 0 }] \
     "$group slack" "setup $setup_slack ns, hold $hold_slack ns"
 }
