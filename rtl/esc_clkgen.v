@@ -127,7 +127,19 @@ module esc_clkgen #(
       div_count <= div_count + 2'd1;
   end
 
-  assign phase = div_count;
+  // The divider is clocked ahead of the CLK tree, so that CLK2 and CLK4 leave
+  // the generator in step with CLK. Logic reads this copy on the tree instead,
+  // because a read of the early divider would need a hold repair on every path.
+  reg [1:0] phase_q;
+
+  always @(posedge clk or negedge rst_ctl_n) begin
+    if (!rst_ctl_n)
+      phase_q <= 2'd0;
+    else
+      phase_q <= phase_q + 2'd1;
+  end
+
+  assign phase = phase_q;
 
   // --------------------------------------------------------------------------
   // Superframe timer
@@ -142,8 +154,8 @@ module esc_clkgen #(
   reg       slot_last_q;
   reg       frame_last_q;
 
-  wire period_end = (div_count == 2'd3);
-  wire mid_period = (div_count == 2'd1);
+  wire period_end = (phase_q == 2'd3);
+  wire mid_period = (phase_q == 2'd1);
 
   // Flags settle in phase 1, long before the timer steps at phase 3.
   always @(posedge clk or negedge rst_ctl_n) begin
@@ -229,8 +241,8 @@ module esc_clkgen #(
       eclk0_q <= 1'b0;
       eclk1_q <= 1'b0;
     end else begin
-      eclk0_q <= div_count[0];
-      eclk1_q <= div_count[0];
+      eclk0_q <= phase_q[0];
+      eclk1_q <= phase_q[0];
     end
   end
 
