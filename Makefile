@@ -185,7 +185,8 @@ port-report:
 tm2-check:
 	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }
 	@mkdir -p $(FLOW_REPORTS)
-	$(PYTHON_EXE) scripts/check_tm2.py $(REPORT_GDS) --report $(FLOW_REPORTS)/tm2_$(basename $(notdir $(REPORT_GDS))).rpt
+	$(PYTHON_EXE) scripts/check_tm2.py $(REPORT_GDS) --top esc_chip \
+	  --report $(FLOW_REPORTS)/tm2_$(basename $(notdir $(REPORT_GDS))).rpt
 
 # The floorplan check on the routed chip, utilization included.
 final-check: $(FINAL_DEF)

@@ -109,15 +109,22 @@ foreach row $rows {
 # Scan data pins keep their setup arcs with the scan enable held low, so the
 # chain's hops between domains are counted apart and left out of the pairs.
 proc clock_pin_of { pin } {
-  set instance [get_property $pin instance]
-  return [lindex [get_pins -of_objects $instance -filter "is_register_clock == true"] 0]
+  if { [get_property $pin is_port] } { return "" }
+  return [lindex [get_pins -of_objects [get_property $pin instance] -filter "is_register_clock == true"] 0]
+}
+
+proc edge_of { pin } {
+  if { [dict exists $::falling [get_full_name $pin]] } { return fall }
+  return rise
 }
 
 puts $output ""
 puts $output [format "%-12s %6s %6s %9s %9s  %s" Crossing Pairs "Scan" "Min (ns)" "Max (ns)" "Widest pair (launch clock pin -> capture clock pin)"]
 
+set crossings 0
 foreach {from to} $crossing_groups {
   if { [llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0 } { continue }
+  incr crossings
   set group "$from to $to"
   set pairs [dict create]
   set scan_hops 0
@@ -129,7 +136,7 @@ foreach {from to} $crossing_groups {
     set capture [get_property $path endpoint_clock_pin]
     set key "[get_full_name $launch] [get_full_name $capture]"
     if { [dict exists $pairs $key] } { continue }
-    dict set pairs $key [expr { [latency $capture rise] - [latency $launch rise] }]
+    dict set pairs $key [expr { [latency $capture [edge_of $capture]] - [latency $launch [edge_of $launch]] }]
   }
   if { [dict size $pairs] == 0 } {
     puts $output [format "%-12s %6d %6d %9s %9s  %s" $group 0 $scan_hops - - "no register pair"]
@@ -138,12 +145,17 @@ foreach {from to} $crossing_groups {
   set sorted [lsort -real -stride 2 -index 1 [dict get $pairs]]
   set low  [lindex $sorted 1]
   set high [lindex $sorted end]
-  set widest [expr { abs($low) > abs($high) ? [lindex $sorted 0] : [lindex $sorted end-1] }]
+  set widest [lindex $sorted end-1]
+  if { abs($low) > abs($high) } { set widest [lindex $sorted 0] }
   puts $output [format "%-12s %6d %6d %9.3f %9.3f  %s" $group [dict size $pairs] $scan_hops $low $high \
                   [join $widest " -> "]]
   set worst [expr { max(abs($low), abs($high)) }]
   result [expr { $worst <= $skew_limit }] "$group pair skew" \
     [format "%.3f to %.3f ns over %d pairs, limit %.1f ns" $low $high [dict size $pairs] $skew_limit]
+}
+
+if { $crossings == 0 } {
+  puts $output "No divided clock in this mode."
 }
 
 # ------------------------------------------------------------------------------

@@ -34,9 +34,10 @@ def main():
 
     layout = db.Layout()
     layout.read(options.gds)
-    top = layout.cell(options.top) if options.top else layout.top_cell()
-    if top is None:
-        sys.exit(f"FAIL  TM2.bR  no top cell in {options.gds}")
+    tops = [layout.cell(options.top)] if options.top else layout.top_cells()
+    if len(tops) != 1 or tops[0] is None:
+        sys.exit(f"FAIL  TM2.bR  no single top cell {options.top or ''} in {options.gds}")
+    top = tops[0]
     dbu = layout.dbu
 
     def region(layer):
@@ -58,7 +59,7 @@ def main():
     lines = [f"TM2.bR on {options.gds} (top cell {top.name})",
              f"Rule: {space:.2f} um from any TopMetal2 line wider than {width:.2f} um "
              f"where they run side by side for more than {run:.1f} um",
-             f"TopMetal2 shapes: {metal.count()} merged, {wide.count()} with wide parts",
+             f"TopMetal2 shapes: {metal.count()} merged, {wide.count()} parts wider than {width:.2f} um",
              ""]
     found = []
     for pair in pairs.each():
