@@ -4,7 +4,8 @@
 
 set block [ord::get_db_block]
 
-# The resizer may have put buffers between a flop and the next one's SCD.
+# Repair may have put buffers and chains of hold delay cells between a flop
+# and the next one's SCD.
 proc scan_successor { net depth } {
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] == "SCD" } { return [$iterm getInst] }
@@ -33,7 +34,7 @@ foreach iterm [[[$block findBTerm "scan_in\[1\]"] getNet] getITerms] {
 
 set chain {}
 while { [llength $chain] < 200 } {
-  set next [scan_successor $net 4]
+  set next [scan_successor $net 100]
   if { $next == "" } { break }
   lappend chain $next
   set net [[$next findITerm Q] getNet]
