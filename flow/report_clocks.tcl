@@ -94,8 +94,7 @@ foreach row $rows {
   }
   result [expr { $latest <= $insertion_limit }] "$label insertion" \
     [format "%.3f to %.3f ns, limit %.1f ns" $earliest $latest $insertion_limit]
-  # The falling-edge registers are two, each its own forwarded clock, and the
-  # SRAM rows are part of their domain's spread.
+  # Skew over each whole rising domain
   if { $edge == "rise" && $part == "" } {
     result [expr { $skew <= $skew_limit }] "$label skew" \
       [format "%.3f ns over %d sinks, limit %.1f ns" $skew [llength $times] $skew_limit]

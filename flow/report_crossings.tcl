@@ -14,9 +14,8 @@ set hold_relation  [format %.3f 0.0]
 
 proc ns { seconds } { return [expr { $seconds * 1e9 }] }
 
-# Edge distance of a path: its capture edge less its launch edge. The launch
-# cycle is what the data arrival holds beyond the path's own arrival, which
-# counts from the start of its clock's cycle, a falling edge half a period on.
+# Capture edge less launch edge. A path's own arrival counts from the start
+# of its clock's cycle, so a falling launch adds half a period.
 set falling [dict create]
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -fall_clock $clock] {

@@ -19,8 +19,7 @@ set groups {
 
 proc ns { seconds } { return [expr { $seconds * 1e9 }] }
 
-# Latency of a clock at its own port, where the data of port paths counts
-# from. Clocks defined inside the chip have none.
+# Forwarded clock at its own port
 proc pin_latency { clock } {
   set source [get_property $clock sources]
   if { [llength $source] != 1 || ![get_property $source is_port] } { return "-" }

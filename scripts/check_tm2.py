@@ -48,9 +48,8 @@ def main():
 
     metal = region(TOPMETAL2).merged()
 
-    # As in the kit's deck: the parts of each line wider than the rule's width
-    # survive an opening by half of it, and every TopMetal2 edge is measured
-    # against them. Inductor areas are exempt.
+    # Wide parts as the kit's deck finds them, by an opening of half the
+    # rule's width. Inductor areas are exempt.
     half = round(width / 2 / dbu)
     wide = (metal - region(INDUCTOR)).sized(-half).sized(half)
     pairs = metal.separation_check(wide, round(space / dbu), False, db.Region.Euclidian,
