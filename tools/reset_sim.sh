@@ -58,7 +58,7 @@ poppy sim -f "$build/$name.f" --top esc_reset_tb -nospecify --threads "$threads"
 status=$?
 seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $began" | bc)")
 
-grep ': [0-9]* unknown samples\|^first bsync' "$log"
+grep ': [0-9]* unknown samples\|^scan_out: high\|^first bsync' "$log"
 summary=$(grep -m 1 '^RESET \(PASS\|FAIL\)' "$log")
 if [ "$status" -eq 0 ] && [[ "$summary" == "RESET PASS"* ]]; then
   echo "$summary, $seconds s"
