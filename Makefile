@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place timing grid congestion picture model bench early ci-flow floorplan-check ci \
+.PHONY: all synth floorplan place cts route final timing grid congestion picture model bench early ci-flow floorplan-check ci \
         scan-sim reset-sim
 
 all: place
@@ -33,6 +33,12 @@ OPENROAD ?= openroad
 floorplan: $(FLOORPLAN_DEF)
 
 place: $(PLACED_DEF) $(TIMING_REPORT)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_RESULTS)/6_final.gds
 
 timing: $(TIMING_REPORT)
 	cat $(TIMING_REPORT)

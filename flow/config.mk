@@ -65,9 +65,20 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the tree's leaves as well.
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# The kit's fanout limit of 8 binds the tree's leaves as well. CTS_ARGS
+# replaces the flow's own tree options, so they are repeated here.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+
+# The trunk, the roots at the generator and the gated branches are set up
+# ahead of the tree builder, and the trees are balanced after it.
+export PRE_CTS_TCL  = $(FLOW_DIR)/clock_roots.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Timing is repaired after the balance, with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+# Hold into the SRAMs needs more than the default margin.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ------------------------------------------------------------------------------
@@ -76,6 +87,13 @@ export HOLD_SLACK_MARGIN = 0.1
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The layer adjustments are set only at the route stage, because the placer
+# reads those of the floorplan and would spread the cells differently.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Decap cells break M1.b beside some cells, so only fill cells are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,155 @@
+# ==============================================================================
+# clock_roots.tcl    Clock trunk and tree roots at the generator
+# ==============================================================================
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clkgen u_core/u_clkgen
+
+proc place_near { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Trunk from the clk pad
+# ------------------------------------------------------------------------------
+
+# The pad sits on the south side and the generator at the centre. The trunk
+# is a chain of strong buffers about 300 um apart, kept as built, so that the
+# tree builder starts its trees at the generator and not at the pad.
+set pad_term  [[$block findInst pad_clk/u_cell] findITerm p2c]
+set pad_net   [$pad_term getNet]
+set clk_mux   [$block findInst $clkgen/u_clk_mux/u_cell]
+lassign [$pad_term getAvgXY] - pad_x pad_y
+lassign [$clk_mux getLocation] mux_x mux_y
+
+set trunk_length [expr { abs($mux_x - $pad_x) + abs($mux_y - $pad_y) }]
+set trunk_count  [expr { max(2, int(ceil($trunk_length / 300000.0))) }]
+
+$pad_term disconnect
+set previous [odb::dbNet_create $block clk_trunk_0]
+$pad_term connect $previous
+for {set index 1} {$index <= $trunk_count} {incr index} {
+  set buffer [odb::dbInst_create $block $buffer_master clk_trunk_buf_$index]
+  [$buffer findITerm A] connect $previous
+  if { $index == $trunk_count } {
+    set previous $pad_net
+  } else {
+    set previous [odb::dbNet_create $block clk_trunk_$index]
+  }
+  [$buffer findITerm X] connect $previous
+
+  # Along y first, then along x, inside the core.
+  set share [expr { double($index) / $trunk_count }]
+  set step  [expr { $share * $trunk_length }]
+  set rise  [expr { abs($mux_y - $pad_y) }]
+  if { $step <= $rise } {
+    place_near $buffer $pad_x [expr { $pad_y + ($mux_y > $pad_y ? 1 : -1) * $step }]
+  } else {
+    place_near $buffer [expr { $pad_x + ($mux_x > $pad_x ? 1 : -1) * ($step - $rise) }] $mux_y
+  }
+  $buffer setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if { [string match clk_trunk_* [$net getName]] } { $net setDoNotTouch 1 }
+}
+utl::info FLW 940 "Clock trunk: $trunk_count buffers over [expr { $trunk_length / 1000 }] um."
+
+# ------------------------------------------------------------------------------
+# CLK root
+# ------------------------------------------------------------------------------
+
+# The divider registers stay on the mux output itself, ahead of the CLK
+# tree, because CLK2 and CLK4 start at the divider and would otherwise be
+# late by a whole tree. A root buffer takes every other CLK load.
+set clk_net  [[$clk_mux findITerm X] getNet]
+set clk_root [odb::dbNet_create $block clk_root]
+set root_buffer [odb::dbInst_create $block $buffer_master clk_root_buf]
+foreach term [$clk_net getITerms] {
+  set inst [$term getInst]
+  if { $inst == $clk_mux } { continue }
+  # Database names escape the hierarchy separators.
+  if { [string match {*u_clkgen*div_count*} [$inst getName]] } { continue }
+  $term disconnect
+  $term connect $clk_root
+}
+[$root_buffer findITerm A] connect $clk_net
+[$root_buffer findITerm X] connect $clk_root
+place_near $root_buffer $mux_x [expr { $mux_y + 10000 }]
+$root_buffer setDoNotTouch 1
+
+# ------------------------------------------------------------------------------
+# Divided clocks
+# ------------------------------------------------------------------------------
+
+# Synthesis and placement treat the divider's inverters as logic, so they
+# may sit far from the generator behind repair buffers. Each clock mux gets
+# an inverter of its own beside it, straight from its divider bit.
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+foreach { mux bit } {u_clk2_mux 0 u_clk4_mux 1} {
+  set divider {}
+  foreach inst [$block getInsts] {
+    if { [regexp {u_clkgen.*div_count\\?\[(\d)} [$inst getName] - found] && $found == $bit } {
+      set divider $inst
+    }
+  }
+  if { $divider eq "" } { utl::error FLW 943 "No divider register for bit $bit." }
+  set mux_inst [$block findInst $clkgen/$mux/u_cell]
+  set divided  [odb::dbNet_create $block ${mux}_divided]
+  set inverter [odb::dbInst_create $block $inverter_master ${mux}_divided_inv]
+  [$inverter findITerm A] connect [[$divider findITerm Q] getNet]
+  [$inverter findITerm Y] connect $divided
+  [$mux_inst findITerm A0] disconnect
+  [$mux_inst findITerm A0] connect $divided
+  lassign [$mux_inst getLocation] x y
+  place_near $inverter $x [expr { $y - 3780 }]
+  $inverter setDoNotTouch 1
+  $divided setDoNotTouch 1
+}
+
+# ------------------------------------------------------------------------------
+# CLK2 root
+# ------------------------------------------------------------------------------
+
+# CLK2 gets a root buffer of its own as well, so that its tree can be
+# delayed ahead of that buffer once the trees stand.
+set clk2_mux  [$block findInst $clkgen/u_clk2_mux/u_cell]
+set clk2_net  [[$clk2_mux findITerm X] getNet]
+set clk2_root [odb::dbNet_create $block clk2_root]
+set root2_buffer [odb::dbInst_create $block $buffer_master clk2_root_buf]
+foreach term [$clk2_net getITerms] {
+  if { [$term getInst] == $clk2_mux } { continue }
+  $term disconnect
+  $term connect $clk2_root
+}
+[$root2_buffer findITerm A] connect $clk2_net
+[$root2_buffer findITerm X] connect $clk2_root
+lassign [$clk2_mux getLocation] mux2_x mux2_y
+place_near $root2_buffer $mux2_x [expr { $mux2_y + 10000 }]
+$root2_buffer setDoNotTouch 1
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# Every clock gate's output gets a small tree first. The domain trees are
+# built afterwards on the three roots alone, and the builder then counts the
+# delay behind each gate when it balances them.
+set gate_nets {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated != "NULL" && [$gated getNet] != "NULL" } {
+    lappend gate_nets [[$gated getNet] getName]
+  }
+}
+utl::info FLW 941 "Clock gate trees on [llength $gate_nets] nets."
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gate_nets
+
+# ------------------------------------------------------------------------------
+# Domain roots
+# ------------------------------------------------------------------------------
+
+set clk4_net  [[[$block findInst $clkgen/u_clk4_mux/u_cell] findITerm X] getNet]
+set root_nets [list clk_root clk2_root [$clk4_net getName]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $root_nets]]
