@@ -40,6 +40,8 @@ LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_S
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
                     macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl)
+CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl)
+GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -64,6 +66,21 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(FLOW_MAKE) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_HOOKS)
+	$(FLOW_MAKE) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) do-gds
 
 # OpenROAD cannot read the router's databases, so every stage is also saved
 # as DEF.
