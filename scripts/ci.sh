@@ -27,8 +27,8 @@ step() {
   tail -n 25 "$log"
 }
 
-# Sign-off of the sources and the testbench
-step function signoff run signoff/esc_chip.toml --only lock,design,bench --out build/signoff/ci-function -j 8
+# Sign-off of the sources, the testbench, its mutants and its coverage
+step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
 # Full-size flow as far as it goes
 step synth     make synth
