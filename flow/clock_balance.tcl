@@ -1,14 +1,16 @@
 # ==============================================================================
-# clock_balance.tcl    Delay CLK and CLK2 roots to meet CLK4
+# clock_balance.tcl    Delay spokes and roots to one arrival
 # ==============================================================================
 
-# CLK4 comes out of the divider and reaches the receivers at the pad ring,
-# so its tree is the latest. CLK and CLK2 are delayed ahead of their root
-# buffers until their median register arrives with CLK4's, so that the
-# crossings between them see little skew.
-set block       [ord::get_db_block]
-set delay_cell  [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set clkgen      u_core/u_clkgen
+# The receivers lie at different distances from the generator, so the
+# shorter CLK4 spokes are delayed until every receiver's median register
+# arrives with the latest one. CLK and CLK2 are then delayed ahead of their
+# root buffers to the CLK4 median, so that the crossings see little skew.
+set block  [ord::get_db_block]
+set clkgen u_core/u_clkgen
+
+# Coarse to fine, each is added while it does not overshoot.
+set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
 proc median_arrival { pins } {
   set values {}
@@ -29,63 +31,86 @@ proc domain_pins { clock_name } {
   return $pins
 }
 
-set clk4_pins [domain_pins CLK4]
-set clk2_pins [domain_pins CLK2]
-set clk4_set  [dict create]
-foreach pin [concat $clk4_pins $clk2_pins] { dict set clk4_set [get_full_name $pin] 1 }
-set clk_pins {}
-foreach pin [domain_pins CLK] {
-  if { ![dict exists $clk4_set [get_full_name $pin]] } { lappend clk_pins $pin }
-}
-
-estimate_parasitics -placement
-set target [median_arrival $clk4_pins]
-utl::info FLW 950 "CLK4 median arrival [format %.3f $target] ns over [llength $clk4_pins] registers."
-
-# ------------------------------------------------------------------------------
-# Delay chains
-# ------------------------------------------------------------------------------
-
-foreach { name root_buffer pins } [list CLK clk_root_buf $clk_pins CLK2 clk2_root_buf $clk2_pins] {
+# Puts delay cells ahead of a root buffer until its pins' median arrival
+# reaches the target, and returns the median reached.
+proc delay_root { root_buffer pins target } {
+  set block  [ord::get_db_block]
   set buffer [$block findInst $root_buffer]
   lassign [$buffer getLocation] x y
   set median [median_arrival $pins]
-  set before $median
-  set stages 0
-  set chain_cells {}
-  while { $median < $target - 0.05 && $stages < 40 } {
-    set input [[$buffer findITerm A] getNet]
-    set stage [odb::dbInst_create $block $delay_cell ${root_buffer}_delay_$stages]
-    set wire  [odb::dbNet_create $block ${root_buffer}_delay_$stages]
-    $buffer setDoNotTouch 0
-    [$buffer findITerm A] disconnect
-    [$stage findITerm A] connect $input
-    [$stage findITerm X] connect $wire
-    [$buffer findITerm A] connect $wire
-    $buffer setDoNotTouch 1
-    $stage setLocation $x [expr { $y - 3780 * ($stages + 1) }]
-    $stage setPlacementStatus PLACED
-    lappend chain_cells $stage $wire
-    incr stages
-    estimate_parasitics -placement
-    set last $median
-    set median [median_arrival $pins]
-
-    # A stage that overshoots by more than it helps is taken back.
-    if { $median > $target && $median - $target > $target - $last } {
-      set chain_cells [lrange $chain_cells 0 end-2]
+  set added  {}
+  foreach cell $::delay_cells {
+    set master [[ord::get_db] findMaster $cell]
+    while { $median < $target - 0.02 && [llength $added] < 40 } {
+      set index [llength $added]
+      set input [[$buffer findITerm A] getNet]
+      set stage [odb::dbInst_create $block $master ${root_buffer}_delay_$index]
+      set wire  [odb::dbNet_create $block ${root_buffer}_delay_$index]
       $buffer setDoNotTouch 0
       [$buffer findITerm A] disconnect
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $wire
-      [$buffer findITerm A] connect $input
-      $buffer setDoNotTouch 1
+      [$stage findITerm A] connect $input
+      [$stage findITerm X] connect $wire
+      [$buffer findITerm A] connect $wire
+      $stage setLocation $x [expr { $y - 3780 * ($index + 1) }]
+      $stage setPlacementStatus PLACED
       estimate_parasitics -placement
-      set median [median_arrival $pins]
-      incr stages -1
-      break
+      set reached [median_arrival $pins]
+
+      # A cell that overshoots is taken out, and the next finer one tried.
+      if { $reached > $target + 0.02 } {
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $wire
+        [$buffer findITerm A] connect $input
+        $buffer setDoNotTouch 1
+        estimate_parasitics -placement
+        break
+      }
+      $buffer setDoNotTouch 1
+      lappend added $stage $wire
+      set median $reached
     }
   }
-  foreach object $chain_cells { $object setDoNotTouch 1 }
-  utl::info FLW 951 "$name median arrival [format %.3f $before] to [format %.3f $median] ns by $stages delay cells."
+  foreach object $added { $object setDoNotTouch 1 }
+  utl::info FLW 951 [format "%s: median arrival %.3f ns, target %.3f ns, %d delay cells." \
+                       $root_buffer $median $target [expr { [llength $added] / 2 }]]
+  return $median
 }
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# CLK4 spokes
+# ------------------------------------------------------------------------------
+
+set clk4_pins [domain_pins CLK4]
+set spokes [dict create]
+foreach pin $clk4_pins {
+  if { [regexp {u_(link_rx|unpack)(\d+)/} [get_full_name $pin] - - link] } {
+    dict lappend spokes $link $pin
+  }
+}
+set latest 0.0
+dict for {link pins} $spokes {
+  set latest [expr { max($latest, [median_arrival $pins]) }]
+}
+dict for {link pins} $spokes {
+  delay_root clk4_spoke_${link}_buf_1 $pins $latest
+}
+
+# ------------------------------------------------------------------------------
+# CLK and CLK2 roots
+# ------------------------------------------------------------------------------
+
+set clk2_pins [domain_pins CLK2]
+set divided   [dict create]
+foreach pin [concat $clk4_pins $clk2_pins] { dict set divided [get_full_name $pin] 1 }
+set clk_pins {}
+foreach pin [domain_pins CLK] {
+  if { ![dict exists $divided [get_full_name $pin]] } { lappend clk_pins $pin }
+}
+
+set target [median_arrival $clk4_pins]
+utl::info FLW 950 [format "CLK4 median arrival %.3f ns over %d registers." $target [llength $clk4_pins]]
+delay_root clk_root_buf  $clk_pins  $target
+delay_root clk2_root_buf $clk2_pins $target

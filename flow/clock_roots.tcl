@@ -12,6 +12,19 @@ proc place_near { inst x y } {
 }
 
 # ------------------------------------------------------------------------------
+# Regions released
+# ------------------------------------------------------------------------------
+
+# The regions have placed the receivers, the transmitters and the SRAM read
+# registers. From the tree on they are released, because tree and repair
+# buffers join no group: the legalizer would push them, and every cell near
+# them, out of the fences.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] { $group removeInst $inst }
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# ------------------------------------------------------------------------------
 # Trunk from the clk pad
 # ------------------------------------------------------------------------------
 
@@ -130,6 +143,79 @@ place_near $root2_buffer $mux2_x [expr { $mux2_y + 10000 }]
 $root2_buffer setDoNotTouch 1
 
 # ------------------------------------------------------------------------------
+# CLK4 root and spokes to the receivers
+# ------------------------------------------------------------------------------
+
+# Each receiver lies beside its pads, up to 1.4 mm from the generator. A
+# spoke of strong buffers carries CLK4 from a root buffer to the middle of
+# each receiver's loads, and the tree builder starts a local tree there.
+# Every spoke has as many stages as the longest, so that they start close
+# in delay; the last of it is balanced once the trees stand.
+set clk4_mux  [$block findInst $clkgen/u_clk4_mux/u_cell]
+set clk4_net  [[$clk4_mux findITerm X] getNet]
+set clk4_root [odb::dbNet_create $block clk4_root]
+set root4_buffer [odb::dbInst_create $block $buffer_master clk4_root_buf]
+foreach term [$clk4_net getITerms] {
+  if { [$term getInst] == $clk4_mux } { continue }
+  $term disconnect
+  $term connect $clk4_root
+}
+[$root4_buffer findITerm A] connect $clk4_net
+[$root4_buffer findITerm X] connect $clk4_root
+lassign [$clk4_mux getLocation] mux4_x mux4_y
+place_near $root4_buffer $mux4_x [expr { $mux4_y - 10000 }]
+$root4_buffer setDoNotTouch 1
+
+array set spoke_terms {}
+foreach term [$clk4_root getITerms] {
+  if { [regexp {u_(link_rx|unpack)(\d+)} [[$term getInst] getName] - - link] } {
+    lappend spoke_terms($link) $term
+  }
+}
+set spoke_ends [dict create]
+set spoke_stages 1
+foreach link [array names spoke_terms] {
+  set sum_x 0
+  set sum_y 0
+  foreach term $spoke_terms($link) {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $spoke_terms($link)]
+  set end_x [expr { $sum_x / $count }]
+  set end_y [expr { $sum_y / $count }]
+  dict set spoke_ends $link [list $end_x $end_y]
+  set length [expr { abs($end_x - $mux4_x) + abs($end_y - $mux4_y) }]
+  set spoke_stages [expr { max($spoke_stages, int(ceil($length / 300000.0))) }]
+}
+
+set spoke_nets {}
+set spoke_wires {}
+foreach link [lsort -integer [array names spoke_terms]] {
+  lassign [dict get $spoke_ends $link] end_x end_y
+  set previous $clk4_root
+  for {set index 1} {$index <= $spoke_stages} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master clk4_spoke_${link}_buf_$index]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block clk4_spoke_${link}_$index]
+    [$buffer findITerm X] connect $previous
+    set share [expr { double($index) / $spoke_stages }]
+    place_near $buffer [expr { $mux4_x + $share * ($end_x - $mux4_x) }] \
+                       [expr { $mux4_y + $share * ($end_y - $mux4_y) }]
+    $buffer setDoNotTouch 1
+    if { $index < $spoke_stages } { lappend spoke_wires $previous }
+  }
+  foreach term $spoke_terms($link) {
+    $term disconnect
+    $term connect $previous
+  }
+  lappend spoke_nets [$previous getName]
+}
+foreach net $spoke_wires { $net setDoNotTouch 1 }
+utl::info FLW 942 "CLK4 spokes: [llength $spoke_nets] of $spoke_stages buffers each."
+
+# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
 
@@ -150,6 +236,8 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gate_nets
 # Domain roots
 # ------------------------------------------------------------------------------
 
-set clk4_net  [[[$block findInst $clkgen/u_clk4_mux/u_cell] findITerm X] getNet]
-set root_nets [list clk_root clk2_root [$clk4_net getName]]
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $root_nets]]
+set root_nets [concat clk_root clk2_root $spoke_nets]
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $root_nets
+
+# The flow's own call keeps these trees.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -keep_tree]

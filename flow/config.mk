@@ -66,8 +66,11 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree's leaves as well. CTS_ARGS
-# replaces the flow's own tree options, so they are repeated here.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+# replaces the flow's own tree options, so they are repeated here. The
+# flow clones every inverter of a standing tree next to each register, so
+# the trees are built from buffers alone.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.25 \
+                  -apply_ndr none -no_inverters
 
 # The trunk, the roots at the generator and the gated branches are set up
 # ahead of the tree builder, and the trees are balanced after it.

@@ -9,7 +9,7 @@ patience = 3
 [files]
 synth = "build/synth/esc_chip.v"
 def   = "build/flow/results/ihp-sg13g2/esc_chip/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/esc_chip/base/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/esc_chip/base/esc_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad library beside the standard cells
