@@ -80,6 +80,19 @@ placement was being rebuilt, and the stitch report read then gave chain 2
 as 4660 flops. Chain 2 failed (the one returned after 4661 clocks), as it
 must when a netlist and a stitch report of different runs are paired.
 
+For comparison, the netlist of the trial tree was also run in Icarus
+Verilog 13, with the same models and bench, on one thread. It took 20
+minutes and lost bits behind the tree, so it is not used. A flop behind
+more clock buffers took its scan input after the flop before it had
+already changed, and the single one came back early on every chain, as
+the following lines show.
+
+::
+
+   chain 0: length 4661, one returned after 4376 clocks, 18668 bits checked, 4808 wrong, 0 unknown
+   chain 3: length 4661, one returned after 4076 clocks, 18668 bits checked, 4986 wrong, 0 unknown
+   SCAN FAIL: 4 chains, lengths 4661 4661 4661 4661, 74672 bits checked, 17270 wrong, 23329 clocks, 0 unknown
+
 3. Bad input
 ============
 
