@@ -82,10 +82,10 @@ must when a netlist and a stitch report of different runs are paired.
 
 For comparison, the netlist of the trial tree was also run in Icarus
 Verilog 13, with the same models and bench, on one thread. It took 20
-minutes and lost bits behind the tree, so it is not used. A flop behind
-more clock buffers took its scan input after the flop before it had
-already changed, and the single one came back early on every chain, as
-the following lines show.
+minutes and lost bits behind the tree, so it is not used. The single one
+came back early on every chain, as it does when a flop behind more clock
+buffers takes its scan input after the flop before it has already
+changed. The following lines are from that run.
 
 ::
 
