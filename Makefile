@@ -38,12 +38,12 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-final: $(CHIP_GDS)
-
 # The seal ring comes from the kit's own generator and takes the die's
 # outline, 2,640 um square, into the merged GDS.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_GDS    = $(FLOW_RESULTS)/esc_chip.gds
+
+final: $(CHIP_GDS)
 
 $(CHIP_GDS): $(FLOW_RESULTS)/6_final.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
