@@ -76,14 +76,17 @@ set via_tall [find_via $block $stub_width 5.0]
 # Free positions
 # ------------------------------------------------------------------------------
 
-# A strap may not come within the layer's spacing of another net's shape.
+# The layer's spacing holds between shapes of one net as well. A strap must
+# overlap a shape of its own net, so that they merge, or keep clear of it.
 proc clear_of { block net_name layer lx ly ux uy } {
   set space [dbu 2.0]
-  foreach other {VDD VSS} {
-    if { $other == $net_name } { continue }
-    foreach swire [[$block findNet $other] getSWires] {
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
       foreach shape [$swire getWires] {
         if { [$shape isVia] || [[$shape getTechLayer] getName] != $layer } { continue }
+        set overlaps [expr { [$shape xMax] > $lx && [$shape xMin] < $ux \
+                               && [$shape yMax] > $ly && [$shape yMin] < $uy }]
+        if { $overlaps && $net == $net_name } { continue }
         if { [$shape xMax] + $space > $lx && [$shape xMin] - $space < $ux \
                && [$shape yMax] + $space > $ly && [$shape yMin] - $space < $uy } { return 0 }
       }
