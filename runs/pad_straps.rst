@@ -50,9 +50,52 @@ b_head       e66f051   14 of 14        all items passed
    PASS  supply pads joined     14 of 14 core supply pads reach the ring
    PASS  TopMetal2 spacing      0 pairs closer than 5 um beside a wide shape
 
-4. Open
+4. TopMetal spacing at the east VSS pad
+=======================================
+
+The TopMetal2 table of the kit's DRC deck found three TM2.b edge pairs
+1.0 um apart (rule 2.0 um) at x 2302 to 2310 um, y 1258.5 to 1259.5 um. The
+middle strap of ``pad_vss_e0`` (y 1255.5 to 1258.5 um) ran from the
+VSS ring to the pad 1 um below a VSS core stripe of TopMetal2 (y 1259.5 to
+1262.5 um), which ends on the same ring. The free-position test of the
+strap script looked only at the other net's shapes, but the spacing rules
+hold within a net as well.
+
+The test now takes the shapes of both nets on the strap's layer. A shape of
+the strap's own net may overlap the strap, since the two merge. Otherwise
+it must keep 2 um. The strap moved from 15 um below the pad centre to 5 um
+above it (y 1275.5 to 1278.5 um). No other shape changed in the DEF.
+
+Both runs were floorplans of variant ``pads`` merged with the kit's cell,
+IO, bond pad and SRAM layouts by the flow's DEF-to-GDS step. Only the deck's
+``topmetal1`` and ``topmetal2`` tables ran, on four threads. The following
+table compares the two runs.
+
+============================= ================= =================
+Item                          Before            After
+============================= ================= =================
+TM2.b edge pairs (deck)       3                 0
+TopMetal1 rules (deck)        0                 0
+Straps, by side (N S W E)     12 12 12 6        12 12 12 6
+Straps with a space marker    1 (east)          0
+TM2.bR check                  pass              pass
+Supply pads joined            14 of 14          14 of 14
+============================= ================= =================
+
+::
+
+   Violated rules are : {'TM2.b'}
+   edge-pair: (2303.68,1258.5;2310.412,1258.5)|(2308.68,1259.5;2301.948,1259.5)
+   edge-pair: (2304.25,1258.5;2308.11,1258.5)|(2308.68,1259.5;2302.518,1259.5)
+   edge-pair: (2303.68,1258.5;2309.842,1258.5)|(2308.11,1259.5;2304.25,1259.5)
+
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+   PASS  TM2.bR  no TopMetal2 edge within 5.00 um of a wide line over 50.0 um
+
+5. Open
 =======
 
-The straps have not been through the kit's DRC deck, which needs the GDS
-of a routed chip. Spacing to other nets was kept at 2 um on both top
-metals by the script itself.
+The deck has run only on the floorplan GDS, so the straps are still to be
+checked on the routed chip together with the signal wires. The floorplan
+check on the floorplan DEF fails its placement and scan items there, as an
+unplaced floorplan must. Its grid items pass.
