@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place cts route final timing grid congestion picture model bench early ci-flow floorplan-check ci \
+.PHONY: all synth floorplan place cts route final routed-picture timing grid congestion picture model bench early ci-flow floorplan-check ci \
         scan-sim reset-sim
 
 all: place
@@ -62,6 +62,14 @@ congestion: $(ROUTE_REPORT)
 PICTURE ?= $(PROJECT_DIR)/doc/placed.png
 
 picture: $(PICTURE)
+
+ROUTED_PICTURE ?= $(PROJECT_DIR)/doc/routed.png
+
+routed-picture: $(ROUTED_PICTURE)
+
+# The routed picture is drawn from the chip GDS, seal ring included.
+$(ROUTED_PICTURE): $(CHIP_GDS) $(PROJECT_DIR)/flow/gds_picture.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@
 
 $(PICTURE): $(PLACED_DEF) $(PROJECT_DIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(FLOW_CONFIG) DEF_FILE=$(PLACED_DEF) \

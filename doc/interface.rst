@@ -11,8 +11,9 @@ Euxenite-ESC ports and registers
 ========
 
 Every signal port has its own pad cell. Inputs use ``sg13g2_IOPadIn`` and
-outputs ``sg13g2_IOPadOut16mA``. The ports are listed in the following
-table.
+outputs ``sg13g2_IOPadOut30mA``, the strongest output pad of the kit, so
+that the 10 pF board load is driven within the port budgets. The ports are
+listed in the following table.
 
 ================= === ===== ====== ================ ===========================================
 Port              Dir Width Side   Timed against    Function

@@ -45,7 +45,7 @@ proc delay_root { root_buffer pins target } {
       set index [llength $added]
       set input [[$buffer findITerm A] getNet]
       set stage [odb::dbInst_create $block $master ${root_buffer}_delay_$index]
-      set wire  [odb::dbNet_create $block ${root_buffer}_delay_$index]
+      set wire  [odb::dbNet_create $block ${root_buffer}_delay_net_$index]
       $buffer setDoNotTouch 0
       [$buffer findITerm A] disconnect
       [$stage findITerm A] connect $input
@@ -77,6 +77,51 @@ proc delay_root { root_buffer pins target } {
   return $median
 }
 
+# ------------------------------------------------------------------------------
+# Fanout at the roots
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds for the roots set up ahead of the tree
+# builder too. A root with more loads gets a level of buffers, each taking
+# a group of neighbouring loads.
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk(2|4)?_(root|local)_buf$|^clk4_spoke_\d+_buf_\d+$} [$inst getName]] } { continue }
+  set net   [[$inst findITerm X] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if { [$term getInst] == $inst } { continue }
+    lassign [$term getAvgXY] - x y
+    lappend loads [list $x $y $term]
+  }
+  if { [llength $loads] <= 8 } { continue }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr { int(ceil([llength $loads] / 8.0)) }]
+  set size   [expr { int(ceil(double([llength $loads]) / $groups)) }]
+  $net setDoNotTouch 0
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set name    [$inst getName]_split_$group
+    set buffer  [odb::dbInst_create $block $split_master $name]
+    set wire    [odb::dbNet_create $block ${name}_net]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y term
+      incr sum_x $x
+      incr sum_y $y
+      $term disconnect
+      $term connect $wire
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $wire
+    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+  utl::info FLW 952 "[$inst getName]: [llength $loads] loads split over $groups buffers."
+}
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -85,9 +130,12 @@ estimate_parasitics -placement
 
 set clk4_pins [domain_pins CLK4]
 set spokes [dict create]
+set local_pins {}
 foreach pin $clk4_pins {
   if { [regexp {u_(link_rx|unpack)(\d+)/} [get_full_name $pin] - - link] } {
     dict lappend spokes $link $pin
+  } else {
+    lappend local_pins $pin
   }
 }
 set latest 0.0
@@ -96,6 +144,9 @@ dict for {link pins} $spokes {
 }
 dict for {link pins} $spokes {
   delay_root clk4_spoke_${link}_buf_1 $pins $latest
+}
+if { [llength $local_pins] > 0 } {
+  delay_root clk4_local_buf $local_pins $latest
 }
 
 # ------------------------------------------------------------------------------
@@ -114,3 +165,13 @@ set target [median_arrival $clk4_pins]
 utl::info FLW 950 [format "CLK4 median arrival %.3f ns over %d registers." $target [llength $clk4_pins]]
 delay_root clk_root_buf  $clk_pins  $target
 delay_root clk2_root_buf $clk2_pins $target
+
+# The port registers follow the CLK tree, by the bsync register's rising
+# clock pin; the ECLK registers sit one inverter behind it.
+set port_pins {}
+foreach pin $clk_pins {
+  if { [string match *u_clkgen/bsync* [get_full_name $pin]] } { lappend port_pins $pin }
+}
+if { [llength $port_pins] > 0 } {
+  delay_root clk_port_buf $port_pins [median_arrival $clk_pins]
+}

@@ -93,6 +93,47 @@ place_near $root_buffer $mux_x [expr { $mux_y + 10000 }]
 $root_buffer setDoNotTouch 1
 
 # ------------------------------------------------------------------------------
+# CLK port registers
+# ------------------------------------------------------------------------------
+
+# The bsync register and the two ECLK registers drive ports, and the
+# sign-off holds them within 0.5 ns of their mean arrival. They get a local
+# root of their own, which is delayed to the CLK tree's arrival later. The
+# ECLK registers are clocked on the falling edge through an inverter, so the
+# inverter's input moves to the local root.
+set port_net    [odb::dbNet_create $block clk_port]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_port_buf]
+set port_terms  {}
+foreach inst [$block getInsts] {
+  if { ![regexp {u_clkgen.*(bsync|eclk0_q|eclk1_q)\$} [$inst getName]] } { continue }
+  set clock_term [$inst findITerm CLK]
+  if { $clock_term == "NULL" } { continue }
+  if { [[$clock_term getNet] getName] == "clk_root" } {
+    lappend port_terms $clock_term
+    continue
+  }
+  foreach term [[$clock_term getNet] getITerms] {
+    if { [$term isOutputSignal] } {
+      set driver [$term getInst]
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getName] == "clk_root" } {
+          lappend port_terms $input
+        }
+      }
+    }
+  }
+}
+foreach term [lsort -unique $port_terms] {
+  $term disconnect
+  $term connect $port_net
+}
+[$port_buffer findITerm A] connect $clk_root
+[$port_buffer findITerm X] connect $port_net
+place_near $port_buffer $mux_x [expr { $mux_y + 20000 }]
+$port_buffer setDoNotTouch 1
+utl::info FLW 944 "CLK port registers on a local root: [llength [lsort -unique $port_terms]] clock pins."
+
+# ------------------------------------------------------------------------------
 # Divided clocks
 # ------------------------------------------------------------------------------
 
@@ -213,6 +254,22 @@ foreach link [lsort -integer [array names spoke_terms]] {
   lappend spoke_nets [$previous getName]
 }
 foreach net $spoke_wires { $net setDoNotTouch 1 }
+
+# The generator's own CLK4 registers get a local root, so that they can be
+# delayed to the receivers' arrival as well. The BCLK pad stays on the root.
+set local4_net    [odb::dbNet_create $block clk4_local]
+set local4_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk4_local_buf]
+foreach term [$clk4_root getITerms] {
+  set inst [$term getInst]
+  if { [$inst findITerm CLK] == "NULL" || $inst == $root4_buffer } { continue }
+  if { [string match clk4_spoke_* [$inst getName]] } { continue }
+  $term disconnect
+  $term connect $local4_net
+}
+[$local4_buffer findITerm A] connect $clk4_root
+[$local4_buffer findITerm X] connect $local4_net
+place_near $local4_buffer $mux4_x [expr { $mux4_y - 20000 }]
+$local4_buffer setDoNotTouch 1
 utl::info FLW 942 "CLK4 spokes: [llength $spoke_nets] of $spoke_stages buffers each."
 
 # ------------------------------------------------------------------------------

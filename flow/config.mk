@@ -69,7 +69,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # replaces the flow's own tree options, so they are repeated here. The
 # flow clones every inverter of a standing tree next to each register, so
 # the trees are built from buffers alone.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.25 \
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.20 \
                   -apply_ndr none -no_inverters
 
 # The trunk, the roots at the generator and the gated branches are set up

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] input_delays.tcl]
 
 # The flow has dropped SDC_FILE by this stage, hence CONSTRAINTS_SDC.
 set ::clock_tree_built 1

@@ -33,8 +33,12 @@ set swaps [dict create \
   sg13g2_dfrbp_1  {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1} \
   sg13g2_dfrbp_2  {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}]
 
+# The clock divider stays off the chains. It is clocked ahead of the CLK
+# tree, so a chain step out of it would need 2 ns of hold repair, and in
+# test mode the clock muxes pass the clk pad in place of its outputs.
 set flops {}
 foreach inst [$block getInsts] {
+  if { [string match {*u_clkgen*div_count*} [$inst getName]] } { continue }
   if { [dict exists $swaps [[$inst getMaster] getName]] } {
     lappend flops $inst
   }

@@ -12,7 +12,7 @@ module esc_pad_out (
   // Supply pins are joined by the ring's abutment and global connections,
   // so the instance names only its signal pins.
   /* verilator lint_off PINMISSING */
-  sg13g2_IOPadOut16mA u_cell (
+  sg13g2_IOPadOut30mA u_cell (
     .c2p   (core),
     .pad   (pad)
   );

@@ -1,0 +1,54 @@
+# ==============================================================================
+# input_delays.tcl    Hold delay behind the link and reset pads
+# ==============================================================================
+
+# In shift mode every input is timed against CLK at the clk pin with a
+# minimum delay of 0 ns, while the registers see CLK about 4 ns later at the
+# slow corner. The link inputs reach their capture registers, and rst_n the
+# resets that test mode passes straight through, in far less. A chain of
+# delay cells behind each of these pads holds them past the clock. The flow
+# repairs hold in the functional mode only, where these paths have ample
+# margin, so the chains are set here. Each delay cell gives about 0.6 ns at
+# the slow corner and 0.3 ns at the fast one, in step with the clock tree.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+
+proc delay_behind_pad { block master port stages } {
+  set bterm [$block findBTerm $port]
+  set pad {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } { set pad [$iterm getInst] }
+  }
+  set output [$pad findITerm p2c]
+  set loads  [$output getNet]
+  lassign [$output getAvgXY] - x y
+  set stem [string map {[ _ ] {}} $port]
+
+  $output disconnect
+  set previous [odb::dbNet_create $block ${stem}_hold_net_0]
+  $output connect $previous
+  for {set index 1} {$index <= $stages} {incr index} {
+    set stage [odb::dbInst_create $block $master ${stem}_hold_$index]
+    [$stage findITerm A] connect $previous
+    if { $index == $stages } {
+      set previous $loads
+    } else {
+      set previous [odb::dbNet_create $block ${stem}_hold_net_$index]
+    }
+    [$stage findITerm X] connect $previous
+    $stage setLocation [expr { int($x) }] [expr { int($y) }]
+    $stage setPlacementStatus PLACED
+    $stage setDoNotTouch 1
+  }
+}
+
+set delayed 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { [string match link* $port] } {
+    delay_behind_pad $block $master $port 7
+    incr delayed
+  }
+}
+delay_behind_pad $block $master rst_n 3
+utl::info FLW 970 "Hold delay behind $delayed link pads and the rst_n pad."
