@@ -110,8 +110,12 @@ foreach inst [$block getInsts] {
       lassign $member x y term
       incr sum_x $x
       incr sum_y $y
+      set load [$term getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $term disconnect
       $term connect $wire
+      $load setDoNotTouch $kept
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $wire
