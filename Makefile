@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 
-.PHONY: all synth floorplan place cts route final routed-picture timing grid congestion picture model bench early ci-flow floorplan-check ci \
+.PHONY: all synth floorplan place cts route final routed-picture route-check signoff timing grid congestion picture model bench early ci-flow floorplan-check ci \
         scan-sim reset-sim
 
 all: place
@@ -143,6 +143,32 @@ early: $(PLACED_DEF)
 	signoff run signoff/esc_chip.toml --early $(PLACED_DEF)
 
 ci-flow: place congestion floorplan-check picture
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The chip from a clean build to GDS, the sign-off command and the project's
+# own checks, each run to its end.
+signoff:
+	scripts/signoff.sh
+
+# ------------------------------------------------------------------------------
+# Route check
+# ------------------------------------------------------------------------------
+
+# Router markers and functional slack of the routed chip, one corner a
+# session. A miss fails unless signoff/pending lists it under route_check.
+ROUTE_CHECK = $(FLOW_REPORTS)/route_check
+
+route-check: $(FLOW_RESULTS)/5_route.odb $(PROJECT_DIR)/flow/check_route.tcl
+	@failed=0; for corner in slow fast; do \
+	  REPORT_FILE=$(ROUTE_CHECK)_$$corner.rpt $(FLOW_MAKE) CORNERS=$$corner run \
+	    RUN_LOG_NAME_STEM=route_check_$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/check_route.tcl \
+	    > $(ROUTE_CHECK)_$$corner.log 2>&1 || failed=1; \
+	  cat $(ROUTE_CHECK)_$$corner.rpt 2>/dev/null || { tail -5 $(ROUTE_CHECK)_$$corner.log; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ] && ! grep -q '^route_check' signoff/pending; then exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Layout reports

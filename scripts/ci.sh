@@ -30,12 +30,16 @@ step() {
 # Sign-off of the sources, the testbench, its mutants and its coverage
 step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
-# Full-size flow as far as it goes
+# Full-size flow through detailed routing to the chip GDS
 step synth     make synth
 step place     make place
 step floorplan make floorplan-check
 step early     make early
-step equiv     make eqv
+step route     make final
+step routed    make route-check
+
+# The last netlist of the flow against the RTL
+step equiv     make eqv EQV_NETLIST=build/flow/results/ihp-sg13g2/esc_chip/base/6_final.v
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
