@@ -95,6 +95,30 @@ proc clear_of { block net_name layer lx ly ux uy } {
   return 1
 }
 
+# A strap may overlap a core stripe of its own net at the ring, where the grid
+# generator has placed a via already. A second array a fraction of a pitch off
+# that one shorts their cuts, so the strap takes the next free position.
+proc via_clear { block via x y } {
+  set box [$via getBBox]
+  set lx [expr { $x - ([$box xMax] - [$box xMin]) / 2 }]
+  set ly [expr { $y - ([$box yMax] - [$box yMin]) / 2 }]
+  set ux [expr { $lx + [$box xMax] - [$box xMin] }]
+  set uy [expr { $ly + [$box yMax] - [$box yMin] }]
+  set top [[$via getTopLayer] getName]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if { ![$shape isVia] } { continue }
+        if { [$shape xMax] < $lx || [$shape xMin] > $ux || [$shape yMax] < $ly || [$shape yMin] > $uy } { continue }
+        set other [$shape getBlockVia]
+        if { $other == "NULL" } { set other [$shape getTechVia] }
+        if { [[$other getTopLayer] getName] == $top } { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
 # ------------------------------------------------------------------------------
 # Straps
 # ------------------------------------------------------------------------------
@@ -149,18 +173,28 @@ foreach pad [$block getInsts] {
     }
     if { ![clear_of $block $net_name $layer {*}$rect] } { continue }
 
-    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rect STRIPE
     set along_centre [expr { ($along_low + $along_high) / 2 }]
     set ring_centre  [expr { ($ring_near + $ring_far) / 2 }]
+    set vias {}
     if { $layer != $ring_layer } {
       if { $vertical_side } {
-        add_via $swire $via_tall $along_centre $ring_centre
+        lappend vias [list $via_tall $along_centre $ring_centre]
       } else {
-        add_via $swire $via_wide $ring_centre $along_centre
+        lappend vias [list $via_wide $ring_centre $along_centre]
       }
     }
     if { $net_name == "VSS" && !$vertical_side } {
-      add_via $swire $via_wide $target $along_centre
+      lappend vias [list $via_wide $target $along_centre]
+    }
+    set free 1
+    foreach planned $vias {
+      if { ![via_clear $block {*}$planned] } { set free 0 }
+    }
+    if { !$free } { continue }
+
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$rect STRIPE
+    foreach planned $vias {
+      add_via $swire {*}$planned
     }
     incr placed
   }
