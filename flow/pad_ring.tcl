@@ -160,3 +160,26 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr { -1.0 * $::
   $pad_cells
 
 remove_io_rows
+
+# ------------------------------------------------------------------------------
+# Port pins on the bond pads
+# ------------------------------------------------------------------------------
+
+# The bond pad is a full metal stack. Signal ports are labelled on its
+# Metal5 rather than its TopMetal2, because no signal may be drawn above
+# Metal5; supply ports stay on TopMetal2 with the grid.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } { continue }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes { odb::dbBox_create $pin $metal5 {*}$box }
+    $pin setPlacementStatus $status
+  }
+}

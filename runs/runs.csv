@@ -17,3 +17,6 @@ h_free,c3f844e+,place,-0.942,-13.834,,1,,2290522,59.7
 i_l36,41bca15,place,-1.158,-14.109,-0.226,0,,2152646,56.1
 j_snug,198317b,place,-1.439,-14.370,-0.231,0,,2179410,56.8
 base,838ce09,place,-1.439,-14.370,-0.231,0,,2179410,56.8
+base,2ad676a,global route failed,0.359,,,97935,,2516115,66.6
+base,691c6fc,route,,,,4,3,,61.1
+next,c4d1dd4,route,0.167,,0.049,4,2,,60.9
