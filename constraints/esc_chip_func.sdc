@@ -92,6 +92,7 @@ set_output_delay -clock BCLK -max 6.6667 [get_ports bsync]
 
 # The bsync register loads only at the CLK edge that starts phase 2, half a
 # BCLK period before the edge that samples it, so setup gets two CLK periods.
+# The testbench fails any change of bsync outside phase 2.
 set_multicycle_path -setup 2 -start -from [get_clocks CLK] -to [get_ports bsync]
 # For the same reason bsync never changes at the sampling edge, and hold is
 # checked against the BCLK edge two CLK periods before the launch.
