@@ -195,6 +195,29 @@ result [expr { [dict size $centres] == 10 && [llength $astray] == 0 }] "unit sid
 # The clock generator room holds the clock generator and nothing else.
 set room_ok 0
 set room_note "no clkgen_room region"
+
+# From the clock stage on the regions are released, and the room is judged
+# by the spread of the generator's cells around the core's centre.
+if { [llength [$block getRegions]] == 0 } {
+  set spread {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {(^|[^A-Za-z0-9_])u_clkgen[^A-Za-z0-9_]} [$inst getName]] } { continue }
+    lassign [$inst getLocation] x y
+    lappend spread [list $x $y]
+  }
+  if { [llength $spread] > 0 } {
+    set xs [lsort -integer [lmap point $spread { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $spread { lindex $point 1 }]]
+    set centre_x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
+    set core_centre_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+    set width  [expr { [lindex $xs end] - [lindex $xs 0] }]
+    set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+    set room_ok [expr { abs($centre_x - $core_centre_x) < [ord::microns_to_dbu 100] \
+                        && $width < [ord::microns_to_dbu 250] && $height < [ord::microns_to_dbu 250] }]
+    set room_note [format "regions released: %d clock generator cells within %.0f x %.0f um around x %.0f um" \
+                     [llength $spread] [um $width] [um $height] [um $centre_x]]
+  }
+}
 foreach region [$block getRegions] {
   if { [$region getName] != "clkgen_room" } { continue }
   set room [lindex [$region getBoundaries] 0]
@@ -315,13 +338,18 @@ result [expr { [llength $order_notes] == 0 }] "pad order" \
 set layers_ok [expr { [dict get $settings MAX_ROUTING_LAYER] == "Metal5" \
                       && [dict get $settings MIN_ROUTING_LAYER] in $signal_layers }]
 set stray {}
+set decoder [odb::dbWireDecoder]
+set wire_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
 foreach net [$block getNets] {
   set supply [expr { [$net getSigType] in {POWER GROUND} }]
   set wire [$net getWire]
   if { $wire != "NULL" && !$supply } {
-    foreach shape [$wire getShapes] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers } {
-        lappend stray "[$net getName] on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while { [set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $step ni $wire_steps } { continue }
+      set layer [[$decoder getLayer] getName]
+      if { $layer ni $signal_layers } {
+        lappend stray "[$net getName] on $layer"
         break
       }
     }
@@ -444,6 +472,8 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   if { [is_scan_flop $inst] } { incr scan_flops }
+  # The clock divider stays off the chains on purpose (see scan_swap.tcl).
+  if { [string match {*u_clkgen*div_count*} [$inst getName]] } { continue }
   if { [regexp {^sg13g2_dfrbp} [[$inst getMaster] getName]] } { lappend plain_flops [$inst getName] }
 }
 
