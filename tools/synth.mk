@@ -32,7 +32,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv
+.PHONY: synth synth-timing eqv eqv-cases
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -67,21 +67,50 @@ EQV_DIR        ?= $(BUILD_DIR)/eqv
 EQV_LINES      ?=
 EQV_WALL_S     ?= 3600
 EQV_THREADS    ?= 4
+EQV_EDIT       ?=
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. The job holds
 # scan_en and test_mode at 0, where the stitched scan outputs are low like the
-# RTL's, and the reference keeps the scan_in pads that nothing reads before
-# stitching.
+# RTL's.
+#
+# The I/O library is left out, because eqcheck keeps its pads as black boxes
+# that the held ports cannot pass. Both designs read the stand-in pads instead,
+# and the netlist copy names each pad pad_x.u_cell, since eqcheck refuses a
+# module instance with a / in its name.
+EQV_PADS       := tools/eqv_pads.v
+
 eqv: $(EQV_NETLIST)
 	rm -rf $(EQV_DIR) && mkdir -p $(EQV_DIR)/in
-	gatesyn ref --top esc_chip --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_SLOW) \
+	gatesyn ref --top esc_chip --lib $(STDCELL_SLOW) --lib $(SRAM_SLOW) \
 	    $(if $(EQV_LINES),-G LINES=$(EQV_LINES)) --all-boxes \
-	    --findings $(EQV_DIR)/in/ref.findings -o $(EQV_DIR)/in/ref.v $(RTL_FILES) \
+	    --findings $(EQV_DIR)/in/ref.findings -o $(EQV_DIR)/in/ref.v $(EQV_PADS) $(RTL_FILES) \
 	    2> $(EQV_DIR)/ref.log || { tail -20 $(EQV_DIR)/ref.log; exit 1; }
-	cp $(EQV_NETLIST) $(EQV_DIR)/in/net.v
-	sed -e 's|@STDCELL@|$(STDCELL_SLOW)|; s|@IO@|$(IO_SLOW)|; s|@SRAM@|$(SRAM_SLOW)|' \
+	cp $(EQV_PADS) $(EQV_DIR)/in/pads.v
+	sed -e 's|^\( *sg13g2_IOPad[A-Za-z0-9]* \\[^ /]*\)/u_cell |\1.u_cell |' \
+	    $(if $(EQV_EDIT),-f $(EQV_EDIT)) $(EQV_NETLIST) > $(EQV_DIR)/in/net.v
+	sed -e 's|@STDCELL@|$(STDCELL_SLOW)|; s|@SRAM@|$(SRAM_SLOW)|' \
 	    -e 's|@WALL@|$(EQV_WALL_S)|; s|@THREADS@|$(EQV_THREADS)|' \
 	    tools/eqv_job.yaml > $(EQV_DIR)/job.yaml
 	cd $$(realpath $(EQV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; tail -20 eqcheck.out; exit $$status
+
+# Every case under tests/cases/eqv_* is a sed edit of the routed netlist,
+# which must end in a difference (exit 1) at the point that expected.txt names.
+EQV_CASE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+eqv-cases:
+	@test -f $(EQV_CASE_NETLIST) || { echo "no routed netlist at $(EQV_CASE_NETLIST)"; exit 1; }
+	@for case in tests/cases/eqv_*; do \
+	  name=$$(basename $$case); \
+	  folder=$(EQV_DIR)_$$name; \
+	  if $(MAKE) --no-print-directory eqv EQV_NETLIST=$(EQV_CASE_NETLIST) EQV_EDIT=$$case/edit.sed \
+	      EQV_DIR=$$folder > $$folder.log 2>&1; then \
+	    echo "$$name: the proof passed the edited netlist"; exit 1; \
+	  fi; \
+	  grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $$folder/eqcheck.out || \
+	    { echo "$$name: ended without a difference, see $$folder/eqcheck.out"; exit 1; }; \
+	  grep -q -f $$case/expected.txt $$folder/eqcheck.out || \
+	    { echo "$$name: differs, but not at the expected point"; exit 1; }; \
+	  echo "$$name: differs as expected, $$(grep -m 1 -o 'Found difference for PO: [^ ]*' $$folder/eqcheck.out)"; \
+	done
