@@ -40,6 +40,7 @@ step routed    make route-check
 
 # The last netlist of the flow against the RTL
 step equiv     make eqv EQV_NETLIST=build/flow/results/ihp-sg13g2/esc_chip/base/6_final.v
+step equivbad  make eqv-cases
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
