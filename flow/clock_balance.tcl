@@ -170,12 +170,16 @@ utl::info FLW 950 [format "CLK4 median arrival %.3f ns over %d registers." $targ
 delay_root clk_root_buf  $clk_pins  $target
 delay_root clk2_root_buf $clk2_pins $target
 
-# The port registers follow the CLK tree, by the bsync register's rising
-# clock pin; the ECLK registers sit one inverter behind it.
+# The port registers arrive 1.2 ns ahead of the CLK tree, by the bsync
+# register's rising clock pin; the ECLK registers sit one inverter behind
+# it. In shift mode the ECLK outputs launch on the falling edge and must
+# reach their pins 10 ns before the next rising one through a 10 pF load,
+# which the full tree delay leaves no time for. The engine outputs keep
+# 2 ns of setup against the earlier ECLK.
 set port_pins {}
 foreach pin $clk_pins {
   if { [string match *u_clkgen/bsync* [get_full_name $pin]] } { lappend port_pins $pin }
 }
 if { [llength $port_pins] > 0 } {
-  delay_root clk_port_buf $port_pins [median_arrival $clk_pins]
+  delay_root clk_port_buf $port_pins [expr { [median_arrival $clk_pins] - 1.2 }]
 }

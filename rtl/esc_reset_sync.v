@@ -24,7 +24,15 @@ module esc_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+  // The test bypass is a kit mux cell, so that synthesis cannot fold rst_in_n
+  // into the released reset. Folded, the reset of every register was an AND
+  // of rst_in_n and the second stage, which is no plain synchronizer output.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
 
