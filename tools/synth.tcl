@@ -78,7 +78,7 @@ read_sdc $sdc_file
 # Instantiated kit cells stay as written, clock gates that are always enabled
 # and the scan_in pads, which drive nothing until the chains are stitched,
 # included.
-set_dont_touch [get_cells {*u_gate/u_cell *u_clk*_mux/u_cell pad_*/u_cell}]
+set_dont_touch [get_cells {*u_gate/u_cell *u_clk*_mux/u_cell *u_rst_*/u_bypass pad_*/u_cell}]
 
 # ------------------------------------------------------------------------------
 # Synthesis
