@@ -1,0 +1,1 @@
+s/          sampleWrite := s.halfFilling\[h\];/          sampleWrite := s.halfFilling[h] | s.draining[h];/
