@@ -98,9 +98,9 @@ $root_buffer setDoNotTouch 1
 
 # The bsync register and the two ECLK registers drive ports, and the
 # sign-off holds them within 0.5 ns of their mean arrival. They get a local
-# root of their own, which is delayed to the CLK tree's arrival later. The
-# ECLK registers are clocked on the falling edge through an inverter, so the
-# inverter's input moves to the local root.
+# root fed from the CLK mux ahead of the tree, which is delayed once the
+# trees stand. The ECLK registers are clocked on the falling edge through
+# an inverter, so the inverter's input moves to the local root.
 set port_net    [odb::dbNet_create $block clk_port]
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_port_buf]
 set port_terms  {}
@@ -127,7 +127,7 @@ foreach term [lsort -unique $port_terms] {
   $term disconnect
   $term connect $port_net
 }
-[$port_buffer findITerm A] connect $clk_root
+[$port_buffer findITerm A] connect $clk_net
 [$port_buffer findITerm X] connect $port_net
 place_near $port_buffer $mux_x [expr { $mux_y + 20000 }]
 $port_buffer setDoNotTouch 1

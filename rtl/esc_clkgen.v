@@ -47,6 +47,7 @@ module esc_clkgen #(
   // --------------------------------------------------------------------------
 
   reg [1:0] div_count;
+  wire      rst_div_n;
 
   wire clk2_divided = ~div_count[0];
   wire clk4_divided = ~div_count[1];
@@ -89,39 +90,46 @@ module esc_clkgen #(
   wire rst_rx_in_n = rst_pad_n & ~soft_active[0];
 
   esc_reset_sync u_rst_ctl (
-    .clk       (clk),
-    .rst_in_n  (rst_pad_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_ctl_n)
+    .clk        (clk),
+    .rst_in_n   (rst_pad_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_ctl_n),
+    .rst_sync_n (rst_div_n)
   );
 
   esc_reset_sync u_rst_dp (
-    .clk       (clk),
-    .rst_in_n  (rst_dp_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_dp_n)
+    .clk        (clk),
+    .rst_in_n   (rst_dp_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_dp_n),
+    .rst_sync_n ()
   );
 
   esc_reset_sync u_rst_tx (
-    .clk       (clk2),
-    .rst_in_n  (rst_tx_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_tx_n)
+    .clk        (clk2),
+    .rst_in_n   (rst_tx_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_tx_n),
+    .rst_sync_n ()
   );
 
   esc_reset_sync u_rst_rx (
-    .clk       (clk4),
-    .rst_in_n  (rst_rx_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_rx_n)
+    .clk        (clk4),
+    .rst_in_n   (rst_rx_in_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_rx_n),
+    .rst_sync_n ()
   );
 
   // --------------------------------------------------------------------------
   // Divider
   // --------------------------------------------------------------------------
 
-  always @(posedge clk or negedge rst_ctl_n) begin
-    if (!rst_ctl_n)
+  // The divider takes the synchronizer's output without the test bypass.
+  // In test mode its outputs are not used, and rst_n then reaches no
+  // register clocked ahead of the CLK tree.
+  always @(posedge clk or negedge rst_div_n) begin
+    if (!rst_div_n)
       div_count <= 2'd0;
     else
       div_count <= div_count + 2'd1;

@@ -8,7 +8,8 @@ module esc_reset_sync (
   input  wire clk,
   input  wire rst_in_n,
   input  wire test_mode,
-  output wire rst_out_n
+  output wire rst_out_n,
+  output wire rst_sync_n
 );
 
   reg stage1_q;
@@ -23,6 +24,8 @@ module esc_reset_sync (
       stage2_q <= stage1_q;
     end
   end
+
+  assign rst_sync_n = stage2_q;
 
   // The test bypass is a kit mux cell, so that synthesis cannot fold rst_in_n
   // into the released reset. Folded, the reset of every register was an AND
