@@ -275,6 +275,11 @@ measure the window latency (section 6.4).
 
 A write is made only while its half is filling. A sample for a half that
 is not filling is dropped, and its line is marked dropped in that half.
+The write counts from the crossbar request. A request in the cycle of a
+close reaches the SRAM on the next clock edge, in the first cycle of the
+drain, and belongs to the closing window. Links 3 and 7 can meet a
+deadline close in this way. The first SRAM read of a drain is made on the
+seventh or eighth clock edge after the close.
 
 4.3 Validity bits
 -----------------
