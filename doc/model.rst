@@ -96,7 +96,7 @@ Property                                   Ownership   Pipeline   Message
 a filling half takes samples of its own    yes         yes        sample of another window written
 window only                                                       into a filling half
 no SRAM write into a half being drained,   --          yes        SRAM write into a half being drained
-except in the first drain cycle (section 5)
+but in the first drain cycle (section 5)
 no SRAM write into an idle half            --          yes        SRAM write into an idle half
 no SRAM read of a half being written       --          yes        SRAM read of a half being written
 a validity bit needs its four samples      yes         yes        validity bit without its samples
