@@ -820,7 +820,7 @@ end;
 
 -- What the receiver may do in the CLK4 period that ends at this capture.
 -- Samples may come in any cycle of their own window after its first two
--- frames, results until frame 0 of the next.
+-- frames, results from frame 11 until frame 1 of the next.
 function Allowed(k: Link; e: Event): boolean;
 var l: LinkState;
     same: boolean;
@@ -905,10 +905,10 @@ end;
 -- Timer
 -- ==========================================================================
 
--- The stages stand for frames 0 to 1, 2 to 28, 29 to 30 and 31. The timer
--- holds a stage while the links must still act in it, and a drain that
--- started in window w ends before the deadline of window w + 1, as the
--- drain takes 29 of the 32 frames of a superframe.
+-- The stages stand for frames 0 to 1, 2 to 10, 11 to 28 and 29 to 31. The
+-- timer holds a stage while the links must still act in it, and a drain
+-- that started in window w ends before the deadline of window w + 1, as
+-- the drain takes 29 of the 32 frames of a superframe.
 function TimerMay(): boolean;
 begin
   switch stage
