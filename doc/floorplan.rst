@@ -142,11 +142,49 @@ stripes. The falling-edge ECLK registers head chain 0. Each chain ends in an
 AND with ``test_mode`` that drives its ``scan_out`` pad, so ``scan_out`` is
 low in the functional mode.
 
-6. Checks
+6. Clock distribution
+=====================
+
+The clock is built from the ``clk`` pad in the south-west corner to the
+generator at the core centre, and from there to every register. The
+regions have placed their units by then and are released at the start of
+the clock stage, because tree and repair buffers join no group and the
+legalizer would push them, and every cell near them, out of the fences.
+The following table gives the parts of the distribution, in the order the
+clock passes them.
+
+====================== ============================================================
+Part                   Built as
+====================== ============================================================
+Trunk                  six ``sg13g2_buf_16`` about 300 um apart, kept as built
+Clock muxes            CLK, CLK2 and CLK4 leave the generator through equal muxes
+Divider                clocked from the CLK mux output, ahead of the CLK tree;
+                       each divided clock has its own inverter beside its mux
+CLK and CLK2 roots     a root buffer each, delayed by delay cells to CLK4's median
+CLK4 spokes            one spoke of five strong buffers to the middle of each
+                       receiver's loads, each delayed to the latest receiver
+Port registers         bsync and the ECLK registers on a root of their own, fed
+                       from the CLK mux and 1.2 ns ahead of the CLK tree
+Clock gates            a small tree behind each gate, built before the domain trees
+                       so that these count the delay behind the gates
+Domain trees           built by the tree builder from buffers alone, at most
+                       8 loads a leaf and a slew aim of 0.2 ns
+====================== ============================================================
+
+The CLK port registers are early because the shift-mode ECLK outputs
+launch on the falling edge and must reach their pins 10 ns before the next
+rising edge through the 10 pF board load. The link inputs and ``rst_n``
+each pass a chain of delay cells behind their pads (seven and five
+``sg13g2_dlygate4sd3_1``), which holds them past the clock in shift mode,
+where every input is timed against CLK at the pin with a minimum delay of
+0 ns.
+
+7. Checks
 =========
 
 ``make floorplan-check`` holds the placed DEF and the settings to this
-floorplan and exits non-zero on any miss. It checks the die and core, the
+floorplan and exits non-zero on any miss; ``make final-check`` holds the
+routed chip to it. It checks the die and core, the
 utilization (50 to 62 % of the core for cells and SRAMs), the SRAM groups,
 orientations and halos, the sides of the receivers and transmitters, the
 clock generator room, the pads on each side
@@ -155,12 +193,13 @@ straps, the supply pins of every cell and the scan chains (within 1 % of
 each other). The bad floorplan of ``tests/cases/floorplan_flipped_sram``
 must fail it.
 
-7. Placed chip
-==============
+8. Placed and routed chip
+=========================
 
 The picture ``doc/placed.png`` shows the placed chip of run ``base``, with
 the registers and named cells coloured by unit: receivers green,
 unpackers yellow, crossbar cyan, banks magenta, sequencer red,
 configuration dark green and clock generator blue. The SRAMs are the
 purple blocks. Cells without a unit name (most of the logic) are not
-coloured.
+coloured. The picture ``doc/routed.png`` shows the routed chip's GDS with
+its seal ring, drawn with the kit's layer colours.
