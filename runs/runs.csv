@@ -20,3 +20,5 @@ base,838ce09,place,-1.439,-14.370,-0.231,0,,2179410,56.8
 base,2ad676a,global route failed,0.359,,,97935,,2516115,66.6
 base,691c6fc,route,,,,4,3,,61.1
 next,c4d1dd4,route,0.167,,0.049,4,2,,60.9
+base,e91f3a8,route,0.161,,0.048,,0,,60.9
+base,e95c3d9,signoff,0.326,0,0.029,,0,2323134,60.6
