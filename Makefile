@@ -45,10 +45,19 @@ CHIP_GDS    = $(FLOW_RESULTS)/esc_chip.gds
 
 final: $(CHIP_GDS)
 
-$(CHIP_GDS): $(FLOW_RESULTS)/6_final.gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
-	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+$(FLOW_RESULTS)/sealed.gds: $(FLOW_RESULTS)/6_final.gds
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=2640 -rd height=2640 -rd input=$< -rd output=$@
+
+# The kit's filler takes TopMetal1 and TopMetal2 only. Its Activ step runs
+# for hours on this die, so Activ, GatPoly and Metal1-5 come from our own
+# tiled fill.
+$(CHIP_GDS): $(FLOW_RESULTS)/sealed.gds $(PROJECT_DIR)/flow/density_fill.py
+	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd no_activ -rd no_metal -rd output_file=$(FLOW_RESULTS)/topmetal_fill.gds $<
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/density_fill.py --threads 4 $(FLOW_RESULTS)/topmetal_fill.gds $@
 
 timing: $(TIMING_REPORT)
 	cat $(TIMING_REPORT)

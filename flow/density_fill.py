@@ -1,0 +1,192 @@
+# ==============================================================================
+# density_fill.py    Activ, GatPoly and Metal1-5 fill of the chip GDS
+# ==============================================================================
+
+import argparse
+import os
+import tempfile
+import time
+from multiprocessing import Pool
+
+import klayout.db as db
+
+# ------------------------------------------------------------------------------
+# Layers and rules
+# ------------------------------------------------------------------------------
+
+ACTIV, ACTIV_FILL     = (1, 0), (1, 22)
+GATPOLY, GATPOLY_FILL = (5, 0), (5, 22)
+CONT                  = (6, 0)
+NSD_BLOCK             = (7, 21)
+PSD                   = (14, 0)
+TRANS                 = (26, 0)
+SALBLOCK              = (28, 0)
+NWELL                 = (31, 0)
+NBULAY                = (32, 0)
+PWELL_BLOCK           = (46, 21)
+EDGESEAL              = (39, 0)
+NO_METAL_FILL         = (160, 0)
+
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+
+SEAL_MARGIN  = 2.0
+CELL_MARGIN  = 1.5
+METAL_SPACE  = 0.42
+TRANS_SPACE  = 1.0
+
+# Activ and GatPoly fill share one tile. The GatPoly square covers the Activ
+# square exactly, as in the kit's own pattern where the two overlap, so that
+# both layers reach their global minimum on the little room outside the cells.
+FEOL_TILE = 5.0
+FEOL_BOX  = (0.5, 0.5, 4.5, 4.5)
+
+# Metal fill passes, largest first: tile (w, h) and shape inside it. Every
+# shape keeps at least 0.21 um to its tile edge, so neighbours from any pass
+# stay 0.42 um apart.
+METAL_PASSES = [
+    ("square", (4.0, 4.0), (0.5, 0.5, 3.5, 3.5)),
+    ("bar_v",  (1.6, 3.6), (0.3, 0.3, 1.3, 3.3)),
+    ("bar_h",  (3.6, 1.6), (0.3, 0.3, 3.3, 1.3)),
+    ("dot",    (1.6, 1.6), (0.3, 0.3, 1.3, 1.3)),
+]
+
+# Metal1 and Metal2 carry the pin stubs and leave the least room, so their
+# fill is packed at the minimum space.
+DENSE_PASSES = [
+    ("square", (4.0, 4.0),   (0.21, 0.21, 3.79, 3.79)),
+    ("bar_v",  (1.42, 3.42), (0.21, 0.21, 1.21, 3.21)),
+    ("bar_h",  (3.42, 1.42), (0.21, 0.21, 3.21, 1.21)),
+    ("dot",    (1.42, 1.42), (0.21, 0.21, 1.21, 1.21)),
+]
+DENSE_METALS = ("Metal1", "Metal2")
+
+
+def region_of(layout, cell, layer, own=False):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return db.Region()
+    if own:
+        return db.Region(cell.shapes(index))
+    return db.Region(cell.begin_shapes_rec(index))
+
+
+def um(layout, value):
+    return int(round(value / layout.dbu))
+
+
+# ------------------------------------------------------------------------------
+# Fill area
+# ------------------------------------------------------------------------------
+
+def die_inside(layout, top):
+    seal = region_of(layout, top, EDGESEAL).merged()
+    return seal.holes().sized(-um(layout, SEAL_MARGIN))
+
+
+def cell_outlines(layout, top, names=None):
+    outlines = db.Region()
+    for inst in top.each_inst():
+        name = inst.cell.name
+        if name == "sealring" or name.startswith("VIA"):
+            continue
+        if names is None or any(name.startswith(prefix) for prefix in names):
+            outlines.insert(inst.bbox())
+    return outlines.merged()
+
+
+# Cell contents stay inside the cell outlines, so only the top cell's own
+# shapes are read. Flattening every cell's FEOL layers took over 30 GB.
+def feol_keepout(layout, top):
+    def grown(layer, space):
+        return region_of(layout, top, layer, own=True).sized(um(layout, space))
+
+    keepout = cell_outlines(layout, top).sized(um(layout, CELL_MARGIN))
+    keepout += grown(ACTIV, 1.1) + grown(GATPOLY, 1.1) + grown(CONT, 1.1)
+    keepout += grown(PSD, 1.1) + grown(NSD_BLOCK, 1.1) + grown(SALBLOCK, 1.1)
+    keepout += grown(TRANS, 1.1) + grown(PWELL_BLOCK, 1.5)
+    keepout += grown(NWELL, 1.1) + grown(NBULAY, 1.1)
+    return keepout.merged()
+
+
+def metal_keepout(layout, top, number):
+    keepout = region_of(layout, top, (number, 0)).sized(um(layout, METAL_SPACE))
+    keepout += region_of(layout, top, (number, 22)).sized(um(layout, METAL_SPACE))
+    keepout += region_of(layout, top, (number, 23)) + region_of(layout, top, (number, 24))
+    keepout += region_of(layout, top, TRANS).sized(um(layout, TRANS_SPACE))
+    keepout += region_of(layout, top, NO_METAL_FILL)
+    keepout += cell_outlines(layout, top, ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad"))
+    return keepout.merged()
+
+
+# ------------------------------------------------------------------------------
+# Fill of one layer group
+# ------------------------------------------------------------------------------
+
+def fill_cell(layout, name, tile, shapes):
+    cell = layout.create_cell(name)
+    for layer, (x1, y1, x2, y2) in shapes:
+        cell.shapes(layout.layer(*layer)).insert(db.DBox(x1, y1, x2, y2))
+    return cell, db.DBox(0, 0, tile[0], tile[1]).to_itype(layout.dbu)
+
+
+def fill_job(job):
+    source, group, scratch = job
+    start = time.time()
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+
+    fill_layout = db.Layout()
+    fill_layout.dbu = layout.dbu
+    fill_top = fill_layout.create_cell(f"density_fill_{group.lower()}")
+
+    if group == "FEOL":
+        area = die_inside(layout, top) - feol_keepout(layout, top)
+        passes = [("fill_feol", (FEOL_TILE, FEOL_TILE), [(ACTIV_FILL, FEOL_BOX), (GATPOLY_FILL, FEOL_BOX)])]
+    else:
+        number = METALS[group]
+        area = die_inside(layout, top) - metal_keepout(layout, top, number)
+        passes = [(f"fill_{group.lower()}_{name}", tile, [((number, 22), box)])
+                  for name, tile, box in (DENSE_PASSES if group in DENSE_METALS else METAL_PASSES)]
+
+    for name, tile, shapes in passes:
+        cell, tile_box = fill_cell(fill_layout, name, tile, shapes)
+        left = db.Region()
+        fill_top.fill_region(area, cell.cell_index(), tile_box, None, left, db.Vector(), None)
+        area = left
+
+    fill_layout.write(scratch)
+    return group, fill_top.child_instances(), time.time() - start
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--groups", default="FEOL," + ",".join(METALS))
+    args = parser.parse_args()
+
+    groups = args.groups.split(",")
+    with tempfile.TemporaryDirectory() as scratch_dir:
+        jobs = [(args.input, group, os.path.join(scratch_dir, f"{group}.gds")) for group in groups]
+        with Pool(min(args.threads, len(jobs))) as pool:
+            for group, count, seconds in pool.imap_unordered(fill_job, jobs):
+                print(f"{group:8s} {count:9d} fill tiles  {seconds:6.1f} s", flush=True)
+
+        layout = db.Layout()
+        layout.read(args.input)
+        top = layout.top_cell()
+        for _, group, scratch in jobs:
+            layout.read(scratch)
+            fill_top = layout.cell(f"density_fill_{group.lower()}")
+            top.insert(db.CellInstArray(fill_top.cell_index(), db.Trans()))
+        layout.write(args.output)
+
+
+if __name__ == "__main__":
+    main()
