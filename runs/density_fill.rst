@@ -56,3 +56,17 @@ Activ and GatPoly still fail their global minimum (35 % and 15 %). The FEOL
 fill finds far less room than the 0.76 mm2 that lies outside the cell
 outlines, and the cause is not yet found. The kit's main deck (metal
 spacing tables) has not been run on the filled GDS.
+
+Deck on the built GDS
+=====================
+
+``make final`` rebuilt ``esc_chip.gds`` of run ``base`` (e95c3d9) with the
+fill in 1 min 51 s at 4 threads. The kit's deck with ``--density_only``
+took 824 s on it and failed two rules only:
+
+::
+
+   Violated rules are : {'AFil.g', 'GFil.g'}
+
+The global and windowed metal rules (M1.j to M5.j, M1Fil.h to M5Fil.h)
+and TM2.c, all failing before, pass.
