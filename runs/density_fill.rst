@@ -49,16 +49,8 @@ TopMetal1   30.64          47.31         33.70
 TopMetal2   24.78          39.87         27.23
 =========== ============== ============= ================
 
-4. Open items
-=============
-
-Activ and GatPoly still fail their global minimum (35 % and 15 %). The FEOL
-fill finds far less room than the 0.76 mm2 that lies outside the cell
-outlines, and the cause is not yet found. The kit's main deck (metal
-spacing tables) has not been run on the filled GDS.
-
-Deck on the built GDS
-=====================
+4. Deck on the built GDS
+========================
 
 ``make final`` rebuilt ``esc_chip.gds`` of run ``base`` (e95c3d9) with the
 fill in 1 min 51 s at 4 threads. The kit's deck with ``--density_only``
@@ -70,3 +62,11 @@ took 824 s on it and failed two rules only:
 
 The global and windowed metal rules (M1.j to M5.j, M1Fil.h to M5Fil.h)
 and TM2.c, all failing before, pass.
+
+5. Open items
+=============
+
+Activ and GatPoly still fail their global minimum (35 % and 15 %). The FEOL
+fill finds far less room than the 0.76 mm2 that lies outside the cell
+outlines, and the cause is not yet found. The kit's metal spacing tables
+are run on the filled GDS separately.
