@@ -68,5 +68,6 @@ and TM2.c, all failing before, pass.
 
 Activ and GatPoly still fail their global minimum (35 % and 15 %). The FEOL
 fill finds far less room than the 0.76 mm2 that lies outside the cell
-outlines, and the cause is not yet found. The kit's metal spacing tables
-are run on the filled GDS separately.
+outlines, and the cause is not yet found. The kit's tables metal1 to metal5,
+topmetal1 and topmetal2 (main deck, no density) found no marker on the
+filled GDS in 369 s; the FEOL tables were not run on it.
