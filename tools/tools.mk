@@ -40,7 +40,7 @@ LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_S
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
                     macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl)
-CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl)
+CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl input_delays.tcl)
 GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
 
 # ------------------------------------------------------------------------------
