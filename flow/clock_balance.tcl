@@ -33,7 +33,8 @@ proc domain_pins { clock_name } {
 
 # Puts delay cells ahead of a root buffer until its pins' median arrival
 # reaches the target, and returns the median reached.
-proc delay_root { root_buffer pins target } {
+proc delay_root { root_buffer pins target {input_pin A} {stem ""} } {
+  if { $stem == "" } { set stem $root_buffer }
   set block  [ord::get_db_block]
   set buffer [$block findInst $root_buffer]
   lassign [$buffer getLocation] x y
@@ -43,14 +44,14 @@ proc delay_root { root_buffer pins target } {
     set master [[ord::get_db] findMaster $cell]
     while { $median < $target - 0.02 && [llength $added] < 40 } {
       set index [llength $added]
-      set input [[$buffer findITerm A] getNet]
-      set stage [odb::dbInst_create $block $master ${root_buffer}_delay_$index]
-      set wire  [odb::dbNet_create $block ${root_buffer}_delay_net_$index]
+      set input [[$buffer findITerm $input_pin] getNet]
+      set stage [odb::dbInst_create $block $master ${stem}_delay_$index]
+      set wire  [odb::dbNet_create $block ${stem}_delay_net_$index]
       $buffer setDoNotTouch 0
-      [$buffer findITerm A] disconnect
+      [$buffer findITerm $input_pin] disconnect
       [$stage findITerm A] connect $input
       [$stage findITerm X] connect $wire
-      [$buffer findITerm A] connect $wire
+      [$buffer findITerm $input_pin] connect $wire
       $stage setLocation $x [expr { $y - 3780 * ($index + 1) }]
       $stage setPlacementStatus PLACED
       estimate_parasitics -placement
@@ -58,10 +59,10 @@ proc delay_root { root_buffer pins target } {
 
       # A cell that overshoots is taken out, and the next finer one tried.
       if { $reached > $target + 0.02 } {
-        [$buffer findITerm A] disconnect
+        [$buffer findITerm $input_pin] disconnect
         odb::dbInst_destroy $stage
         odb::dbNet_destroy $wire
-        [$buffer findITerm A] connect $input
+        [$buffer findITerm $input_pin] connect $input
         $buffer setDoNotTouch 1
         estimate_parasitics -placement
         break
@@ -73,7 +74,7 @@ proc delay_root { root_buffer pins target } {
   }
   foreach object $added { $object setDoNotTouch 1 }
   utl::info FLW 951 [format "%s: median arrival %.3f ns, target %.3f ns, %d delay cells." \
-                       $root_buffer $median $target [expr { [llength $added] / 2 }]]
+                       $stem $median $target [expr { [llength $added] / 2 }]]
   return $median
 }
 
@@ -170,16 +171,28 @@ utl::info FLW 950 [format "CLK4 median arrival %.3f ns over %d registers." $targ
 delay_root clk_root_buf  $clk_pins  $target
 delay_root clk2_root_buf $clk2_pins $target
 
-# The port registers arrive 1.2 ns ahead of the CLK tree, by the bsync
-# register's rising clock pin; the ECLK registers sit one inverter behind
-# it. In shift mode the ECLK outputs launch on the falling edge and must
-# reach their pins 10 ns before the next rising one through a 10 pF load,
-# which the full tree delay leaves no time for. The engine outputs keep
-# 2 ns of setup against the earlier ECLK.
-set port_pins {}
-foreach pin $clk_pins {
-  if { [string match *u_clkgen/bsync* [get_full_name $pin]] } { lappend port_pins $pin }
-}
+# The ECLK registers arrive 1.2 ns ahead of the CLK tree, measured at
+# their inverters' inputs on the local root. In shift mode the ECLK outputs
+# launch on the falling edge and must reach their pins 10 ns before the next
+# rising one through a 10 pF load, which the full tree delay leaves no time
+# for. The engine outputs keep 2 ns of setup against the earlier ECLK.
+set port_pins [get_pins -of_objects [get_nets clk_port] -filter "direction == input"]
 if { [llength $port_pins] > 0 } {
   delay_root clk_port_buf $port_pins [expr { [median_arrival $clk_pins] - 1.2 }]
+}
+
+# ------------------------------------------------------------------------------
+# Test inputs of the divided-clock muxes
+# ------------------------------------------------------------------------------
+
+# In test mode the CLK2 and CLK4 muxes pass CLK from the trunk, which reaches
+# them ahead of the divided clock by the CLK mux, the divider register and
+# its inverter. Delay cells on each test input bring it to the divided
+# input's arrival, so that in shift mode the CLK2 and CLK4 trees arrive with
+# the CLK tree as they do in the functional mode.
+foreach {mux stem} {u_clk2_mux clk2_test u_clk4_mux clk4_test} {
+  set cell      $clkgen/$mux/u_cell
+  set divided   [get_pins $cell/A0]
+  set test_pins [get_pins $cell/A1]
+  delay_root $cell $test_pins [get_property $divided arrival_max_rise] A1 $stem
 }

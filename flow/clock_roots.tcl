@@ -29,8 +29,11 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 # ------------------------------------------------------------------------------
 
 # The pad sits on the south side and the generator at the centre. The trunk
-# is a chain of strong buffers about 300 um apart, kept as built, so that the
-# tree builder starts its trees at the generator and not at the pad.
+# is a chain of strong buffers kept as built, so that the tree builder starts
+# its trees at the generator and not at the pad. The buffers stand about
+# 600 um apart, because a stage's own delay, not its wire, sets the trunk's
+# delay: at 300 um apart six stages took 0.67 ns at the slow corner.
+set repeater_pitch 600000.0
 set pad_term  [[$block findInst pad_clk/u_cell] findITerm p2c]
 set pad_net   [$pad_term getNet]
 set clk_mux   [$block findInst $clkgen/u_clk_mux/u_cell]
@@ -38,7 +41,7 @@ lassign [$pad_term getAvgXY] - pad_x pad_y
 lassign [$clk_mux getLocation] mux_x mux_y
 
 set trunk_length [expr { abs($mux_x - $pad_x) + abs($mux_y - $pad_y) }]
-set trunk_count  [expr { max(2, int(ceil($trunk_length / 300000.0))) }]
+set trunk_count  [expr { max(2, int(ceil($trunk_length / $repeater_pitch))) }]
 
 $pad_term disconnect
 set previous [odb::dbNet_create $block clk_trunk_0]
@@ -96,16 +99,17 @@ $root_buffer setDoNotTouch 1
 # CLK port registers
 # ------------------------------------------------------------------------------
 
-# The bsync register and the two ECLK registers drive ports, and the
-# sign-off holds them within 0.5 ns of their mean arrival. They get a local
-# root fed from the CLK mux ahead of the tree, which is delayed once the
-# trees stand. The ECLK registers are clocked on the falling edge through
-# an inverter, so the inverter's input moves to the local root.
+# The two ECLK registers launch the ECLK outputs on CLK's falling edge and
+# need an earlier clock than the tree gives them for shift mode. They get a
+# local root fed from the CLK mux ahead of the tree, which is delayed once
+# the trees stand. They are clocked through an inverter, so the inverter's
+# input moves to the local root. The bsync register stays on the tree, at
+# the CLK mean arrival that the port budgets count from.
 set port_net    [odb::dbNet_create $block clk_port]
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_port_buf]
 set port_terms  {}
 foreach inst [$block getInsts] {
-  if { ![regexp {u_clkgen.*(bsync|eclk0_q|eclk1_q)\$} [$inst getName]] } { continue }
+  if { ![regexp {u_clkgen.*(eclk0_q|eclk1_q)\$} [$inst getName]] } { continue }
   set clock_term [$inst findITerm CLK]
   if { $clock_term == "NULL" } { continue }
   if { [[$clock_term getNet] getName] == "clk_root" } {
@@ -131,7 +135,7 @@ foreach term [lsort -unique $port_terms] {
 [$port_buffer findITerm X] connect $port_net
 place_near $port_buffer $mux_x [expr { $mux_y + 20000 }]
 $port_buffer setDoNotTouch 1
-utl::info FLW 944 "CLK port registers on a local root: [llength [lsort -unique $port_terms]] clock pins."
+utl::info FLW 944 "ECLK registers on a local root: [llength [lsort -unique $port_terms]] clock pins."
 
 # ------------------------------------------------------------------------------
 # Divided clocks
@@ -228,7 +232,7 @@ foreach link [array names spoke_terms] {
   set end_y [expr { $sum_y / $count }]
   dict set spoke_ends $link [list $end_x $end_y]
   set length [expr { abs($end_x - $mux4_x) + abs($end_y - $mux4_y) }]
-  set spoke_stages [expr { max($spoke_stages, int(ceil($length / 300000.0))) }]
+  set spoke_stages [expr { max($spoke_stages, int(ceil($length / $repeater_pitch))) }]
 }
 
 set spoke_nets {}

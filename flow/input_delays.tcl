@@ -50,5 +50,5 @@ foreach bterm [$block getBTerms] {
     incr delayed
   }
 }
-delay_behind_pad $block $master rst_n 5
+delay_behind_pad $block $master rst_n 6
 utl::info FLW 970 "Hold delay behind $delayed link pads and the rst_n pad."
