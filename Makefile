@@ -190,7 +190,14 @@ route-check: $(FLOW_RESULTS)/5_route.odb $(PROJECT_DIR)/flow/check_route.tcl
 # estimated from the placement.
 REPORT_STAGE ?= 6_final
 REPORT_ODB    = $(FLOW_RESULTS)/$(REPORT_STAGE).odb
-REPORT_SPEF   = $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+REPORT_SPEF   = $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final_reports.spef)
+
+# The reports extract the saved routed database themselves. The flow's own
+# 6_final.spef puts 1.6 pF on the net between a pad and its bond pad, where
+# an extraction of 6_final.odb finds 0.39 pF (runs/clock_reports.rst).
+$(FLOW_RESULTS)/6_final_reports.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_SCRIPTS)extract_rc.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	ODB_FILE=$< SPEF_OUT=$@ $(call LAYOUT_RUN,$(FLOW_SCRIPTS)extract_rc.tcl) > $(FLOW_REPORTS)/extract_rc.log 2>&1
 REPORT_GDS   ?= $(FLOW_RESULTS)/6_final.gds
 FINAL_DEF     = $(FLOW_DEFS)/6_final.def
 PYTHON_EXE   ?= python3
@@ -232,13 +239,13 @@ define REPORT_CASES
 	done
 endef
 
-clock-report:
+clock-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_clocks.tcl,func shift,clocks)
 
-crossing-report:
+crossing-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_crossings.tcl,func,crossings)
 
-port-report:
+port-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_ports.tcl,func shift,ports)
 
 tm2-check:
@@ -251,7 +258,7 @@ tm2-check:
 final-check: $(FINAL_DEF)
 	DEF_FILE=$(FINAL_DEF) $(FLOORPLAN_CHECK)
 
-report-cases:
+report-cases: $(REPORT_SPEF)
 	$(call REPORT_CASES,report_clocks.tcl,clocks)
 	$(call REPORT_CASES,report_crossings.tcl,crossings)
 	$(call REPORT_CASES,report_ports.tcl,ports)

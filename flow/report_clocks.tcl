@@ -8,6 +8,7 @@ set insertion_limit 3.5
 set skew_limit      0.6
 set crossing_groups {CLK4 CLK  CLK CLK2  CLK2 CLK  CLK CLK4}
 set sram_master     RM_IHPSG13_1P_256x32_c2_bm_bist
+set divider_sinks   {*u_clkgen/div_count*}
 
 # ------------------------------------------------------------------------------
 # Arrivals from the clk pin
@@ -45,7 +46,10 @@ proc spread { sinks edge } {
 # ------------------------------------------------------------------------------
 
 # A clock that generates others also names their registers as its own, so
-# each clock pin goes by the clock that reaches it.
+# each clock pin goes by the clock that reaches it. The divider registers
+# belong to the clock generator, ahead of the CLK2 and CLK4 trees in the
+# insertion budget, so they form a group of their own and stay out of the
+# CLK domain's skew.
 set falling [dict create]
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -fall_clock $clock] {
@@ -57,6 +61,10 @@ foreach pin [all_registers -clock_pins] {
   set edge [expr { [dict exists $falling [get_full_name $pin]] ? "fall" : "rise" }]
   set master [get_property [get_property [get_property $pin instance] liberty_cell] name]
   foreach clock [get_property $pin clocks] {
+    if { [string match $divider_sinks [get_full_name $pin]] } {
+      dict lappend domains [list [get_name $clock] $edge divider] $pin
+      continue
+    }
     dict lappend domains [list [get_name $clock] $edge ""] $pin
     if { $master == $sram_master } { dict lappend domains [list [get_name $clock] $edge SRAMs] $pin }
   }
@@ -70,6 +78,7 @@ set output [open $::env(REPORT_FILE) w]
 puts $output "Clock insertion and skew, corner $corner, mode $mode"
 puts $output "Database [file tail $::env(ODB_FILE)], parasitics $parasitics"
 puts $output "Late arrivals with the mode's derates, from the clk pin; skew is their spread."
+puts $output "The divider registers of the clock generator are listed apart and are not in the CLK skew."
 puts $output ""
 puts $output [format "%-6s %-5s %-6s %6s %9s %9s %9s %9s  %s" \
                 Clock Edge Group Sinks "Root (ns)" "Min (ns)" "Max (ns)" "Skew (ns)" "Latest sink"]
