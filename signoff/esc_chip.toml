@@ -34,6 +34,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Rule decks: the kit's main rules and density, without its extra rules, as
+# the release bar takes them on a design of over 10,000 cells. On this die
+# one extra deck ran for over two hours without an end (runs/signoff_runs.rst).
+# ------------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Pad ring: the flow platform's views, which add the I/O cells and bond pad
 # ------------------------------------------------------------------------------
 
@@ -56,6 +65,17 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
 name   = ["pad_eng*/u_cell/pad", "pad_eclk*/u_cell/pad", "pad_bclk/u_cell/pad",
           "pad_bsync/u_cell/pad", "pad_scan_out*/u_cell/pad"]
 reason = "every output pad drives the 10 pF board load of the specification, above the 0.7 to 2.6 pF and 1.2 ns limits of its Liberty, and within the range of its delay tables"
+
+# ------------------------------------------------------------------------------
+# Registers clocked apart
+# ------------------------------------------------------------------------------
+
+# The ECLK registers take CLK's falling edge, so that ECLK leaves at 270
+# degrees of CLK2. The first of them heads scan chain 0, which makes it a
+# port register of scan_in[0], half a CLK period from bsync.
+[[timing.offset]]
+name   = ["u_core/u_clkgen/eclk0_q*", "u_core/u_clkgen/eclk1_q*"]
+reason = "falling-edge ECLK registers, clocked half a CLK period from the rising-edge port registers by design"
 
 # ------------------------------------------------------------------------------
 # Modes
