@@ -156,25 +156,30 @@ clock passes them.
 ====================== ============================================================
 Part                   Built as
 ====================== ============================================================
-Trunk                  six ``sg13g2_buf_16`` about 300 um apart, kept as built
-Clock muxes            CLK, CLK2 and CLK4 leave the generator through equal muxes
+Trunk                  three ``sg13g2_buf_16`` about 600 um apart, kept as built
+Clock muxes            CLK, CLK2 and CLK4 leave the generator through equal muxes;
+                       the test inputs of the CLK2 and CLK4 muxes are delayed to
+                       the divided clocks' arrival, so shift sees one tree
 Divider                clocked from the CLK mux output, ahead of the CLK tree;
                        each divided clock has its own inverter beside its mux
 CLK and CLK2 roots     a root buffer each, delayed by delay cells to CLK4's median
-CLK4 spokes            one spoke of five strong buffers to the middle of each
+CLK4 spokes            one spoke of three strong buffers to the middle of each
                        receiver's loads, each delayed to the latest receiver
-Port registers         bsync and the ECLK registers on a root of their own, fed
-                       from the CLK mux and 1.2 ns ahead of the CLK tree
+ECLK registers         on a root of their own, fed from the CLK mux and 1.2 ns
+                       ahead of the CLK tree; bsync stays on the CLK tree
 Clock gates            a small tree behind each gate, built before the domain trees
                        so that these count the delay behind the gates
 Domain trees           built by the tree builder from buffers alone, at most
                        8 loads a leaf and a slew aim of 0.2 ns
 ====================== ============================================================
 
-The CLK port registers are early because the shift-mode ECLK outputs
-launch on the falling edge and must reach their pins 10 ns before the next
-rising edge through the 10 pF board load. The link inputs and ``rst_n``
-each pass a chain of delay cells behind their pads (seven and five
+The ECLK registers are early because the shift-mode ECLK outputs launch
+on the falling edge and must reach their pins 10 ns before the next rising
+edge through the 10 pF board load. They take CLK's falling edge by design,
+and the sign-off lists them as clocked apart from the port registers.
+A repeater's own delay, not its wire, sets the delay of the trunk and the
+spokes, so their buffers stand 600 um apart. The link inputs and ``rst_n``
+each pass a chain of delay cells behind their pads (seven and six
 ``sg13g2_dlygate4sd3_1``), which holds them past the clock in shift mode,
 where every input is timed against CLK at the pin with a minimum delay of
 0 ns.

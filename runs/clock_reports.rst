@@ -137,10 +137,42 @@ ports_late_engine      engine 0 setup raised to 12 ns     Engine 0 outputs slack
 tm2_close_straps       strap 4 um beside a 6 um line      TM2.bR, 1 violation at 4.000 um
 ====================== ================================== ====================================
 
-7. Open
-=======
+7. Routed chip
+==============
 
-The routed database does not exist yet, so no report has run on
-``6_final.odb`` with its extracted parasitics, and ``tm2-check`` and
-``final-check`` have not run on the routed GDS and DEF. The TM2.b faults at
-the east pad strap are not mended here.
+The first reports on the routed chip (``base`` at commit e95c3d9) read the
+flow's ``6_final.spef``. The port report then put the shift-mode ECLK
+outputs at -1.26 ns, where the sign-off's timing of the same path met by
++0.33 ns. The two path reports differed at the clock pad: the flow's
+parasitics load the net from ``clk`` to the pad with 1.62 pF (0.93 pF of
+it at the pad's ``pad`` pin), which slows the pad's falling output from
+0.77 to 1.49 ns, and the ECLK pad nets likewise. An extraction of the saved
+``6_final.odb`` with the same rules gives that net 0.39 pF, and the
+sign-off's own extraction annotates none. Why the flow's last step extracts more has not been traced.
+The reports now extract ``6_final.odb`` themselves
+(``6_final_reports.spef``, in a few seconds). On ``base`` at e95c3d9 the shift ECLK
+outputs then read +0.06 ns.
+
+The divider registers of the clock generator are listed as a group of
+their own and left out of the CLK skew, because they stand ahead of the
+CLK2 and CLK4 trees as part of the generator in the insertion budget. The
+following table gives the slow-corner items on ``base`` at commit
+c4871f5, in func.
+
+============================= ============== ========
+Item                          Figure         Status
+============================= ============== ========
+CLK insertion                 3.061 to 3.451 PASS
+CLK skew                      0.389 ns       PASS
+CLK SRAMs insertion           3.061 to 3.096 PASS
+CLK divider insertion         0.872 ns       PASS
+CLK falling edge insertion    3.173 to 3.175 PASS
+CLK2 insertion and skew       3.348, 0.052   PASS
+CLK4 insertion and skew       3.421, 0.308   PASS
+CLK4 to CLK pair skew         -0.066, 0.205  PASS
+CLK to CLK2 pair skew         -0.030, 0.058  PASS
+CLK to CLK4 pair skew         -0.173, 0.038  PASS
+============================= ============== ========
+
+Every item of the clock, crossing and port reports passes at both corners
+in both modes on that database, and each bad case still fails on its item.

@@ -91,10 +91,51 @@ The divider registers arrive at 1.36 ns and are listed apart, as clock
 sources. The generator's two CLK4 reset synchronizer stages arrived at
 2.36 ns in that run; their local root came with commit 564e4f2.
 
-5. Open
+5. Repeaters, ECLK root and test inputs
+=======================================
+
+The routed chip of commit e95c3d9 missed the insertion target at the slow
+corner (3.93 ns) and the sign-off's port skew (bsync 1.18 ns from the CLK
+mean). The clock report's path to the latest CLK4 register showed each
+trunk and spoke stage at 0.10 to 0.11 ns, almost all of it the buffer's
+own delay, and 1.2 ns of delay cells on the CLK root to follow CLK4. Three
+changes followed, built from the placed database as variants r2 to r4 and
+then as ``base``:
+
+* The trunk and spoke buffers stand 600 um apart (three stages each, where
+  300 um gave six and five).
+* bsync leaves the early local root and stays on the CLK tree, where the
+  port budgets count from. The local root keeps the two ECLK registers,
+  which the sign-off configuration lists as clocked apart.
+* In test mode the CLK2 and CLK4 muxes pass CLK from the trunk, ahead of
+  the divided clocks by the CLK mux, the divider and its inverter. Delay
+  cells on each mux's test input bring it to the divided input's arrival
+  (one and two cells).
+
+The first rebuild (r2, bsync only) let the ``rst_n`` removal check of the
+CLK reset synchronizer in shift mode fail by 0.096 ns at the slow corner,
+its clock now arriving later; a sixth delay cell behind the ``rst_n`` pad
+went in with the second. The following table gives the clock report's
+slow-corner figures in func (shift in brackets where it differs).
+
+============== ============= =============== ================
+Run            CLK max (ns)  CLK skew (ns)   CLK4 max (ns)
+============== ============= =============== ================
+base, e95c3d9  3.927         2.798           3.897
+r2             3.934         0.434 (1.108)   3.896
+r3             3.437         0.385 (1.036)   3.421
+base, c4871f5  3.451         0.389           3.421
+============== ============= =============== ================
+
+On ``base`` at commit c4871f5 the SRAMs arrive at 3.061 to 3.096 ns, the
+falling-edge registers at 3.175 ns and CLK2 at 3.348 ns at most, and every
+figure of the report passes at both corners in both modes. The route
+check reads a worst setup slack of +0.802 ns and hold of +0.071 ns.
+
+6. Open
 =======
 
-Insertion stays above the 3.5 ns target at the slow corner by about
-0.65 ns: the pad and the 1.7 mm trunk take 1.4 ns, the divider path 0.9 ns,
-and the spokes, gates and local trees the rest. The routed figures, at
-each corner and mode, come from the clock report on the routed chip.
+The slow-corner insertion keeps 49 ps to its 3.5 ns target. On the path
+to a late CLK4 register of link 6, without derates, the pad takes 0.17 ns,
+the trunk 0.42 ns, the CLK mux and divider path 0.81 ns to the CLK4 mux
+output, and the root, spoke, clock gate and local trees 1.67 ns.
