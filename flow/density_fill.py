@@ -17,28 +17,44 @@ import klayout.db as db
 ACTIV, ACTIV_FILL     = (1, 0), (1, 22)
 GATPOLY, GATPOLY_FILL = (5, 0), (5, 22)
 CONT                  = (6, 0)
-NSD_BLOCK             = (7, 21)
+NSD, NSD_BLOCK        = (7, 0), (7, 21)
 PSD                   = (14, 0)
 TRANS                 = (26, 0)
 SALBLOCK              = (28, 0)
 NWELL                 = (31, 0)
 NBULAY                = (32, 0)
-PWELL_BLOCK           = (46, 21)
 EDGESEAL              = (39, 0)
+THICK_GATE_OX         = (44, 0)
+PWELL, PWELL_BLOCK    = (46, 0), (46, 21)
 NO_METAL_FILL         = (160, 0)
+
+DEVICE_LAYERS = (ACTIV, GATPOLY, CONT, NSD, NSD_BLOCK, PSD, TRANS, SALBLOCK,
+                 NWELL, NBULAY, THICK_GATE_OX, PWELL, PWELL_BLOCK)
 
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 
 SEAL_MARGIN  = 2.0
-CELL_MARGIN  = 1.5
 METAL_SPACE  = 0.42
 TRANS_SPACE  = 1.0
 
-# Activ and GatPoly fill share one tile. The GatPoly square covers the Activ
-# square exactly, as in the kit's own pattern where the two overlap, so that
-# both layers reach their global minimum on the little room outside the cells.
-FEOL_TILE = 5.0
-FEOL_BOX  = (0.5, 0.5, 4.5, 4.5)
+# FEOL fill keeps Seal.b (4.9 um from the seal ring's Activ), although the deck
+# checks that rule on drawn Activ only.
+SEAL_ACTIV_SPACE = 4.9
+
+# Each FEOL tile leaves 0.4 um round its GatPoly square and 0.58 um round its
+# Activ square. GatPoly then encloses Activ by 0.18 um (GFil.j), neighbours
+# stay 0.8 um (GFil.c) and 1.16 um (AFil.b) apart, and cell bounding boxes
+# grown by 0.7 um keep GatPoly fill 1.1 um from every device layer of a cell.
+CELL_MARGIN       = 0.7
+ACTIV_BORDER      = 0.58
+PWELL_BLOCK_SPACE = 1.5
+
+FEOL_PASSES = [
+    ("square", (5.8, 5.8), (0.4, 0.4, 5.4, 5.4), (0.58, 0.58, 5.22, 5.22)),
+    ("bar_v",  (2.8, 5.8), (0.4, 0.4, 2.4, 5.4), (0.58, 0.58, 2.22, 5.22)),
+    ("bar_h",  (5.8, 2.8), (0.4, 0.4, 5.4, 2.4), (0.58, 0.58, 5.22, 2.22)),
+    ("dot",    (2.8, 2.8), (0.4, 0.4, 2.4, 2.4), (0.58, 0.58, 2.22, 2.22)),
+]
 
 # Metal fill passes, largest first: tile (w, h) and shape inside it. Every
 # shape keeps at least 0.21 um to its tile edge, so neighbours from any pass
@@ -78,9 +94,9 @@ def um(layout, value):
 # Fill area
 # ------------------------------------------------------------------------------
 
-def die_inside(layout, top):
+def die_inside(layout, top, margin=SEAL_MARGIN):
     seal = region_of(layout, top, EDGESEAL).merged()
-    return seal.holes().sized(-um(layout, SEAL_MARGIN))
+    return seal.holes().sized(-um(layout, margin))
 
 
 def cell_outlines(layout, top, names=None):
@@ -94,17 +110,38 @@ def cell_outlines(layout, top, names=None):
     return outlines.merged()
 
 
-# Cell contents stay inside the cell outlines, so only the top cell's own
-# shapes are read. Flattening every cell's FEOL layers took over 30 GB.
-def feol_keepout(layout, top):
-    def grown(layer, space):
-        return region_of(layout, top, layer, own=True).sized(um(layout, space))
+# Only cells that hold a device layer block FEOL fill. They are found by their
+# per-layer bounding boxes, because flattening every cell's FEOL layers took
+# over 30 GB. The kit's TopMetal fill arrays hold none, and their outlines
+# cover half of the free area.
+def device_outlines(layout, top):
+    indexes = [index for index in (layout.find_layer(*layer) for layer in DEVICE_LAYERS) if index is not None]
+    has_devices = {}
+    outlines = db.Region()
+    for inst in top.each_inst():
+        cell = inst.cell
+        if cell.name == "sealring":
+            continue
+        if cell.cell_index() not in has_devices:
+            has_devices[cell.cell_index()] = any(not cell.bbox(index).empty() for index in indexes)
+        if has_devices[cell.cell_index()]:
+            outlines.insert(inst.bbox())
+    return outlines.merged()
 
-    keepout = cell_outlines(layout, top).sized(um(layout, CELL_MARGIN))
+
+# Fill stays out from under the bond pads, where the bonding force lands,
+# although they hold no device layer.
+def feol_keepout(layout, top):
+    def grown(layer, space, own=True):
+        return region_of(layout, top, layer, own).sized(um(layout, space))
+
+    keepout = device_outlines(layout, top).sized(um(layout, CELL_MARGIN))
+    keepout += cell_outlines(layout, top, ("bondpad",)).sized(um(layout, CELL_MARGIN))
+    keepout += grown(PWELL_BLOCK, PWELL_BLOCK_SPACE - ACTIV_BORDER, own=False)
+
     keepout += grown(ACTIV, 1.1) + grown(GATPOLY, 1.1) + grown(CONT, 1.1)
     keepout += grown(PSD, 1.1) + grown(NSD_BLOCK, 1.1) + grown(SALBLOCK, 1.1)
-    keepout += grown(TRANS, 1.1) + grown(PWELL_BLOCK, 1.5)
-    keepout += grown(NWELL, 1.1) + grown(NBULAY, 1.1)
+    keepout += grown(TRANS, 1.1) + grown(NWELL, 1.1) + grown(NBULAY, 1.1)
     return keepout.merged()
 
 
@@ -141,8 +178,9 @@ def fill_job(job):
     fill_top = fill_layout.create_cell(f"density_fill_{group.lower()}")
 
     if group == "FEOL":
-        area = die_inside(layout, top) - feol_keepout(layout, top)
-        passes = [("fill_feol", (FEOL_TILE, FEOL_TILE), [(ACTIV_FILL, FEOL_BOX), (GATPOLY_FILL, FEOL_BOX)])]
+        area = die_inside(layout, top, SEAL_ACTIV_SPACE - ACTIV_BORDER) - feol_keepout(layout, top)
+        passes = [(f"fill_feol_{name}", tile, [(GATPOLY_FILL, gatpoly), (ACTIV_FILL, activ)])
+                  for name, tile, gatpoly, activ in FEOL_PASSES]
     else:
         number = METALS[group]
         area = die_inside(layout, top) - metal_keepout(layout, top, number)
