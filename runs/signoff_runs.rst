@@ -71,3 +71,32 @@ The density deck found the global and windowed densities under the kit's
 minimum on every metal, Activ and GatPoly, since the flow's fill step adds
 too little. The kit's bond pad against its I/O cell breaks Pad.fR
 (1,158 markers), which the sign-off notes and does not count.
+
+4. Fourth run (layout of e95c3d9, filled GDS)
+=============================================
+
+The third run had no DRC verdict: one of the kit's extra decks ran for
+over two hours without an end. The configuration now leaves the extra
+rules out (``decks.extra_rules = false``), as the release bar does on a
+design of over 10,000 cells, and the run prints that as a note. On the
+filled GDS of ``make final`` the whole run took 33 minutes and ended
+``SIGNOFF FAIL``, with every miss but one on the pending list:
+
+::
+
+   PASS  lvs          23 of 23 items passed, 1316 s
+   OPEN  drc          3 of 5 items passed, 1573 s
+         fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+         fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+         note: the kit's extra rules were not run: decks.extra_rules is false in a
+         design of over 10,000 cells
+   OPEN  clocks       13 of 16 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for esc_chip: run once with
+         --record, and commit it
+
+Every other check passed as in the third run. The metal densities that
+failed there pass on the filled GDS. The front, back-end, wells and
+density decks found no other rule broken; the Pad.fR markers (1,158) are
+noted and not counted. Total power on the workload is 111.6 mW, of which
+67.2 mW is in the pads driving the 10 pF board loads.
