@@ -22,3 +22,6 @@ base,691c6fc,route,,,,4,3,,61.1
 next,c4d1dd4,route,0.167,,0.049,4,2,,60.9
 base,e91f3a8,route,0.161,,0.048,,0,,60.9
 base,e95c3d9,signoff,0.326,0,0.029,,0,2323134,60.6
+r3,c4871f5,route,0.806,,0.073,,0,,
+r4,c4871f5,route,0.802,,0.071,,0,,
+base,dad42c2,signoff,0.657,0,0.035,,0,,60.4

@@ -100,3 +100,56 @@ failed there pass on the filled GDS. The front, back-end, wells and
 density decks found no other rule broken; the Pad.fR markers (1,158) are
 noted and not counted. Total power on the workload is 111.6 mW, of which
 67.2 mW is in the pads driving the 10 pF board loads.
+
+5. Fifth run (layout of c4871f5, fill of dad42c2)
+=================================================
+
+The chip was rebuilt from placement with the new clock trees (runs/
+clock_tree.rst) and filled with the new FEOL fill (runs/density_fill.rst),
+and the whole run was made with ``--record``, which wrote its 17 main
+figures to runs/signoff.csv. Every check passed except drc, and there
+only because the pending rows of AFil.g and GFil.g had nothing left to
+fail under:
+
+::
+
+   PASS  clocks       16 of 16 items passed
+   FAIL  drc          3 of 5 items passed, 1877 s
+         fail pending/rule/AFil.g: nothing fails under the pending row
+         esc_chip:drc:rule/AFil.g: remove the row
+
+The rows were removed, so signoff/pending is empty.
+
+6. Sixth run (commit de240d5)
+=============================
+
+The same layout, with the empty pending list and the recorded figures,
+gave the sign-off:
+
+::
+
+   PASS  slack        42 of 42 items passed, 227 s
+   PASS  clocks       16 of 16 items passed, 486 s
+   PASS  ir           2 of 2 items passed, 769 s
+   PASS  lvs          23 of 23 items passed, 1788 s
+   PASS  drc          3 of 3 items passed, 1954 s
+         note: the kit's extra rules were not run: decks.extra_rules is false
+         in a design of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS esc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The following table gives its main figures.
+
+======================== ===================================================
+Figure                   Value
+======================== ===================================================
+Worst setup slack        +0.657 ns (func, slow)
+Worst hold slack         +0.035 ns (shift, fast, scan path)
+Port skew, CLK (slow)    0.016 ns, bsync against the CLK mean of 3.383 ns
+Clock slew at typical    125 ps
+Power on the workload    111.2 mW, 67.2 mW of it in the pads
+Static drop              4.83 mV on VDD, 6.63 mV on VSS
+Mutants                  28 of 30, 18 of 20 in control logic
+Coverage                 100 % of lines, 99.6 % of branches
+Run time                 33 minutes
+======================== ===================================================
