@@ -151,5 +151,5 @@ Power on the workload    111.2 mW, 67.2 mW of it in the pads
 Static drop              4.83 mV on VDD, 6.63 mV on VSS
 Mutants                  28 of 30, 18 of 20 in control logic
 Coverage                 100 % of lines, 99.6 % of branches
-Run time                 33 minutes
+Run time                 36 minutes
 ======================== ===================================================
