@@ -18,7 +18,9 @@ FUNC_SDC       ?= constraints/esc_chip_func.sdc
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_DIR      ?= $(BUILD_DIR)/synth
+# LINES builds another size beside the RTL default, in a folder of its own
+LINES          ?=
+SYNTH_DIR      ?= $(BUILD_DIR)/synth$(if $(LINES),/lines$(LINES))
 SYNTH_NETLIST  ?= $(SYNTH_DIR)/esc_chip.v
 SYNTH_INPUTS    = tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC)
 
@@ -37,14 +39,16 @@ endef
 synth: $(SYNTH_DIR)/esc_chip.v
 
 $(SYNTH_DIR)/esc_chip.v: $(SYNTH_INPUTS)
-	$(call synthesize,$(SYNTH_DIR),)
+	$(call synthesize,$(SYNTH_DIR),$(LINES))
 
 # Sizing runs, such as make synth-lines-48
-synth-lines-%: $(SYNTH_DIR)/lines%/esc_chip.v
+synth-lines-%: $(BUILD_DIR)/synth/lines%/esc_chip.v
 	@true
 
-$(SYNTH_DIR)/lines%/esc_chip.v: $(SYNTH_INPUTS)
-	$(call synthesize,$(SYNTH_DIR)/lines$*,$*)
+.PRECIOUS: $(BUILD_DIR)/synth/lines%/esc_chip.v
+
+$(BUILD_DIR)/synth/lines%/esc_chip.v: $(SYNTH_INPUTS)
+	$(call synthesize,$(BUILD_DIR)/synth/lines$*,$*)
 
 # ------------------------------------------------------------------------------
 # Netlist timing, slow corner, ideal clocks
@@ -64,7 +68,7 @@ synth-timing: $(TIMING_NETLIST)
 
 EQV_NETLIST    ?= $(SYNTH_NETLIST)
 EQV_DIR        ?= $(BUILD_DIR)/eqv
-EQV_LINES      ?=
+EQV_LINES      ?= $(LINES)
 EQV_WALL_S     ?= 3600
 EQV_THREADS    ?= 4
 EQV_EDIT       ?=
