@@ -11,7 +11,7 @@ Euxenite-ESC design review findings
 =========
 
 The plan was reviewed against the requirements before design work, by
-people with no part in it, in two rounds. Each finding below is a case
+reviewers who had no part in it, in two rounds. Each finding below is a case
 that breaks the plan as it stood. The fix is now in the specification,
 and the last column names the testbench run (``+test=NAME``), model or
 flow check that covers it. Severity S is serious and M minor.
