@@ -77,3 +77,33 @@ with more loads, and about 2,500 in the clock trees, counted as one buffer
 for every seven loads beyond the first. About 3,000 more are allowed for
 timing and hold repair. The limits were set for a planned size of about
 105,000 cells, so the size bar of sign-off stays well clear.
+
+5. Measured size
+================
+
+The estimate above rejected ``LINES`` = 40, and a first placement (run
+``a_head``) seemed to confirm it at 62.7 %. That run placed the receivers
+in fenced bands, which were later found to inflate wire length and
+buffering about fourfold, so its area does not measure the netlist. The
+size is therefore taken from placements on the current floorplan, in which
+each receiver region is sized for its own cells at 70 % density (flow
+variants ``lines40`` and ``lines44``, built with ``make place LINES=N`` at
+commit 3ef9fd3). The following table gives the placed area of cells and
+SRAMs from the floorplan check, against the estimate of section 3.
+
+====== ============== ============ ============= ================= =========
+LINES  Placed area    Utilization  Estimate      Estimate error    Fits 62 %
+       (mm2)          (%)          (%)           (points)
+====== ============== ============ ============= ================= =========
+36     2.177          57.0         59.8 to 61.8  \+2.8 to \+4.8     yes
+40     2.321          60.5         63.8 to 65.9  \+3.3 to \+5.4     yes
+44     2.470          64.4         67.8 to 70.1  \+3.4 to \+5.7     no
+====== ============== ============ ============= ================= =========
+
+The estimate's factor of 1.15 to 1.20 over the standard-cell area with scan
+is too high by about 0.1 for this floorplan: the placed chip adds only
+about 8 % to the synthesized cells before the clock tree. The error column
+gives the estimate less the measured figure. ``LINES`` = 40 is the largest
+accepted value that fits 62 % of the core at placement, which by the rule
+of section 1 is the value to build: 320 lines served (F = 50, W = 6,400
+CLK cycles).

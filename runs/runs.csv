@@ -25,3 +25,5 @@ base,e95c3d9,signoff,0.326,0,0.029,,0,2323134,60.6
 r3,c4871f5,route,0.806,,0.073,,0,,
 r4,c4871f5,route,0.802,,0.071,,0,,
 base,dad42c2,signoff,0.657,0,0.035,,0,,60.4
+lines40,3ef9fd3,place,-1.165,-11.215,-0.231,,,2320910,60.5
+lines44,3ef9fd3,place,-0.703,-10.728,-0.230,,,2470168,64.4
