@@ -1,0 +1,373 @@
+..
+   ==========================================================================
+   constraints.rst    Euxenite-ESC timing constraints and their reasons
+   ==========================================================================
+
+===============================
+Euxenite-ESC timing constraints
+===============================
+
+1. Design
+=========
+
+Euxenite-ESC is timed in two modes. In the functional mode the core runs
+from the 150 MHz ``clk`` pad and from two clocks divided from it on chip,
+and every port is timed at its pin against the clock that the far side
+sees there. In the scan shift mode every register runs on the pad clock
+at 25 MHz. Each mode has one constraint file, which synthesis, the layout
+and the sign-off read alike. The clocks, budgets and margins come from
+the specification (Euxenite-ESC error-sample concentrator), and the
+sign-off limits add the port windows that it leaves open.
+
+The chip is one flat level, so both modes are timed flat with the pad
+library beside the standard cells. The corners are given in the following
+table. The slow corner is timed with the largest wire parasitics and the
+fast corner with the least.
+
+=================== =========== =========== ===========
+Corner              Core supply IO supply   Temperature
+=================== =========== =========== ===========
+``slow_1p08V_125C`` 1.08 V      3.0 V       125 C
+``typ_1p20V_25C``   1.20 V      3.3 V       25 C
+``fast_1p32V_m40C`` 1.32 V      3.6 V       -40 C
+=================== =========== =========== ===========
+
+2. Clocks
+=========
+
+2.1 Functional mode
+-------------------
+
+Every clock comes from the ``clk`` pad (specification, section 2.1). The
+functional clocks are given in the following table. The inner pins lie
+under ``u_core/u_clkgen``, and each waveform gives the rising and the
+falling edge.
+
+======= ========================= ===================== ======= =========== ================
+Clock   Defined at                Master                MHz     Period (ns) Waveform (ns)
+======= ========================= ===================== ======= =========== ================
+CLK     ``clk`` port              none                  150     6.6667      0, 3.3333
+CLK2    ``u_clk2_mux/u_cell/X``   CLK, divided by 2     75      13.3334     0, 6.6667
+CLK4    ``u_clk4_mux/u_cell/X``   CLK, divided by 4     37.5    26.6668     0, 13.3334
+BCLK    ``bclk`` port             CLK4, divided by 1    37.5    26.6668     0, 13.3334
+ECLK0   ``eclk0`` port            CLK, edges 4, 6, 8    75      13.3334     10.0, 16.6667
+ECLK1   ``eclk1`` port            as ECLK0              75      13.3334     10.0, 16.6667
+======= ========================= ===================== ======= =========== ================
+
+Each clock is defined where the following table gives for the reason
+stated.
+
+============ =====================================================================
+Clock        Reason for the point of definition
+============ =====================================================================
+CLK          The pad is the only clock source. With the clock defined at the
+             port, every insertion delay includes the pad and the trunk, and
+             the reset and scan ports are timed against the clock at its pin.
+CLK2, CLK4   The divided clocks are defined at the clock mux outputs, where their
+             trees start, and not at the divider registers, because the tree
+             builder fails on a generated clock at a register output. The source
+             is the ``clk`` port, so the pad, the trunk, the divider and its
+             inverter count in their latency. Case analysis cuts the mux's test
+             input (section 5). Both clocks rise at the CLK edge that starts
+             phase 0.
+BCLK         BCLK is a forwarded clock, so it is a generated clock on its output
+             port, and the link inputs and ``bsync`` count from the ``bclk``
+             pin, where the line cards see it. Its master is the CLK4 mux output
+             that drives the pad.
+ECLK0, ECLK1 The engine clocks are defined on their ports for the same reason, so
+             that the engine outputs count from the ``eclk`` pins. They come from
+             the falling-edge registers ``eclk0_q`` and ``eclk1_q``, which take
+             bit 0 of the generator's phase count. Edges 4, 6 and 8 of CLK make
+             them rise on the second falling CLK edge of a CLK2 period, 1.5 CLK
+             periods (10.0 ns) after CLK2, which is 270 degrees. The register and
+             the 30 mA pad count in their latency.
+============ =====================================================================
+
+2.2 Scan shift mode
+-------------------
+
+With ``test_mode`` high the CLK2 and CLK4 muxes pass CLK, so every
+register, the ECLK registers included, is clocked by CLK and no divided or
+engine clock is defined. The shift clocks are given in the following
+table.
+
+======= ================ ===================== ======= =========== ================
+Clock   Defined at       Master                MHz     Period (ns) Waveform (ns)
+======= ================ ===================== ======= =========== ================
+CLK     ``clk`` port     none                  25      40.0        0, 20.0
+BCLK    ``bclk`` port    CLK, divided by 1     25      40.0        0, 20.0
+======= ================ ===================== ======= =========== ================
+
+``bclk`` carries CLK itself in test mode. It stays a clock output, so that
+the pad is checked as a clock net, but no port is timed against it.
+``eclk0`` and ``eclk1`` are plain outputs in this mode and are timed as
+data against CLK (section 4).
+
+2.3 Margins
+-----------
+
+The margins of the specification (section 10) apply to every clock in
+both modes, as the following table gives.
+
+=========================== ====================================
+Margin                      Value
+=========================== ====================================
+Setup uncertainty           0.200 ns
+Hold uncertainty            0.050 ns
+Late derate                 1.05 on cell and net delays
+Early derate                0.95 on cell and net delays
+=========================== ====================================
+
+The specification does not divide the uncertainty between the jitter of
+the board clock and other effects. The 200 ps is therefore the whole
+allowance for the period jitter of ``clk``. The constraints also take
+``clk`` at a 50 % duty cycle. The ECLK registers and the half-period
+paths into them use the falling edge, so the duty cycle of the board
+clock sets the ECLK phase and the time left on those paths.
+
+3. Interface budgets
+====================
+
+3.1 Board model
+---------------
+
+Every port is timed at its pin against the clock that the far side uses.
+The board is modelled as a ``sg13g2_buf_8`` driving every input and 10 pF
+on every output, the load of the specification (section 10). The
+functional budgets are given in the following table. A minimum output
+delay below zero is a hold requirement at the far side.
+
+======== ========= ========= ==================================================
+Against  Min (ns)  Max (ns)  Ports
+======== ========= ========= ==================================================
+BCLK     3.5       13.5      ``link*_data``, ``link*_slot`` (inputs)
+ECLK0    -1.0      5.5       ``eng0_data``, ``eng0_valid`` (outputs)
+ECLK1    -1.0      5.5       ``eng1_data``, ``eng1_valid`` (outputs)
+BCLK     0.0       6.6667    ``bsync`` (output)
+CLK      0.0       1.6667    ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+                             (inputs)
+CLK      0.0       1.6667    ``scan_out`` (outputs)
+======== ========= ========= ==================================================
+
+3.2 Link inputs
+---------------
+
+A line card launches each nibble and slot mark on the rising edge of
+BCLK, 2 to 12 ns after that edge reaches it, and each way between chip
+and card takes 0.75 ns of flight. These figures are stated with the link
+budget in the sign-off limits. Counted from BCLK at the ``bclk`` pin, the
+input delay is built up as the following table gives.
+
+=============================== ========= =========
+Term                            Min (ns)  Max (ns)
+=============================== ========= =========
+BCLK flight, chip to card       0.75      0.75
+Line card clock to output       2.0       12.0
+Data flight, card to chip       0.75      0.75
+Input delay at the link pins    3.5       13.5
+=============================== ========= =========
+
+The receivers capture on the next BCLK rising edge, one BCLK period
+later. With ideal clocks a link input has 26.6668 - 13.5 - 0.2 =
+12.9668 ns of setup margin for its pad, its seven hold delay cells and
+its wire, and 3.5 - 0.05 = 3.45 ns of hold margin before those delays
+are added. The ``bclk`` pad delay into 10 pF, by which BCLK at its pin
+trails the receiver registers, is taken from the setup margin and added
+to the hold margin.
+
+3.3 Engine outputs
+------------------
+
+The engines need 5.5 ns of setup and 1.0 ns of hold at the ``eclk``
+pins, into 10 pF (specification, section 10). The transmitters launch on
+the rising edge of CLK2, and ECLK rises 10.0 ns later, at 270 degrees.
+With ideal clocks this gives the following margins.
+
+=========== ======================================================= ==========
+Check       Arithmetic                                              Margin (ns)
+=========== ======================================================= ==========
+Setup       10.0 (launch to ECLK rise) - 5.5 - 0.2                  4.3
+Hold        13.3334 - 10.0 (previous ECLK rise to launch) - 1.0     2.2834
+            - 0.05
+=========== ======================================================= ==========
+
+The output pad of a data bit into 10 pF uses most or all of the setup
+margin on its own. The path closes because ECLK reaches its own pin through a register and an
+equal pad, which delays the capture edge by about as much (Run record:
+synthesis at LINES = 36, section 2). The 270 degree phase gives setup
+three quarters of a CLK2 period and hold one quarter.
+
+3.4 bsync
+---------
+
+The ``bsync`` register loads at the CLK edge that starts phase 2, half a
+BCLK period (two CLK periods, 13.3334 ns) before the BCLK rising edge
+that samples it (specification, sections 3.3 and 10). Its output window
+is the general one of the sign-off limits for functional ports, 0 to 25 %
+of the clock's period, so the maximum is 0.25 x 26.6668 = 6.6667 ns. The
+multicycle paths of section 5 set the launch edge, which gives the
+following margins with ideal clocks.
+
+=========== ======================================================= ==========
+Check       Arithmetic                                              Margin (ns)
+=========== ======================================================= ==========
+Setup       13.3334 (launch to sampling edge) - 6.6667 - 0.2        6.4667
+Hold        13.3334 (previous BCLK edge to launch) - 0.0 - 0.05     13.2834
+=========== ======================================================= ==========
+
+3.5 Reset, mode and scan ports
+------------------------------
+
+These ports take the general window of the sign-off limits against CLK at
+the ``clk`` pin, 0 to 25 % of its period, 0.25 x 6.6667 = 1.6667 ns. In
+the functional mode ``test_mode`` and ``scan_en`` are constant by case
+analysis, ``scan_in`` reaches only scan inputs that ``scan_en`` holds off,
+and ``scan_out`` is held low. The assertion of ``rst_n`` is bounded by a
+maximum delay and its release is not timed from the pin (section 5).
+
+4. Scan shift mode
+==================
+
+Shift runs at 25 MHz from the ``clk`` pad with ``test_mode`` and
+``scan_en`` high (specification, section 2.3). Case analysis holds both
+high. Every port is timed against CLK at the ``clk`` pin with the shift
+window of the sign-off limits, 0 to 10 ns, which is 25 % of 40 ns. The
+shift budgets are given in the following table.
+
+======== ========= ========= ==================================================
+Against  Min (ns)  Max (ns)  Ports
+======== ========= ========= ==================================================
+CLK      0.0       10.0      ``rst_n``, ``test_mode``, ``scan_en``,
+                             ``link*_data``, ``link*_slot``, ``scan_in``
+                             (inputs)
+CLK      0.0       10.0      ``bsync``, ``eng*_data``, ``eng*_valid``,
+                             ``eclk0``, ``eclk1``, ``scan_out`` (outputs)
+======== ========= ========= ==================================================
+
+An output launched on a rising edge must reach its pin within
+40 - 10 - 0.2 = 29.8 ns. The ECLK outputs are launched by the
+falling-edge registers, which leaves 20 - 10 - 0.2 = 9.8 ns for the clock
+insertion, the register and the 10 pF pad. For this
+reason the ECLK registers sit on a local clock root ahead of the CLK tree
+(Euxenite-ESC floorplan, section 6).
+
+An input may change at the clock edge at its pin, while the registers see
+CLK at most 3.451 ns later at the slow corner (base at c4871f5, Run
+record: clock trees, section 5). Each link input therefore passes seven ``sg13g2_dlygate4sd3_1``
+cells behind its pad and ``rst_n`` six, at about 0.6 ns each at the slow
+corner and 0.3 ns at the fast one. That is 7 x 0.6 = 4.2 ns and
+6 x 0.6 = 3.6 ns at the slow corner, ahead of the clock.
+
+In test mode the reset synchronizers are bypassed, so ``rst_n`` drives
+every reset directly and is timed as an input against CLK. Recovery and
+removal from ``rst_n`` are checked at every register in this mode. The
+soft resets are blocked in test mode.
+
+5. Exceptions
+=============
+
+5.1 Reasons
+-----------
+
+The constraint files and the sign-off configuration hold the exceptions
+of the following table. Each has the reason given.
+
+==== ============================================ ======= ===================================================
+Id   Exception                                    Mode    Reason
+==== ============================================ ======= ===================================================
+E1   ``set_case_analysis 0`` on ``test_mode``     func    The clock muxes pass the divided clocks and the
+                                                          reset synchronizers are in use.
+E2   ``set_case_analysis 0`` on ``scan_en``       func    Every clock gate follows its functional enable and
+                                                          every flip-flop takes its data input.
+E3   ``set_case_analysis 1`` on ``test_mode``     shift   CLK reaches every clock mux output and ``rst_n``
+                                                          passes the synchronizers.
+E4   ``set_case_analysis 1`` on ``scan_en``       shift   Every scan flip-flop takes its scan input and every
+                                                          clock gate is open.
+E5   ``set_multicycle_path -setup 2 -start``      func    The ``bsync`` register loads only at the CLK edge
+     from CLK to ``bsync``                                that starts phase 2, two CLK periods before the
+                                                          BCLK edge that samples it.
+E6   ``set_multicycle_path -hold 3 -start``       func    For the same reason ``bsync`` never changes at the
+     from CLK to ``bsync``                                sampling edge, and hold is checked against the BCLK
+                                                          edge two CLK periods before the launch.
+E7   ``set_max_delay 13.3334                      func    ``rst_n`` is asynchronous. Its assertion reaches
+     -ignore_clock_latency`` from ``rst_n``               every register through the synchronizer clears and
+                                                          is bounded to two CLK periods, well within the 16
+                                                          CLK cycles for which it is held.
+E8   ``set_false_path -hold`` from ``rst_n``      func    The release is timed by the synchronizers, so
+                                                          removal from the pin is not checked.
+E9   Macro pins ``pad`` of every output pad       both    Every output pad drives the 10 pF board load, above
+     (``eng*``, ``eclk*``, ``bclk``, ``bsync``,           the 0.7 to 2.6 pF and 1.2 ns limits of its Liberty.
+     ``scan_out*``)                                       The pins are held to the range of the pad's delay
+                                                          tables instead.
+E10  Offset of ``eclk0_q*`` and ``eclk1_q*``      both    The ECLK registers take the falling CLK edge by
+                                                          design, half a CLK period from the rising-edge port
+                                                          registers. The first heads chain 0, which makes it
+                                                          a port register of ``scan_in[0]``.
+==== ============================================ ======= ===================================================
+
+5.2 Cover
+---------
+
+The assertion, test or proof that holds each exception is given in the
+following table. Where none exists, the table says so.
+
+====== ==========================================================================
+Id     Held by
+====== ==========================================================================
+E1, E2 No on-chip check. ``test_mode`` and ``scan_en`` are board straps. All
+       eleven bench runs (``make bench``) and the reset simulation hold both
+       low, and the pin monitor of the testbench fails any ``scan_out`` bit
+       that is not low in the functional mode. The sign-off's function checks
+       and the proof of the routed netlist against the RTL hold both at 0.
+E3, E4 The scan shift simulation (``make scan-sim``) shifts all four chains of
+       the layout netlist with ``test_mode``, ``scan_en`` and ``rst_n`` high,
+       and its bad case ``scan_broken_chain`` must fail (Run record: scan
+       shift simulation). No mode times the capture state, ``test_mode`` high
+       with ``scan_en`` low, and no simulation exercises it.
+E5, E6 In ``esc_clkgen`` the ``bsync`` register is enabled only while the phase
+       count is 1, so it loads at the edge that starts phase 2. The pin monitor
+       of the testbench (task ``sample_pins``) fails any change of ``bsync`` in
+       another phase and checks its value at every BCLK edge, in all eleven
+       bench runs. There is no formal proof, and no bad case of this check is
+       recorded.
+E7     The sign-off's slack check times the bound at every corner (slack
+       42 of 42 at de240d5). The 16-cycle minimum is exercised by the bench
+       run ``rstn``, which holds ``rst_n`` for its minimum of 16 CLK cycles in
+       each of the four phases, and by the reset simulation, whose bad case
+       ``fourstate_valid_unreset`` must fail (Run record: reset simulation).
+E8     The sign-off's crossing check fails in the functional mode unless the
+       raw ``rst_n`` reaches only plain two-stage synchronizers, one in each
+       domain. It found the reset that synthesis had folded into every
+       released reset (Run record: sign-off of the chip, section 2), and it
+       passes in the run at de240d5. In the shift mode its entry for
+       ``rst_n`` is taken on its reason alone, and ``rst_n`` is timed instead
+       (section 4).
+E9     The sign-off's electrical check holds each listed pin to the range of
+       its delay tables. It passes in the run at de240d5. No circuit
+       simulation of the pad at 10 pF is recorded, so the pad's timing rests
+       on the kit's Liberty tables alone.
+E10    The testbench checks ``eclk0`` and ``eclk1`` at every rising CLK edge
+       against bit 0 of the phase count taken on the falling edge before it.
+       The project's clock report lists the falling-edge registers apart, and
+       the scan shift simulation covers the falling-edge head of chain 0. The
+       half-period offset itself is by design and has no check of its own.
+====== ==========================================================================
+
+5.3 Recorded figures
+--------------------
+
+The sign-off records what the exceptions cover, so that a wider one shows
+in its record check. The recorded figures are given in the following
+table.
+
+============================= =========== ===================================
+Figure                        Value       Source
+============================= =========== ===================================
+Exceptions                    8           sign-off run, de240d5
+Excepted endpoints            28          sign-off run, de240d5
+Timed endpoints               114,117     sign-off run, de240d5
+Longest maximum delay         13.3334 ns  sign-off run, de240d5
+============================= =========== ===================================
+
+The count of eight matches the six exceptions of the functional mode
+(E1, E2, E5 to E8) and the two of the shift mode (E3, E4).

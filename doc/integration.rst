@@ -1,0 +1,435 @@
+..
+   ==========================================================================
+   integration.rst    Euxenite-ESC board and package integration
+   ==========================================================================
+
+===============================
+Euxenite-ESC integration notes
+===============================
+
+1. Design
+=========
+
+Euxenite-ESC collects the error reports of 288 DSL lines from eight
+line-card links and hands them, tone by tone, to two vectoring engines.
+It is built with ``LINES`` = 36 (L below). The chip is the timing master
+of the backplane. It takes one 150 MHz clock, drives BCLK and the
+superframe mark ``bsync`` to the line cards, and forwards an engine clock
+with each of its two engine ports. The specification is the datasheet
+Euxenite-ESC error-sample concentrator, and the ports and registers are
+in Euxenite-ESC ports and registers.
+
+The die is 2,640 um square (6.97 mm2) with its seal ring. Each side has
+25 pad sites of 80 um, each with a 70 um bond pad, and the pads follow
+the order given in Euxenite-ESC floorplan, section 2. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The pads on each
+side are counted in the following table.
+
+====== ============================================ ======= ======= ======= =====
+Side   Ports                                        Signal  Core    IO      Total
+                                                            supply  supply
+====== ============================================ ======= ======= ======= =====
+North  links 0 to 3                                 20      4       0       24
+West   links 4 to 7                                 20      4       0       24
+East   ``eng0``, ``eclk0``, ``eng1``, ``eclk1``     20      2       2       24
+South  ``clk``, ``rst_n``, ``bclk``, ``bsync``,     14      4       4       22
+       ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+Total                                               74      14      6       94
+====== ============================================ ======= ======= ======= =====
+
+Every measured figure is given in section 9, with the run and commit it
+comes from. They hold for ``LINES`` = 36. Figures and values that depend
+on ``LINES`` are given with L, so that a build at another value changes
+them in one place.
+
+2. Clocks
+=========
+
+2.1 Clock input
+---------------
+
+``clk`` is the only clock input. It runs at 150 MHz (6.6667 ns) in the
+functional mode and at 25 MHz at most in scan shift, and it must run
+while ``rst_n`` is low. Timing takes it at a 50 % duty cycle. The ECLK
+registers use its falling edge, so its duty cycle sets the phase of the
+engine clocks. The specification gives no tolerance for the duty cycle.
+
+Every clock is timed with 200 ps of setup and 50 ps of hold uncertainty.
+This is the whole allowance for the jitter of the board clock, since the
+specification does not divide it further. The period jitter of ``clk``
+must stay within it.
+
+2.2 Forwarded clocks
+--------------------
+
+The chip divides ``clk`` by 2 and by 4 and drives clocks of those rates
+to the board, as the following table gives. Phase counts from the rising edge
+of CLK2, which rises with CLK4.
+
+========= ========= ======== ============ ==========================================
+Pin       Clock     MHz      Phase        Use
+========= ========= ======== ============ ==========================================
+``bclk``  BCLK      37.5     0 degrees    line cards launch link data and sample
+                                          ``bsync`` on its rising edge
+``eclk0`` ECLK0     75       270 degrees  engine 0 samples ``eng0_*`` on its rising
+                                          edge
+``eclk1`` ECLK1     75       270 degrees  engine 1 samples ``eng1_*`` on its rising
+                                          edge
+========= ========= ======== ============ ==========================================
+
+ECLK0 and ECLK1 rise on a falling edge of ``clk``, 1.5 CLK periods
+(10.0 ns) after CLK2, and so 10.0 ns and 23.3 ns after each BCLK rising
+edge at the generator. BCLK leaves from the CLK4 root and each ECLK
+from its own register, each through its own pad into 10 pF. The pin
+timing of section 3 counts from each clock at its own pin, so the board
+needs no delay from ``clk`` to these pins.
+
+3. Pin timing
+=============
+
+3.1 Budgets at the pins
+-----------------------
+
+Every budget counts from the rising edge of the named clock at its own
+pin, with 10 pF on each output. The budgets are given in the following
+table.
+
+================================== ========== ==============================================
+Signal                             Clock      Timing at the pins
+================================== ========== ==============================================
+``link*_data``, ``link*_slot``     BCLK       new value from 3.5 to 13.5 ns after the edge,
+                                              sampled on the next rising edge
+``eng*_data``, ``eng*_valid``      ECLK0,     valid at least 5.5 ns before and 1.0 ns after
+                                   ECLK1      each rising edge
+``bsync``                          BCLK       changes in the middle of a BCLK period, valid
+                                              at least 6.6667 ns before the sampling edge
+                                              and held until it
+``rst_n``                          none       asynchronous, low for at least 16 CLK cycles
+``test_mode``, ``scan_en``         none       held low in the functional mode
+================================== ========== ==============================================
+
+3.2 Links
+---------
+
+The link window is set by the line card and the backplane. A line card
+launches 2 to 12 ns after the BCLK edge reaches it, and each way between
+chip and card takes 0.75 ns. At the chip that gives 0.75 + 2 + 0.75 =
+3.5 ns at the earliest and 0.75 + 12 + 0.75 = 13.5 ns at the latest. A
+backplane with longer traces, or a card with a wider clock to output
+range, must still keep the sum inside 3.5 to 13.5 ns.
+
+Each link carries one nibble and a slot mark per BCLK cycle. A frame is
+F = 5L/4 timeslots (45), a superframe 32 frames (1,440 BCLK cycles or
+38.4 us), and a block four superframes. The frame format is given in the
+specification, section 3.
+
+3.3 bsync
+---------
+
+``bsync`` is high for one BCLK period before the superframe start edge S
+of every superframe, and for two before that of a block start, so that it
+is also high at S + 1. S is the BCLK rising edge at which the line card
+first samples ``bsync`` high. A line card at offset d launches timeslot 0
+of its frame 0 on the edge S + d, and the link stays aligned while d lies
+from -F to +F inclusive (specification, section 3.3).
+
+3.4 Engine ports
+----------------
+
+Each engine port sends one byte per ECLK period while ``eng*_valid`` is
+high, and ``eng*_data`` is zero while it is low. Packets have no start
+signal. Inside a packet ``eng*_valid`` is never low for more than three
+cycles in a row, and between packets it is low for at least four. A packet
+is 6 + 33L bytes (1,194). Port 0 carries the even tones and port 1 the odd
+ones, in step (specification, section 6).
+
+4. Reset
+========
+
+4.1 Chip reset
+--------------
+
+``rst_n`` is asynchronous and active low. It must be held low for at least
+16 CLK cycles while ``clk`` runs, which covers the pad, the reset tree and
+the two-stage synchronizers. The states and events around a chip reset
+are given in the following table, in CLK cycles.
+
+=================================== ==========================================================
+Event                               Pins and timing
+=================================== ==========================================================
+``rst_n`` low                       every domain is reset at once
+While ``rst_n`` is low              ``bclk`` high, ``eclk0`` and ``eclk1`` low, ``bsync`` low,
+                                    ``eng*_valid`` low and ``eng*_data`` zero, ``scan_out`` low
+Control domain released             second rising ``clk`` edge after ``rst_n`` rises
+First rising edge of ``bclk``       4 CLK cycles after the control domain is released
+First superframe start S            8 CLK cycles after the control domain is released, a
+                                    block start
+Datapath domain released            with the control domain, both on CLK
+Transmit, receive domains released  after the control domain, on the second rising edge of
+                                    CLK2 and of CLK4
+=================================== ==========================================================
+
+After any reset, the links behind it are ignored until the next block
+start. The first superframe after a chip reset is itself a block start,
+so line cards that launch their frame 0 within the offset bound align
+there.
+
+4.2 Soft resets
+---------------
+
+A configuration write to the soft reset register resets the selected
+domains without touching ``rst_n``. The bits are given in the following
+table.
+
+=== =========== ===== ========================================================
+Bit Domain      Clock Effect at the pins
+=== =========== ===== ========================================================
+0   receive     CLK4  links out of alignment until the next block start
+1   transmit    CLK2  ``eng*_valid`` low, sending resumes at the next packet
+2   datapath    CLK   ``eng*_valid`` low, no window opens before the next
+                      block start
+=== =========== ===== ========================================================
+
+The sequence is fixed and counted in CLK cycles from the commit of the
+write, as the following table gives. A second soft reset write that
+commits during a sequence is ignored.
+
+====== ===================================================================
+Cycle  Step
+====== ===================================================================
+0      outgoing crossings of the selected domains held, both engine ports
+       quiet from the next CLK2 edge while the transmit or datapath domain
+       is selected
+8      reset of each selected domain asserted, for 32 CLK cycles
+40     reset removed and released by the synchronizers
+64     holds removed
+====== ===================================================================
+
+5. Configuration
+================
+
+The chip is configured in-band. Packets travel in timeslot 0 of link 0,
+one nibble per frame, while link 0 is aligned, and idle nibbles are 0.
+The full description is in the specification, section 7, and the register
+map in Euxenite-ESC ports and registers, section 3. A packet is laid out
+as the following table gives.
+
+====== =======================================
+Nibble Content
+====== =======================================
+0      start, 0xA
+1..3   address, bits 11:0, high nibble first
+4..7   data, bits 15:0, high nibble first
+8..11  CRC-16 over nibbles 0 to 7
+====== =======================================
+
+The CRC is CRC-16 with polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final inversion. A packet commits only after its CRC
+has passed, and one with a bad CRC has no effect. The registers cannot be
+read back. Their addresses are given in the following table.
+
+=============== ============================ ===============================
+Address         Register                     Reset value
+=============== ============================ ===============================
+0x000 + n       line map, entry n (n < 8L)   enabled, link n / L, line n mod L
+0x200 + t       tone map, entry t (t < 16)   t
+0x300           common exponent              0
+0x3F0           soft reset                   none
+=============== ============================ ===============================
+
+Map writes wait in a queue while a window drains, and an exponent write
+takes effect for the next window to open, so no window mixes two settings.
+
+6. Output pads and board load
+=============================
+
+All 26 outputs use ``sg13g2_IOPadOut30mA``, the strongest output pad of
+the kit, and every one is timed into 10 pF. That load lies above the
+0.7 to 2.6 pF and 1.2 ns limits of the pad's Liberty, so the
+sign-off holds each output pad to the range of its delay tables instead.
+A load above 10 pF is outside what was timed. The inputs are modelled as
+driven by a ``sg13g2_buf_8``.
+
+The link inputs and ``rst_n`` each pass a chain of delay cells behind the
+pad (seven and six cells), which hold them past the clock in scan shift.
+They take part of the link setup margin in the functional mode and are
+included in its timing.
+
+7. Power and supplies
+=====================
+
+The core is timed at 1.2 V and the pads at 3.3 V at the typical corner.
+The sign-off corners
+cover 1.08 to 1.32 V on the core and 3.0 to 3.6 V on the pads, at 125 C
+down to -40 C. The supply pads are given in the following table.
+
+======= ================ ============================================
+Supply  Pads             Sides
+======= ================ ============================================
+VDD     7                two on the north, west and south, one east
+VSS     7                two on the north, west and south, one east
+IOVDD   3                two on the south, one east
+IOVSS   3                two on the south, one east
+======= ================ ============================================
+
+Every core supply pad is joined to the core ring by three 3 um straps,
+which carry 135 mA at the 15 mA/um of TopMetal1. The static drop is
+computed on the core nets VDD and VSS, fed at the core supply pads, at
+the power of the sign-off workload. The limit is 3 % of 1.2 V, 36 mV on
+each rail. The power, the drop and the current per pad are given in
+section 9.2.
+
+8. Test mode and scan
+=====================
+
+With ``test_mode`` high, CLK2 and CLK4 are replaced by ``clk``, the reset
+synchronizers are bypassed so that ``rst_n`` drives every reset directly,
+the soft resets are blocked and the ``scan_out`` pins are enabled. Every
+flip-flop is a scan flip-flop on one of four chains, chain k running from
+``scan_in[k]`` to ``scan_out[k]``. The two falling-edge ECLK registers
+head chain 0. The SRAMs are not scanned, and their built-in test inputs
+are tied off. The chain lengths are given in section 9.3.
+
+Shift runs at 25 MHz at most with ``test_mode``, ``scan_en`` and
+``rst_n`` high. The pins are timed against ``clk`` at its own pin, as the
+following table gives.
+
+=========== ====================================================================
+Pins        Timing in shift
+=========== ====================================================================
+``clk``     40 ns period or longer
+Inputs      new value from 0 to 10 ns after the rising ``clk`` edge, ``scan_in``,
+            ``scan_en`` and ``rst_n`` included
+Outputs     settled 10.2 ns before the next rising ``clk`` edge and held until it,
+            ``scan_out`` included
+``bclk``    carries ``clk``
+=========== ====================================================================
+
+``rst_n`` is a synchronous input in this mode, because it reaches every
+register without a synchronizer. Only shift is timed and simulated. The
+capture state, ``test_mode`` high with ``scan_en`` low, has no timing of
+its own and no simulation.
+
+9. Measured figures
+===================
+
+9.1 Timing and clocks
+---------------------
+
+The layout is run ``base`` built from commit dad42c2, which carries the
+routing of c4871f5 with the fill of dad42c2. The timing figures are given
+in the following table. The port budgets of section 3 are met at every
+corner in both modes, and no figure per interface is recorded.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+Worst setup slack                 +0.657 ns (func, slow)             sign-off run at de240d5, layout dad42c2
+Worst hold slack                  +0.035 ns (shift, fast, scan path) sign-off run at de240d5, layout dad42c2
+Timing items                      42 of 42 passed                    sign-off run at de240d5, layout dad42c2
+Port register skew, CLK, slow     0.016 ns (``bsync`` against the    sign-off run at de240d5, layout dad42c2
+                                  CLK mean of 3.383 ns)
+Clock pin slew at typical         125 ps                             sign-off run at de240d5, layout dad42c2
+CLK insertion from ``clk``, slow  3.061 to 3.451 ns                  clock report, base at c4871f5
+ECLK registers, slow              3.173 to 3.175 ns                  clock report, base at c4871f5
+CLK2 and CLK4 insertion, slow     3.348 and 3.421 ns at most         clock report, base at c4871f5
+``clk`` pad-to-bond-pad net       0.39 pF (own extraction), 1.62 pF  port report, base at e95c3d9
+                                  (flow's last step), none
+                                  (sign-off)
+================================= ================================== =====================================
+
+9.2 Power and supply
+--------------------
+
+The power and drop of the sign-off are given in the following table, with
+the figures derived from them.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+Total power, sign-off workload    111.2 mW                           sign-off run at de240d5, layout dad42c2
+Power in the pads, 10 pF loads    67.2 mW                            sign-off run at de240d5, layout dad42c2
+Power outside the pads            44.0 mW                            difference of the two rows above
+Core current at 1.2 V             36.7 mA, 5.2 mA a VDD pad          row above over 1.2 V and 7 pads
+Static drop, VDD                  4.83 mV (limit 36 mV)              sign-off run at de240d5, layout dad42c2
+Static drop, VSS                  6.63 mV (limit 36 mV)              sign-off run at de240d5, layout dad42c2
+================================= ================================== =====================================
+
+9.3 Test, reset and function
+----------------------------
+
+The test and reset figures are given in the following table.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+Scan chains                       4 chains of 4,661, 18,644 scan     placement at e3904fc (scan shift
+                                  flip-flops                         record)
+Time to load the chains, 25 MHz   4,661 x 40 ns = 186.44 us          derived from the row above
+Scan shift simulation             passed                             ``make signoff``, clean clone of
+                                                                     17e7fba
+Reset simulation                  0 unknown in 39,975 output samples commit 0e6dc3c (reset simulation
+                                                                     record)
+Reset simulation, built chip      passed                             ``make signoff``, clean clone of
+                                                                     17e7fba
+Bench runs                        11 of 11 passed                    sign-off run at de240d5, layout dad42c2
+================================= ================================== =====================================
+
+9.4 Physical checks
+-------------------
+
+The physical checks are given in the following table.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+LVS                               23 of 23 items passed              sign-off run at de240d5, layout dad42c2
+DRC, kit's main and density rules no marker, 3 of 3 items passed     sign-off run at de240d5, layout dad42c2
+DRC, kit's extra rules            not run                            sign-off run at de240d5, layout dad42c2
+Pad.fR, bond pad against I/O cell 1,158 markers, noted and not       sign-off runs at e95c3d9 (third and
+                                  counted                            fourth)
+Extra DRC deck, whole chip        over two hours without an end      sign-off run at e95c3d9 (third)
+Extra fill rules, fill layers     no marker on the new fill          fill of dad42c2 on base at e95c3d9
+                                                                     (density fill record, section 5.4)
+Off-grid table                    6,456 markers, all on Metal1 pins  fill of dad42c2 on base at e95c3d9
+                                  of the kit's SRAM subcells and I/O (density fill record, section 5.4)
+                                  clamps
+================================= ================================== =====================================
+
+10. Not checked
+===============
+
+The following points were left unchecked or are not given in the
+records.
+
+* The kit's extra DRC rules were not run on the whole chip. The
+  sign-off's release bar leaves them out above 10,000 cells, and one of
+  the extra decks did not end (section 9.4, and Run record: sign-off of
+  the chip, section 4). Only the extra fill rules were run, on the fill
+  layers alone.
+* The Pad.fR markers lie where the kit's own bond pad meets its own I/O
+  cell. The sign-off notes them and does not count them, and they have
+  not been resolved.
+* The drop on IOVDD and IOVSS was not analysed, and the core drop leaves
+  the pads' own current out. The records do not split the pad power
+  between the supplies.
+* The pad centres are not listed in the documents. The spare length of
+  each side is shared out as equal gaps beside the supply pads
+  (Euxenite-ESC floorplan, section 2).
+* The delay of the 30 mA output pad into 10 pF, the arrival of BCLK and
+  ECLK at their pins and the slack of each interface are not recorded
+  for the built layout.
+* The chain lengths of the built layout are not recorded. Those of
+  section 9.3 come from the placement at e3904fc, and the divider
+  registers have been taken off the chains since (Run record: sign-off of
+  the chip, section 1).
+* The flow's last step puts far more capacitance on the ``clk``
+  pad-to-bond-pad net than a fresh extraction of the same layout
+  (section 9.1), and the cause has not been traced. The project's own
+  reports extract the layout themselves, and the sign-off's extraction
+  annotates no capacitance on that net.
+* The capture state of scan, the clock gates' test enable in capture and
+  the SRAMs are not tested.
+* The specification gives no duty cycle tolerance for ``clk`` and does
+  not divide the 200 ps of uncertainty between jitter and other effects.
