@@ -71,8 +71,9 @@ instances are ``u_core/u_clkgen/u_clk_mux``, ``u_clk2_mux`` and
 ``u_clk4_mux``, each holding one ``sg13g2_mux2_2`` named ``u_cell``.
 
 ECLK0 and ECLK1 come from two CLK falling-edge registers
-(``u_core/u_clkgen/eclk0_q`` and ``eclk1_q``) that sample the inverted bit
-0 of the counter. Each rises 1.5 CLK periods after CLK2, at 270 degrees.
+(``u_core/u_clkgen/eclk0_q`` and ``eclk1_q``) that sample bit 0 of the
+phase counter ``phase_q``, which counts with ``div_count`` on the CLK tree.
+Each rises 1.5 CLK periods after CLK2, at 270 degrees.
 BCLK is the CLK4 root driven to the ``bclk`` pad.
 
 2.2 Resets
