@@ -51,7 +51,8 @@
       "+test=softreset +seed=5",
       "+test=rstn +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=contention +seed=7",
-      "+test=workload +seed=8"
+      "+test=workload +seed=8",
+      "+test=unfinished +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
