@@ -281,3 +281,21 @@ report-cases: $(REPORT_SPEF)
 # early sign-off, the floorplan check and the netlist proof.
 ci:
 	scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+# Generated datasheets
+# ------------------------------------------------------------------------------
+
+.PHONY: pinout
+
+PINOUT_BUILD = $(BUILD_DIR)/pinout
+
+# The pinout is written from the saved routed chip. Its input is only tested
+# for, so that the target never reruns a flow stage.
+pinout:
+	@test -f $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing"; exit 1; }
+	@mkdir -p $(PINOUT_BUILD)
+	@DEF_FILE=$(FINAL_DEF) PINOUT_FILE=$(PROJECT_DIR)/doc/pinout.rst $(OPENROAD) -exit -no_init \
+	  -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/write_pinout.tcl > $(PINOUT_BUILD)/write_pinout.log 2>&1 || \
+	  { tail -5 $(PINOUT_BUILD)/write_pinout.log; exit 1; }
+	@tail -1 $(PINOUT_BUILD)/write_pinout.log

@@ -331,6 +331,76 @@ foreach engine {0 1} sense {1 -1} {
 result [expr { [llength $order_notes] == 0 }] "pad order" \
   [expr { [llength $order_notes] ? [join $order_notes ", "] : "clk south-west, links in order, engines by half, eclk mid-byte" }]
 
+# Pad ring against the pinout datasheet, pad by pad
+set pinout_file [file normalize [file join [file dirname [info script]] .. doc pinout.rst]]
+set listed [dict create]
+if { [file readable $pinout_file] } {
+  set pinout [open $pinout_file]
+  set spans {}
+  set header {}
+  foreach line [split [read $pinout] "\n"] {
+    if { [regexp {^=+( +=+)*\s*$} $line] } {
+      set spans [regexp -all -inline -indices {=+} $line]
+      lset spans end 1 end
+      continue
+    }
+    if { $spans == {} || [string trim $line] == "" } { set spans {}; set header {}; continue }
+    set fields [lmap span $spans { string trim [string range $line {*}$span] }]
+    if { [lindex $fields 0] == "Pad" } { set header $fields; continue }
+    if { "Signal" ni $header || "Cell" ni $header || ![regexp {^[NWES][0-9]+$} [lindex $fields 0]] } { continue }
+    dict set listed [lindex $fields 0] [list [lindex $fields [lsearch $header Signal]] [lindex $fields [lsearch $header Cell]]]
+  }
+  close $pinout
+}
+
+set ring {}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_IOPad* [[$inst getMaster] getName]] } { continue }
+  set pin [$inst findITerm pad]
+  if { $pin == "NULL" } {
+    set bond [$block findInst "IO_BOND_[$inst getName]"]
+    if { $bond != "NULL" } { set pin [$bond findITerm pad] }
+  }
+  set signal "no port"
+  if { $pin != "NULL" && [$pin getNet] != "NULL" && [llength [[$pin getNet] getBTerms]] > 0 } {
+    set signal [join [lsort [lmap bterm [[$pin getNet] getBTerms] { $bterm getName }]] /]
+  }
+  set box [$inst getBBox]
+  set side [pad_side $box $die_side $io_depth]
+  set along [expr { $side in {N S} ? [$box xMin] + [$box xMax] : -([$box yMin] + [$box yMax]) }]
+  lappend ring [list $side $along $signal [[$inst getMaster] getName]]
+}
+
+# Pads whose signal moved are listed ahead of pads whose cell changed.
+set moved {}
+set pinout_notes {}
+set compared 0
+foreach side {N W E S} {
+  set position 0
+  foreach pad [lsort -integer -index 1 [lsearch -all -inline -index 0 $ring $side]] {
+    lassign $pad - - signal cell
+    set name $side[incr position]
+    incr compared
+    if { ![dict exists $listed $name] } {
+      lappend pinout_notes "$name $signal missing from the pinout"
+      continue
+    }
+    lassign [dict get $listed $name] listed_signal listed_cell
+    set note "$name $signal $cell where the pinout has $listed_signal $listed_cell"
+    if { $signal != $listed_signal } {
+      lappend moved $note
+    } elseif { $cell != $listed_cell } {
+      lappend pinout_notes $note
+    }
+    dict unset listed $name
+  }
+}
+foreach name [dict keys $listed] { lappend pinout_notes "$name of the pinout has no pad" }
+set pinout_notes [concat $moved $pinout_notes]
+result [expr { $compared > 0 && [llength $pinout_notes] == 0 }] "pinout" \
+  [expr { [file readable $pinout_file] ? "$compared pads against doc/pinout.rst, [llength $pinout_notes] differ [join [lrange $pinout_notes 0 3] {, }]" \
+                                       : "no pinout table at $pinout_file" }]
+
 # ------------------------------------------------------------------------------
 # Routing layers and the power grid
 # ------------------------------------------------------------------------------
