@@ -286,12 +286,12 @@ ci:
 # Generated datasheets
 # ------------------------------------------------------------------------------
 
-.PHONY: pinout
+.PHONY: pinout crossing-doc
 
 PINOUT_BUILD = $(BUILD_DIR)/pinout
 
-# The pinout is written from the saved routed chip. Its input is only tested
-# for, so that the target never reruns a flow stage.
+# Both datasheets are written from saved results of a run. Their inputs are
+# only tested for, so that neither target reruns a flow stage or a report.
 pinout:
 	@test -f $(FINAL_DEF) || { echo "$(FINAL_DEF) is missing"; exit 1; }
 	@mkdir -p $(PINOUT_BUILD)
@@ -299,3 +299,16 @@ pinout:
 	  -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/write_pinout.tcl > $(PINOUT_BUILD)/write_pinout.log 2>&1 || \
 	  { tail -5 $(PINOUT_BUILD)/write_pinout.log; exit 1; }
 	@tail -1 $(PINOUT_BUILD)/write_pinout.log
+
+CROSSING_REPORTS = $(foreach corner,slow fast,$(FLOW_REPORTS)/crossings_$(REPORT_STAGE)_$(corner)_func.rpt)
+CROSSING_RUN    ?= $(FLOW_VARIANT)
+CROSSING_COMMIT ?= $(shell awk -F, '$$1 == "$(CROSSING_RUN)" { commit = $$2 } END { print commit }' \
+                     $(PROJECT_DIR)/runs/runs.csv)
+
+crossing-doc:
+	@for report in $(CROSSING_REPORTS); do \
+	  test -f $$report || { echo "$$report is missing (make crossing-report)"; exit 1; }; \
+	done
+	@test -n "$(CROSSING_COMMIT)" || { echo "runs/runs.csv has no commit for run $(CROSSING_RUN)"; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/crossing_table.py $(CROSSING_REPORTS) \
+	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(PROJECT_DIR)/doc/crossings.rst
