@@ -312,3 +312,85 @@ crossing-doc:
 	@test -n "$(CROSSING_COMMIT)" || { echo "runs/runs.csv has no commit for run $(CROSSING_RUN)"; exit 1; }
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/crossing_table.py $(CROSSING_REPORTS) \
 	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(PROJECT_DIR)/doc/crossings.rst
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff handoff-views handoff-check handoff-cases
+
+HANDOFF_DIR      = $(BUILD_DIR)/handoff/$(FLOW_VARIANT)
+HANDOFF_WORK     = $(BUILD_DIR)/handoff_work/$(FLOW_VARIANT)
+HANDOFF_ODB      = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_THREADS ?= 2
+
+handoff handoff-views handoff-check handoff-cases: FLOW_THREADS = $(HANDOFF_THREADS)
+
+# Settings of the layout flow, read from its configuration
+HANDOFF_FLOW_VALUE = $(shell $(FLOW_MAKE) print-$(1) | sed -n 's/^$(1): //p')
+
+# Runs flow/$(1) on the routed database and keeps its log as $(2).log. The
+# flow's folders are pointed into the work folder, so that no session writes
+# beside the routed chip.
+HANDOFF_RUN = ODB_FILE=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
+  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)$(1)) LOG_DIR=$(HANDOFF_WORK)/logs \
+  RESULTS_DIR=$(HANDOFF_WORK)/results REPORTS_DIR=$(HANDOFF_WORK)/reports OBJECTS_DIR=$(HANDOFF_WORK)/objects \
+  > $(HANDOFF_WORK)/$(2).log 2>&1 || \
+  { echo "HANDOFF FAIL: $(2) stopped, see $(HANDOFF_WORK)/$(2).log"; tail -n 5 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+HANDOFF_CHECK = SLOW_LIB_FILES="$(call HANDOFF_FLOW_VALUE,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call HANDOFF_FLOW_VALUE,FAST_LIB_FILES)" \
+  TECH_LEF="$(call HANDOFF_FLOW_VALUE,TECH_LEF)" \
+  LEF_FILES="$(call HANDOFF_FLOW_VALUE,TECH_LEF) $(call HANDOFF_FLOW_VALUE,SC_LEF) $(call HANDOFF_FLOW_VALUE,ADDITIONAL_LEFS)" \
+  BONDPAD_LEF="$(filter %/bondpad_70x70.lef,$(call HANDOFF_FLOW_VALUE,ADDITIONAL_LEFS))" \
+  PYTHON_EXE=$(PYTHON_EXE) HANDOFF_THREADS=$(FLOW_THREADS) $(PROJECT_DIR)/scripts/handoff_check.sh
+
+# Every view is written again from the saved routed database and chip GDS.
+# Neither is a prerequisite, so that no flow stage is rerun from here. The
+# parasitics come from the extraction that the layout reports use, with no
+# Liberty loaded, because the flow's own SPEF overstates the pad nets (see
+# the run record of the hand-off SPEF).
+handoff-views:
+	@test -f $(HANDOFF_ODB) || { echo "HANDOFF FAIL: no routed database at $(HANDOFF_ODB)"; exit 1; }
+	@test -f $(CHIP_GDS) || { echo "HANDOFF FAIL: no chip GDS at $(CHIP_GDS)"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR)/source $(HANDOFF_WORK)
+	cp $(CHIP_GDS) $(HANDOFF_DIR)/esc_chip.gds
+	cp $(PROJECT_DIR)/constraints/esc_chip_func.sdc $(PROJECT_DIR)/constraints/esc_chip_shift.sdc $(HANDOFF_DIR)/source/
+	@$(call HANDOFF_RUN,handoff_views.tcl,views)
+	@for corner in slow fast; do \
+	  SPEF_OUT=$(HANDOFF_DIR)/esc_chip_$$corner.spef $(call HANDOFF_RUN,extract_rc.tcl,spef_$$corner); \
+	done
+	@for corner in slow fast; do \
+	  CORNER=$$corner SPEF_FILE=$(HANDOFF_DIR)/esc_chip_$$corner.spef \
+	    MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_func.sdc $(call HANDOFF_RUN,handoff_model.tcl,model_$$corner); \
+	done
+	@for mode in func shift; do \
+	  MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc $(call HANDOFF_RUN,handoff_sdc.tcl,sdc_$$mode); \
+	done
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF_DIR) \
+	  --variant $(FLOW_VARIANT) --database $(HANDOFF_ODB)
+
+handoff: handoff-views
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) $(HANDOFF_WORK)/check
+
+handoff-check:
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) $(HANDOFF_WORK)/check
+
+# Each case under tests/cases/handoff_* breaks a linked copy of the views
+# with its edit.sh, which must make the read-back fail on the item that its
+# expected.txt names.
+handoff-cases:
+	@test -f $(HANDOFF_DIR)/manifest.csv || { echo "$(HANDOFF_DIR) holds no views (make handoff)"; exit 1; }
+	@for case in $(PROJECT_DIR)/tests/cases/handoff_*; do \
+	  name=$$(basename $$case); copy=$(HANDOFF_WORK)/cases/$$name; \
+	  rm -rf $$copy $$copy.check; mkdir -p $$copy; \
+	  cp -as $(HANDOFF_DIR)/. $$copy/; \
+	  $$case/edit.sh $$copy || { echo "$$name: the edit was not applied"; exit 1; }; \
+	  if $(HANDOFF_CHECK) $$copy $$copy.check > $$copy.log 2>&1; then \
+	    echo "$$name: the read-back passed a bad view"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$copy.log || \
+	    { echo "$$name: failed, but not on the expected item, see $$copy.log"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 -f $$case/expected.txt $$copy.log)"; \
+	done
