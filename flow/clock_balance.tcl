@@ -9,6 +9,16 @@
 set block  [ord::get_db_block]
 set clkgen u_core/u_clkgen
 
+# The platform's wire figures put the long trunk and spoke wires, which the
+# router takes on Metal4 and Metal5, at up to 0.09 ns a stage more than the
+# routed chip, so the short spokes were delayed to the long ones by 0.15 ns
+# too much. Where the layout tool can estimate from the extraction rules,
+# its hook sets that up for this stage.
+if { [info exists ::env(ESTIMATE_RULES_TCL)] } {
+  source $::env(ESTIMATE_RULES_TCL)
+}
+estimate_parasitics -placement
+
 # Coarse to fine, each is added while it does not overshoot.
 set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
@@ -168,7 +178,13 @@ foreach pin [domain_pins CLK] {
 
 set target [median_arrival $clk4_pins]
 utl::info FLW 950 [format "CLK4 median arrival %.3f ns over %d registers." $target [llength $clk4_pins]]
-delay_root clk_root_buf  $clk_pins  $target
+
+# On the routed chip the CLK tree spreads 0.09 ns further above its median
+# than the CLK4 trees, which the estimate here does not show (latest CLK
+# register 3.514 ns against 3.428 ns for CLK4). CLK is therefore aimed
+# 0.1 ns below the CLK4 median, well inside the 0.6 ns crossing limit.
+set clk_target [expr { $target - 0.1 }]
+delay_root clk_root_buf  $clk_pins  $clk_target
 delay_root clk2_root_buf $clk2_pins $target
 
 # The ECLK registers arrive 1.2 ns ahead of the CLK tree, measured at

@@ -274,6 +274,25 @@ foreach term [$clk4_root getITerms] {
 [$local4_buffer findITerm X] connect $local4_net
 place_near $local4_buffer $mux4_x [expr { $mux4_y - 20000 }]
 $local4_buffer setDoNotTouch 1
+
+# The root buffer keeps the eight spokes alone, within the fanout limit of
+# 8, so that they need no split level. The local root and the BCLK pad
+# move to a side buffer beside it on the CLK4 mux output.
+set side4_net    [odb::dbNet_create $block clk4_side]
+set side4_buffer [odb::dbInst_create $block $buffer_master clk4_side_buf]
+foreach term [$clk4_root getITerms] {
+  set inst [$term getInst]
+  if { $inst == $root4_buffer || [string match clk4_spoke_* [$inst getName]] } { continue }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $term disconnect
+  $term connect $side4_net
+  $inst setDoNotTouch $kept
+}
+[$side4_buffer findITerm A] connect $clk4_net
+[$side4_buffer findITerm X] connect $side4_net
+place_near $side4_buffer $mux4_x [expr { $mux4_y - 30000 }]
+$side4_buffer setDoNotTouch 1
 utl::info FLW 942 "CLK4 spokes: [llength $spoke_nets] of $spoke_stages buffers each."
 
 # ------------------------------------------------------------------------------
@@ -299,6 +318,39 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gate_nets
 
 set root_nets [concat clk_root clk2_root $spoke_nets]
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $root_nets
+
+# ------------------------------------------------------------------------------
+# Single-load tree roots
+# ------------------------------------------------------------------------------
+
+# The tree builder starts every tree with a root buffer of its own, also
+# where one of the strong root or spoke buffers above already drives the
+# net. That adds a stage of delay and no drive, so such a root buffer is
+# taken out and its loads join the net above it.
+set collapsed 0
+foreach net_name $root_nets {
+  set net   [$block findNet $net_name]
+  set loads {}
+  foreach term [$net getITerms] {
+    if { [$term isInputSignal] } { lappend loads $term }
+  }
+  if { [llength $loads] != 1 } { continue }
+  set tree_root [[lindex $loads 0] getInst]
+  if { ![string match clkbuf_* [$tree_root getName]] } { continue }
+  set tree_net [[$tree_root findITerm X] getNet]
+  set moved {}
+  foreach term [$tree_net getITerms] {
+    if { [$term isInputSignal] } { lappend moved $term }
+  }
+  odb::dbInst_destroy $tree_root
+  foreach term $moved {
+    $term disconnect
+    $term connect $net
+  }
+  odb::dbNet_destroy $tree_net
+  incr collapsed
+}
+utl::info FLW 945 "Tree root buffers taken out behind strong roots: $collapsed."
 
 # The flow's own call keeps these trees.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -keep_tree]

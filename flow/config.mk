@@ -68,9 +68,15 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 # The kit's fanout limit of 8 binds the tree's leaves as well. CTS_ARGS
 # replaces the flow's own tree options, so they are repeated here. The
 # flow clones every inverter of a standing tree next to each register, so
-# the trees are built from buffers alone.
+# the trees are built from buffers alone. In the larger receiver regions the
+# builder had started local trees with a 4x buffer at 0.38 ns slew, used
+# 1x buffers at 0.3 ns, and its default repeater distance added a level to
+# each local tree, so roots are 16x, 1x buffers are left out and repeaters
+# stand up to 600 um apart.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.20 \
-                  -apply_ndr none -no_inverters
+                  -apply_ndr none -no_inverters -root_buf sg13g2_buf_16 \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+                  -distance_between_buffers 600
 
 # The trunk, the roots at the generator and the gated branches are set up
 # ahead of the tree builder, and the trees are balanced after it.
