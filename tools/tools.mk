@@ -32,7 +32,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYPNR) \
-  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  ESTIMATE_RULES_TCL=$(PROJECT_DIR)/tools/estimate_rules.tcl
 
 # Runs one Tcl script of the layout flow with the flow's settings loaded.
 LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
@@ -40,7 +41,8 @@ LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_S
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
                     macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
 PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl)
-CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl input_delays.tcl)
+CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl input_delays.tcl) \
+                  $(PROJECT_DIR)/tools/estimate_rules.tcl
 GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
 
 # ------------------------------------------------------------------------------
