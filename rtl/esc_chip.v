@@ -5,7 +5,7 @@
 `default_nettype none
 
 module esc_chip #(
-  parameter integer LINES = 36
+  parameter integer LINES = 40
 ) (
   input  wire       clk,
   input  wire       rst_n,
