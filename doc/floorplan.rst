@@ -93,9 +93,9 @@ Clock generator room    79 um square at the core centre       ``u_clkgen``
 ======================= ===================================== ==================================
 
 A receiver is its registers and the logic in their fan-in cones, traced
-back to the next register or port, about 110,000 um2 and 3,250 cells at
-``LINES`` = 36. Its region is sized for 70 % density, so it is 324 um deep
-in the north and 414 um wide in the west. The bands that the SRAM groups
+back to the next register or port, about 123,000 um2 and 3,660 cells at
+``LINES`` = 40. Its region is sized for 70 % density, so it is 359 um deep
+in the north and 461 um wide in the west. The bands that the SRAM groups
 leave are larger (440 um in the north, 560 um in the west), and the rest
 of each band takes other logic. The west band sets the x of the SRAM
 groups (900.90 um), and the column left at the east edge (79 um) holds the

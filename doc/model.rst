@@ -192,7 +192,8 @@ line is right. The rule is now in the specification, section 4.2, and the
 model allows a write into a draining half in the first drain cycle only.
 A link that keeps to the format gives its fourth sample in frame 28 at
 the latest. Ahead of frame 29 it then has the idle timeslots of the frame
-less the receive pipeline, about five timeslots at ``LINES`` = 36, so at
+less the receive pipeline, about five timeslots at ``LINES`` = 36 and six
+at 40, so at
 the built size the case needs a link that overruns the format. At
 ``LINES`` = 16 the margin is about none, which no run has checked.
 

@@ -10,11 +10,13 @@ Euxenite-ESC size and built LINES
 1. Size
 =======
 
-The chip is built with ``LINES`` = 36, so it serves 288 lines (F = 45,
-W = 5,760 CLK cycles). This is the largest accepted value whose estimated
-placed area fits 62% of the core. At ``LINES`` = 36 synthesis gives
-49,332 standard cells, of which 18,630 are flip-flops, and the chip is
-expected to place at 2.30 to 2.37 mm2, or 60 to 62% of the core.
+The chip is built with ``LINES`` = 40, so it serves 320 lines (F = 50,
+W = 6,400 CLK cycles). This is the largest accepted value whose placed
+area fits 62% of the core, as measured by placement (section 5). At
+``LINES`` = 40 synthesis gives 53,374 standard cells, of which 20,372 are
+flip-flops, and the placed chip takes 2.32 mm2, 60.5% of the core. The
+first choice, 36, rested on the estimate of section 2, which was found to
+be 3 to 6 points high.
 
 Most of the standard-cell area is flip-flops. Each line adds 432 of them,
 in the receivers (its 40-bit context in each of the eight among them), in
@@ -105,5 +107,5 @@ is too high by about 0.1 for this floorplan: the placed chip adds only
 about 8 % to the synthesized cells before the clock tree. The error column
 gives the estimate less the measured figure. ``LINES`` = 40 is the largest
 accepted value that fits 62 % of the core at placement, which by the rule
-of section 1 is the value to build: 320 lines served (F = 50, W = 6,400
-CLK cycles).
+of section 1 is the built value: 320 lines served (F = 50, W = 6,400 CLK
+cycles).

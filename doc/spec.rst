@@ -25,18 +25,18 @@ ring. Its core, ``esc_core``, runs from a 150 MHz pad clock and two
 clocks divided from it on chip.
 
 The sizing parameter ``LINES`` is the number of lines per link, a multiple
-of 4 from 16 to 48. The chip is built with ``LINES`` = 36 (section 11),
-so it serves 288 lines. Every rate below holds at any ``LINES``.
+of 4 from 16 to 48. The chip is built with ``LINES`` = 40 (section 11),
+so it serves 320 lines. Every rate below holds at any ``LINES``.
 
 The following symbols are used throughout.
 
 ====== ============================= =====================
-Symbol Meaning                       At ``LINES`` = 36
+Symbol Meaning                       At ``LINES`` = 40
 ====== ============================= =====================
-L      lines per link                36
-F      timeslots per frame, 5L/4     45
-N      lines served, 8L              288
-W      CLK cycles per window, 160L   5,760
+L      lines per link                40
+F      timeslots per frame, 5L/4     50
+N      lines served, 8L              320
+W      CLK cycles per window, 160L   6,400
 ====== ============================= =====================
 
 2. Clocks and resets
@@ -346,7 +346,7 @@ End
 
 Rate
   A drain of 2 x (9L + 2) slots of 8 CLK cycles takes 144L + 32 CLK cycles
-  (5,216 at L = 36), against W = 160L. A window closes at the latest at its
+  (5,792 at L = 40), against W = 160L. A window closes at the latest at its
   deadline, frame 29, so its drain ends before frame 29 + 29 of the chip,
   before the same half opens again at frame 64. A close that waits for the
   previous drain therefore always comes before its deadline plus one
@@ -553,8 +553,8 @@ Skew                  at most 0.6 ns in each domain and between CLK and each div
 
 The built value is the largest accepted ``LINES`` whose placed area fits
 62% of the core. The first synthesis, at 48, gave 61,018 cells and an
-estimated 2.76 to 2.85 mm2 as placed (72 to 74%), and 40 still gave 2.45
-to 2.53 mm2. The chip is therefore built with ``LINES`` = 36, at 49,332
-cells and 2.30 to 2.37 mm2. With the buffers of the clock trees, fan-out
-and repair, the corrected planned size is about 60,000 cells. The size
-datasheet gives every value and the estimate behind it.
+estimated 2.76 to 2.85 mm2 as placed (72 to 74%). The estimate also put 40
+over the limit, but placements on the floorplan measured 60.5% of the core
+at 40 and 64.4% at 44. The chip is therefore built with ``LINES`` = 40, at
+53,374 cells from synthesis and 2.32 mm2 as placed. The size datasheet
+gives every value, the estimate and the placements.
