@@ -95,13 +95,22 @@ foreach inst [$block getInsts] {
 }
 result [expr { [llength $unplaced] == 0 }] "placed" "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
 
-# The chip is sized so that its placed cells and SRAMs fit 62 % of the core.
-# Far below that, the netlist has lost logic.
+# The number of lines is chosen so that the placed cells and SRAMs fit 62 %
+# of the core, so the band holds while the placement regions stand. From
+# the clock stage on they are released, and the tree, hold and repair
+# buffers come on top, so only the floor is judged there. Far below it, the
+# netlist has lost logic.
 set utilization [expr { $cell_area / $core_area }]
 lassign $utilization_band low high
-result [expr { $utilization >= $low && $utilization <= $high }] "utilization" \
-  [format "%.1f %% of the core (cells and SRAMs), band %.0f to %.0f %%" \
-     [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+if { [llength [$block getRegions]] > 0 } {
+  result [expr { $utilization >= $low && $utilization <= $high }] "utilization" \
+    [format "%.1f %% of the core (cells and SRAMs) at placement, band %.0f to %.0f %%" \
+       [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+} else {
+  result [expr { $utilization >= $low }] "utilization" \
+    [format "%.1f %% of the core (cells, SRAMs and tree and repair buffers), at least %.0f %%" \
+       [expr {100 * $utilization}] [expr {100 * $low}]]
+}
 
 # ------------------------------------------------------------------------------
 # SRAM groups, orientation and halos
