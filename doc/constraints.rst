@@ -331,7 +331,7 @@ E5, E6 In ``esc_clkgen`` the ``bsync`` register is enabled only while the phase
        bench runs. There is no formal proof, and no bad case of this check is
        recorded.
 E7     The sign-off's slack check times the bound at every corner (slack
-       42 of 42 at de240d5). The 16-cycle minimum is exercised by the bench
+       42 of 42 at fb4245b). The 16-cycle minimum is exercised by the bench
        run ``rstn``, which holds ``rst_n`` for its minimum of 16 CLK cycles in
        each of the four phases, and by the reset simulation, whose bad case
        ``fourstate_valid_unreset`` must fail (Run record: reset simulation).
@@ -339,11 +339,11 @@ E8     The sign-off's crossing check fails in the functional mode unless the
        raw ``rst_n`` reaches only plain two-stage synchronizers, one in each
        domain. It found the reset that synthesis had folded into every
        released reset (Run record: sign-off of the chip, section 2), and it
-       passes in the run at de240d5. In the shift mode its entry for
+       passes in the run at fb4245b. In the shift mode its entry for
        ``rst_n`` is taken on its reason alone, and ``rst_n`` is timed instead
        (section 4).
 E9     The sign-off's electrical check holds each listed pin to the range of
-       its delay tables. It passes in the run at de240d5. No circuit
+       its delay tables. It passes in the run at fb4245b. No circuit
        simulation of the pad at 10 pF is recorded, so the pad's timing rests
        on the kit's Liberty tables alone.
 E10    The testbench checks ``eclk0`` and ``eclk1`` at every rising CLK edge
@@ -363,10 +363,10 @@ table.
 ============================= =========== ===================================
 Figure                        Value       Source
 ============================= =========== ===================================
-Exceptions                    8           sign-off run, de240d5
-Excepted endpoints            28          sign-off run, de240d5
-Timed endpoints               114,117     sign-off run, de240d5
-Longest maximum delay         13.3334 ns  sign-off run, de240d5
+Exceptions                    8           sign-off run, fb4245b
+Excepted endpoints            28          sign-off run, fb4245b
+Timed endpoints               124,613     sign-off run, fb4245b
+Longest maximum delay         13.3334 ns  sign-off run, fb4245b
 ============================= =========== ===================================
 
 The count of eight matches the six exceptions of the functional mode

@@ -10,9 +10,9 @@ Euxenite-ESC integration notes
 1. Design
 =========
 
-Euxenite-ESC collects the error reports of 288 DSL lines from eight
+Euxenite-ESC collects the error reports of 320 DSL lines from eight
 line-card links and hands them, tone by tone, to two vectoring engines.
-It is built with ``LINES`` = 36 (L below). The chip is the timing master
+It is built with ``LINES`` = 40 (L below). The chip is the timing master
 of the backplane. It takes one 150 MHz clock, drives BCLK and the
 superframe mark ``bsync`` to the line cards, and forwards an engine clock
 with each of its two engine ports. The specification is the datasheet
@@ -39,7 +39,7 @@ Total                                               74      14      6       94
 ====== ============================================ ======= ======= ======= =====
 
 Every measured figure is given in section 9, with the run and commit it
-comes from. They hold for ``LINES`` = 36. Figures and values that depend
+comes from. They hold for ``LINES`` = 40. Figures and values that depend
 on ``LINES`` are given with L, so that a build at another value changes
 them in one place.
 
@@ -317,25 +317,25 @@ its own and no simulation.
 9.1 Timing and clocks
 ---------------------
 
-The layout is run ``base`` built from commit dad42c2, which carries the
-routing of c4871f5 with the fill of dad42c2. The timing figures are given
-in the following table. The port budgets of section 3 are met at every
+The layout is run ``base`` at ``LINES`` = 40, built by the flow of commit
+29dd4ef and signed off by the whole sign-off run at fb4245b. The timing
+figures are given in the following table. The port budgets of section 3 are met at every
 corner in both modes, and no figure per interface is recorded.
 
 ================================= ================================== =====================================
 Figure                            Value                              Source
 ================================= ================================== =====================================
-Worst setup slack                 +0.657 ns (func, slow)             sign-off run at de240d5, layout dad42c2
-Worst hold slack                  +0.035 ns (shift, fast, scan path) sign-off run at de240d5, layout dad42c2
-Timing items                      42 of 42 passed                    sign-off run at de240d5, layout dad42c2
-Port register skew, CLK, slow     0.016 ns (``bsync`` against the    sign-off run at de240d5, layout dad42c2
-                                  CLK mean of 3.383 ns)
-Clock pin slew at typical         125 ps                             sign-off run at de240d5, layout dad42c2
-CLK insertion from ``clk``, slow  3.061 to 3.451 ns                  clock report, base at c4871f5
-ECLK registers, slow              3.173 to 3.175 ns                  clock report, base at c4871f5
-CLK2 and CLK4 insertion, slow     3.348 and 3.421 ns at most         clock report, base at c4871f5
-``clk`` pad-to-bond-pad net       0.39 pF (own extraction), 1.62 pF  port report, base at e95c3d9
-                                  (flow's last step), none
+Worst setup slack                 +0.571 ns (func, slow)             sign-off run at fb4245b
+Worst hold slack                  +0.048 ns (shift, fast, scan path) sign-off run at fb4245b
+Timing items                      42 of 42 passed                    sign-off run at fb4245b
+Port register skew, CLK, slow     0.072 ns (against the CLK mean of  sign-off run at fb4245b
+                                  3.295 ns)
+Clock pin slew at typical         103 ps                             sign-off run at fb4245b
+CLK insertion from ``clk``, slow  2.953 to 3.326 ns                  clock report, base at 29dd4ef
+ECLK registers, slow              2.918 to 2.922 ns                  clock report, base at 29dd4ef
+CLK2 and CLK4 insertion, slow     3.371 and 3.423 ns at most         clock report, base at 29dd4ef
+``clk`` pad-to-bond-pad net       0.39 pF (own extraction), 1.62 pF  port report, base at e95c3d9;
+                                  (flow's last step), none           hand-off SPEF record
                                   (sign-off)
 ================================= ================================== =====================================
 
@@ -348,12 +348,12 @@ the figures derived from them.
 ================================= ================================== =====================================
 Figure                            Value                              Source
 ================================= ================================== =====================================
-Total power, sign-off workload    111.2 mW                           sign-off run at de240d5, layout dad42c2
-Power in the pads, 10 pF loads    67.2 mW                            sign-off run at de240d5, layout dad42c2
-Power outside the pads            44.0 mW                            difference of the two rows above
-Core current at 1.2 V             36.7 mA, 5.2 mA a VDD pad          row above over 1.2 V and 7 pads
-Static drop, VDD                  4.83 mV (limit 36 mV)              sign-off run at de240d5, layout dad42c2
-Static drop, VSS                  6.63 mV (limit 36 mV)              sign-off run at de240d5, layout dad42c2
+Total power, sign-off workload    113.3 mW                           sign-off run at fb4245b
+Power in the pads, 10 pF loads    67.2 mW                            sign-off run at fb4245b
+Power outside the pads            46.1 mW                            difference of the two rows above
+Core current at 1.2 V             38.4 mA, 5.5 mA a VDD pad          row above over 1.2 V and 7 pads
+Static drop, VDD                  5.11 mV (limit 36 mV)              sign-off run at fb4245b
+Static drop, VSS                  7.13 mV (limit 36 mV)              sign-off run at fb4245b
 ================================= ================================== =====================================
 
 9.3 Test, reset and function
@@ -364,16 +364,14 @@ The test and reset figures are given in the following table.
 ================================= ================================== =====================================
 Figure                            Value                              Source
 ================================= ================================== =====================================
-Scan chains                       4 chains of 4,661, 18,644 scan     placement at e3904fc (scan shift
-                                  flip-flops                         record)
-Time to load the chains, 25 MHz   4,661 x 40 ns = 186.44 us          derived from the row above
-Scan shift simulation             passed                             ``make signoff``, clean clone of
-                                                                     17e7fba
+Scan chains                       2 chains of 5,093 and 2 of 5,092,  floorplan check, base at 29dd4ef
+                                  20,370 scan flip-flops
+Time to load the chains, 25 MHz   5,093 x 40 ns = 203.72 us          derived from the row above
+Scan shift simulation             passed                             ``make scan-sim``, base at 29dd4ef
 Reset simulation                  0 unknown in 39,975 output samples commit 0e6dc3c (reset simulation
                                                                      record)
-Reset simulation, built chip      passed                             ``make signoff``, clean clone of
-                                                                     17e7fba
-Bench runs                        11 of 11 passed                    sign-off run at de240d5, layout dad42c2
+Reset simulation, built chip      passed                             ``make reset-sim`` at fb4245b
+Bench runs                        12 of 12 passed                    sign-off run at fb4245b
 ================================= ================================== =====================================
 
 9.4 Physical checks
@@ -384,9 +382,9 @@ The physical checks are given in the following table.
 ================================= ================================== =====================================
 Figure                            Value                              Source
 ================================= ================================== =====================================
-LVS                               23 of 23 items passed              sign-off run at de240d5, layout dad42c2
-DRC, kit's main and density rules no marker, 3 of 3 items passed     sign-off run at de240d5, layout dad42c2
-DRC, kit's extra rules            not run                            sign-off run at de240d5, layout dad42c2
+LVS                               23 of 23 items passed              sign-off run at fb4245b
+DRC, kit's main and density rules no marker, 3 of 3 items passed     sign-off run at fb4245b
+DRC, kit's extra rules            not run                            sign-off run at fb4245b
 Pad.fR, bond pad against I/O cell 1,158 markers, noted and not       sign-off runs at e95c3d9 (third and
                                   counted                            fourth)
 Extra DRC deck, whole chip        over two hours without an end      sign-off run at e95c3d9 (third)
@@ -420,15 +418,13 @@ records.
 * The delay of the 30 mA output pad into 10 pF, the arrival of BCLK and
   ECLK at their pins and the slack of each interface are not recorded
   for the built layout.
-* The chain lengths of the built layout are not recorded. Those of
-  section 9.3 come from the placement at e3904fc, and the divider
-  registers have been taken off the chains since (Run record: sign-off of
-  the chip, section 1).
-* The flow's last step puts far more capacitance on the ``clk``
-  pad-to-bond-pad net than a fresh extraction of the same layout
-  (section 9.1), and the cause has not been traced. The project's own
-  reports extract the layout themselves, and the sign-off's extraction
-  annotates no capacitance on that net.
+* The flow's last step puts 1.6 pF on every pad-to-bond-pad net, because
+  it loads the Liberty libraries before it extracts and the bond pad's
+  plates are then priced one by one (Run record: hand-off SPEF). The
+  hand-off SPEF and the project's own reports come from an extraction
+  without the libraries (0.39 pF), which is still above the bond pad's
+  0.14 pF from a 2.5D extraction. The sign-off's extraction annotates no
+  capacitance on that net.
 * The capture state of scan, the clock gates' test enable in capture and
   the SRAMs are not tested.
 * The specification gives no duty cycle tolerance for ``clk`` and does

@@ -27,3 +27,6 @@ r4,c4871f5,route,0.802,,0.071,,0,,
 base,dad42c2,signoff,0.657,0,0.035,,0,,60.4
 lines40,3ef9fd3,place,-1.165,-11.215,-0.231,,,2320910,60.5
 lines44,3ef9fd3,place,-0.703,-10.728,-0.230,,,2470168,64.4
+l40h,3ef9fd3+,route,0.770,,0.072,,0,,
+l40l,3ef9fd3+,route,,,,,0,,
+base,fb4245b,signoff,0.571,0,0.048,,0,1899931,65.0
