@@ -153,3 +153,44 @@ Mutants                  28 of 30, 18 of 20 in control logic
 Coverage                 100 % of lines, 99.6 % of branches
 Run time                 36 minutes
 ======================== ===================================================
+
+7. Seventh run (LINES 40, commit fb4245b)
+=========================================
+
+The chip at ``LINES`` = 40, laid out by the flow of commit 29dd4ef (Run
+record: closure at LINES = 40), was run whole with ``--record`` at commit
+fb4245b, so that runs/signoff.csv took the figures of the new size. It
+passed every check on its first run:
+
+::
+
+   PASS  bench        15 of 15 items passed, 91 s
+   PASS  slack        42 of 42 items passed, 217 s
+   PASS  mutants      2 of 2 items passed, 420 s
+   PASS  clocks       16 of 16 items passed, 435 s
+   PASS  ir           2 of 2 items passed, 726 s
+   PASS  drc          3 of 3 items passed, 2118 s
+   PASS  lvs          23 of 23 items passed, 2131 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS esc_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The following table gives its main figures against those of the sixth
+run at 36 lines.
+
+======================== ======================== ==========================
+Figure                   36 lines, de240d5        40 lines, fb4245b
+======================== ======================== ==========================
+Worst setup slack        +0.657 ns (func, slow)   +0.571 ns (func, slow)
+Worst hold slack         +0.035 ns (shift, fast)  +0.048 ns (shift, fast)
+Port skew, CLK (slow)    0.016 ns                 0.072 ns
+Clock slew at typical    125 ps                   103 ps
+Power on the workload    111.2 mW                 113.3 mW
+Static drop, VDD and VSS 4.83 and 6.63 mV         5.11 and 7.13 mV
+Window drain             5,210 of 5,760 cycles    5,787 of 6,400 cycles
+Window latency           14 cycles                15 cycles
+Mutants                  28 of 30, 18 of 20       27 of 30, 18 of 20
+Line, branch coverage    100 %, 99.6 %            100 %, 99.6 %
+Logic cells (sign-off)   45,880                   49,564
+Run time                 36 minutes               36 minutes
+======================== ======================== ==========================
