@@ -163,17 +163,24 @@ Clock muxes            CLK, CLK2 and CLK4 leave the generator through equal muxe
 Divider                clocked from the CLK mux output, ahead of the CLK tree;
                        each divided clock has its own inverter beside its mux
 CLK and CLK2 roots     a root buffer each, delayed by delay cells to CLK4's median
+                       (CLK aimed 0.1 ns below it)
+CLK4 root              one buffer for the eight spokes alone, a side buffer for
+                       the generator's own CLK4 registers and BCLK
 CLK4 spokes            one spoke of three strong buffers to the middle of each
                        receiver's loads, each delayed to the latest receiver
 ECLK registers         on a root of their own, fed from the CLK mux and 1.2 ns
                        ahead of the CLK tree; bsync stays on the CLK tree
 Clock gates            a small tree behind each gate, built before the domain trees
                        so that these count the delay behind the gates
-Domain trees           built by the tree builder from buffers alone, at most
-                       8 loads a leaf and a slew aim of 0.2 ns
+Domain trees           built by the tree builder from 2x to 16x buffers, 16x
+                       roots, at most 8 loads a leaf, repeaters up to 600 um
+                       apart and a slew aim of 0.2 ns; a tree root that only
+                       repeats a strong root or spoke buffer is taken out
 ====================== ============================================================
 
-The ECLK registers are early because the shift-mode ECLK outputs launch
+The balance estimates wires from the extraction rules, since the
+platform's wire figures put the long spoke wires, routed on Metal4 and
+Metal5, up to 0.09 ns a stage too slow. The ECLK registers are early because the shift-mode ECLK outputs launch
 on the falling edge and must reach their pins 10 ns before the next rising
 edge through the 10 pF board load. They take CLK's falling edge by design,
 and the sign-off lists them as clocked apart from the port registers.
@@ -190,18 +197,19 @@ where every input is timed against CLK at the pin with a minimum delay of
 ``make floorplan-check`` holds the placed DEF and the settings to this
 floorplan and exits non-zero on any miss; ``make final-check`` holds the
 routed chip to it. It checks the die and core, the
-utilization (50 to 62 % of the core for cells and SRAMs), the SRAM groups,
+utilization (50 to 62 % of the core for cells and SRAMs at placement, at
+least 50 % later), the SRAM groups,
 orientations and halos, the sides of the receivers and transmitters, the
 clock generator room, the pads on each side
 and their order, the layers of signals and supplies, TM2.bR, the pad
 straps, the supply pins of every cell and the scan chains (within 1 % of
-each other). The bad floorplan of ``tests/cases/floorplan_flipped_sram``
-must fail it.
+each other), and the pad ring against the pinout datasheet. The bad
+floorplans under ``tests/cases/floorplan_*`` must fail it.
 
 8. Placed and routed chip
 =========================
 
-The picture ``doc/placed.png`` shows the placed chip of run ``base``, with
+The picture ``doc/placed.png`` shows the placed chip at ``LINES`` = 40, with
 the registers and named cells coloured by unit: receivers green,
 unpackers yellow, crossbar cyan, banks magenta, sequencer red,
 configuration dark green and clock generator blue. The SRAMs are the
