@@ -132,10 +132,18 @@ falling-edge registers at 3.175 ns and CLK2 at 3.348 ns at most, and every
 figure of the report passes at both corners in both modes. The route
 check reads a worst setup slack of +0.802 ns and hold of +0.071 ns.
 
-6. Open
-=======
+6. Open at 36 lines
+===================
 
 The slow-corner insertion keeps 49 ps to its 3.5 ns target. On the path
 to a late CLK4 register of link 6, without derates, the pad takes 0.17 ns,
 the trunk 0.42 ns, the CLK mux and divider path 0.81 ns to the CLK4 mux
 output, and the root, spoke, clock gate and local trees 1.67 ns.
+
+7. At 40 lines
+==============
+
+The larger receiver regions of the 40-line chip gave deeper local trees,
+and the tree was planned again for them (Run record: closure at
+LINES = 40). The routed chip at commit 29dd4ef reaches 3.423 ns at most
+at the slow corner (CLK4), 77 ps inside the target.
