@@ -78,7 +78,9 @@ The planned size of the chip is corrected to about 60,000 cells at
 with more loads, and about 2,500 in the clock trees, counted as one buffer
 for every seven loads beyond the first. About 3,000 more are allowed for
 timing and hold repair. The limits were set for a planned size of about
-105,000 cells, so the size bar of sign-off stays well clear.
+105,000 cells, so the size bar of sign-off stays well clear. The routed
+chip at ``LINES`` = 40 holds 73,084 placed cells without fill, and the
+sign-off counts 49,564 logic cells, buffers and ties aside.
 
 5. Measured size
 ================
