@@ -394,3 +394,22 @@ handoff-cases:
 	    { echo "$$name: failed, but not on the expected item, see $$copy.log"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -m 1 -f $$case/expected.txt $$copy.log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Extra DRC rules on the release GDS
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules on the base chip, outside make signoff and CI. The
+# run stops after DRC_EXTRA_HOURS hours, and a stopped run is a failure.
+DRC_EXTRA_DIR   = $(BUILD_DIR)/drc_extra
+DRC_EXTRA_HOURS ?= 4
+
+.PHONY: drc-extra
+
+drc-extra: $(CHIP_GDS) $(FINAL_DEF)
+	mkdir -p $(DRC_EXTRA_DIR)
+	cp $(CHIP_GDS) $(DRC_EXTRA_DIR)/esc_chip.gds
+	cp $(FINAL_DEF) $(DRC_EXTRA_DIR)/6_final.def
+	sha256sum $(DRC_EXTRA_DIR)/esc_chip.gds
+	timeout $(DRC_EXTRA_HOURS)h signoff run signoff/esc_chip_drc_extra.toml --only drc -v \
+	  --out $(DRC_EXTRA_DIR)/signoff

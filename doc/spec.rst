@@ -360,8 +360,9 @@ tone 2 of the window, and port 1 tone 1 and then tone 3, in step. A packet
 is
 
 * a 4-byte header: engine tone, window number, common exponent (in bits
-  3:0), flags (bit 0 set when the window closed at its deadline, other bits
-  0),
+  3:0), flags (bit 0 set when the window closed at its deadline, bit 1 in
+  release 1.1 set when a link was lost during the window (section 6.5),
+  other bits 0),
 * N samples of 4 bytes, logical lines 0 to N - 1: I[15:8], I[7:0],
   Q[15:8], Q[7:0],
 * a validity bitmap of L bytes: bit b of byte i is logical line 8i + b,
@@ -407,6 +408,56 @@ Without contention (no drain of the other half in progress and no map
 write pending), the first sample byte of a window appears at an engine
 pin at most 20 CLK cycles after the window's last SRAM write (section
 4.2).
+
+6.5 Link-loss flag
+------------------
+
+This section applies to release 1.1. In release 1.0, flags bit 1 is
+always 0.
+
+Flags bit 1 is set in all four headers of a window when at least one link
+that was aligned was lost in a cycle of that window, and is clear
+otherwise. A link that is out of alignment for the whole window does not
+set it, and neither does a link that acquires alignment during the
+window.
+
+The crossbar keeps a copy of each link's alignment. The copy is taken from
+the unpacker at every capture edge, the CLK edge that ends phase 0 (section
+4.2), and reads 0 while the receive domain is held by a soft reset (section
+2.2). A link is lost at a capture edge when its copy changes from 1 to 0
+there. Every loss of alignment of section 3.3 is reported in this way, and
+so is a receive reset of an aligned link, whose hold clears the copy at
+the first capture edge after the hold starts. The loss is seen in the CLK
+cycle that follows the capture edge, which is always a phase 1 cycle. For
+a loss caused by the nibble that the receiver takes at CLK4 edge E, that
+cycle starts at E + 9 CLK cycles.
+
+The cycles of a window run from its open cycle up to and including its
+close cycle. The open cycle is the cycle in which the half is found idle
+at the superframe start and opened (always phase 0), and the close cycle
+is the cycle in which the close conditions of section 6.1 hold. A loss
+seen in any of these cycles counts for the window. Both halves can be
+filling at once, and a loss then counts for both. Because a lost link
+counts as done, a loss can itself complete a window. Such a window closes
+at least four cycles after the loss is seen, and carries the flag.
+
+Every header of the window carries the flag as it stands at the end of
+the close cycle. A loss seen after the close cycle counts only for a
+window that is filling then. A loss seen while no half is filling counts
+for no window.
+
+Resets act on the flag as follows.
+
+* A datapath reset clears the copy and the flag of both halves. The copy
+  reads 0 up to the first capture edge after the release, so a link that
+  loses alignment before that edge is not reported. No window opens before
+  the next block start.
+* A receive reset clears every link's alignment. A window that is filling
+  when the hold starts therefore has its flag set if any link was aligned,
+  and completes with every link done.
+* A transmit reset leaves the flag unchanged. The headers of the packets
+  that are sent after it carry it.
+* A chip reset (``rst_n``) clears the copy and the flag.
 
 7. Configuration
 ================
