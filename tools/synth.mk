@@ -38,7 +38,9 @@ endef
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
-$(SYNTH_DIR)/esc_chip.v: $(SYNTH_INPUTS)
+$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS)))
+
+$(SYNTH_DIR)/esc_chip.v: $(call stamp,synth)
 	$(call synthesize,$(SYNTH_DIR),$(LINES))
 
 # Sizing runs, such as make synth-lines-48
@@ -47,7 +49,7 @@ synth-lines-%: $(BUILD_DIR)/synth/lines%/esc_chip.v
 
 .PRECIOUS: $(BUILD_DIR)/synth/lines%/esc_chip.v
 
-$(BUILD_DIR)/synth/lines%/esc_chip.v: $(SYNTH_INPUTS)
+$(BUILD_DIR)/synth/lines%/esc_chip.v: $(call stamp,synth)
 	$(call synthesize,$(BUILD_DIR)/synth/lines$*,$*)
 
 # ------------------------------------------------------------------------------

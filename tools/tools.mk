@@ -49,36 +49,47 @@ GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
 # Stages
 # ------------------------------------------------------------------------------
 
-# Each stage is rebuilt only when its own inputs change. The stock flow would
-# resynthesize on every call, so the netlist and constraints are copied in
-# here and the stages are run through its unconditional do- targets.
+# Each stage is rebuilt only when the content of its own inputs changes. The
+# stock flow would resynthesize on every call, so the netlist and constraints
+# are copied in here and the stages are run through its unconditional do-
+# targets.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_flow_sdc,$(FLOW_SDC)))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_floorplan_hooks,$(FLOORPLAN_HOOKS)))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_place_hooks,$(PLACE_HOOKS)))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_cts_hooks,$(CTS_HOOKS)))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_grt_hooks,$(GRT_HOOKS)))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_route_hooks,$(FLOW_SCRIPTS)eco.tcl))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_report_timing,$(FLOW_SCRIPTS)report_timing.tcl))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_report_grid,$(FLOW_SCRIPTS)report_grid.tcl))
+$(eval $(call stamp_rule,$(FLOW_VARIANT)_report_route,$(FLOW_SCRIPTS)report_route.tcl))
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(call stamp,$(FLOW_VARIANT)_flow_sdc)
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW_SDC) $@
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stamp,$(FLOW_VARIANT)_floorplan_hooks)
 	$(FLOW_MAKE) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stamp,$(FLOW_VARIANT)_place_hooks)
 	$(FLOW_MAKE) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_HOOKS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_VARIANT)_cts_hooks)
 	$(FLOW_MAKE) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_HOOKS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,$(FLOW_VARIANT)_grt_hooks)
 	$(FLOW_MAKE) do-grt
 
 # The repair stage of flow/eco.tcl runs between the detailed route and the
 # fill cells. The stock fill step reads 5_2_route.odb, so the router's own
 # database is renamed 5_2_drt.odb and the repair stage writes 5_2_route.odb.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)eco.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,$(FLOW_VARIANT)_route_hooks)
 	$(FLOW_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
 	$(FLOW_MAKE) run RUN_LOG_NAME_STEM=5_2_eco RUN_SCRIPT=$(FLOW_SCRIPTS)eco.tcl
@@ -97,16 +108,16 @@ $(FLOW_DEFS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 
-$(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_timing.tcl
+$(FLOW_REPORTS)/timing_groups.rpt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_VARIANT)_report_timing)
 	mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_timing.tcl)
 
-$(FLOW_REPORTS)/grid_ir.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_grid.tcl
+$(FLOW_REPORTS)/grid_ir.rpt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_VARIANT)_report_grid)
 	mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_grid.tcl)
 
 # The trial route keeps the part of the log from its congestion report on.
-$(FLOW_REPORTS)/route_trial.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)report_route.tcl
+$(FLOW_REPORTS)/route_trial.rpt: $(FLOW_RESULTS)/3_place.odb $(call stamp,$(FLOW_VARIANT)_report_route)
 	mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_route.tcl) > $@.log
 	sed -n '/Final congestion report/,$$p' $@.log > $@
