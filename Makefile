@@ -10,6 +10,28 @@ BUILD_DIR   ?= $(PROJECT_DIR)/build
 
 all: place
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on the stamp of its source files, not on the files. The
+# stamp is rewritten only when their content changes, so a fresh checkout of
+# the same sources rebuilds nothing in an existing build folder. Stamps are
+# brought up to date under make -n too.
+STAMP_DIR = $(BUILD_DIR)/stamps
+
+stamp = $(STAMP_DIR)/$(1).sha256
+
+define stamp_rule
+$(STAMP_DIR)/$(1).sha256: FORCE
+	+@mkdir -p $$(@D)
+	+@cd $(PROJECT_DIR) && sha256sum $(2) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -54,7 +76,9 @@ $(FLOW_RESULTS)/sealed.gds: $(FLOW_RESULTS)/6_final.gds
 # The kit's filler takes TopMetal1 and TopMetal2 only. Its Activ step runs
 # for hours on this die, so Activ, GatPoly and Metal1-5 come from our own
 # tiled fill.
-$(CHIP_GDS): $(FLOW_RESULTS)/sealed.gds $(PROJECT_DIR)/flow/density_fill.py
+$(eval $(call stamp_rule,density_fill,flow/density_fill.py))
+
+$(CHIP_GDS): $(FLOW_RESULTS)/sealed.gds $(call stamp,density_fill)
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd no_activ -rd no_metal -rd output_file=$(FLOW_RESULTS)/topmetal_fill.gds $<
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/density_fill.py --threads 4 $(FLOW_RESULTS)/topmetal_fill.gds $@
@@ -77,10 +101,14 @@ ROUTED_PICTURE ?= $(PROJECT_DIR)/doc/routed.png
 routed-picture: $(ROUTED_PICTURE)
 
 # The routed picture is drawn from the chip GDS, seal ring included.
-$(ROUTED_PICTURE): $(CHIP_GDS) $(PROJECT_DIR)/flow/gds_picture.py
+$(eval $(call stamp_rule,gds_picture,flow/gds_picture.py))
+
+$(ROUTED_PICTURE): $(CHIP_GDS) $(call stamp,gds_picture)
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/gds_picture.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $@
 
-$(PICTURE): $(PLACED_DEF) $(PROJECT_DIR)/flow/picture.tcl
+$(eval $(call stamp_rule,picture,flow/picture.tcl))
+
+$(PICTURE): $(PLACED_DEF) $(call stamp,picture)
 	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(FLOW_CONFIG) DEF_FILE=$(PLACED_DEF) \
 	  IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/picture.tcl
 
@@ -170,7 +198,7 @@ signoff:
 # session. A miss fails unless signoff/pending lists it under route_check.
 ROUTE_CHECK = $(FLOW_REPORTS)/route_check
 
-route-check: $(FLOW_RESULTS)/5_route.odb $(PROJECT_DIR)/flow/check_route.tcl
+route-check: $(FLOW_RESULTS)/5_route.odb
 	@failed=0; for corner in slow fast; do \
 	  REPORT_FILE=$(ROUTE_CHECK)_$$corner.rpt $(FLOW_MAKE) CORNERS=$$corner run \
 	    RUN_LOG_NAME_STEM=route_check_$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/check_route.tcl \
@@ -195,7 +223,9 @@ REPORT_SPEF   = $(if $(filter 6_final,$(REPORT_STAGE)),$(FLOW_RESULTS)/6_final_r
 # The reports extract the saved routed database themselves. The flow's own
 # 6_final.spef puts 1.6 pF on the net between a pad and its bond pad, where
 # an extraction of 6_final.odb finds 0.39 pF (runs/clock_reports.rst).
-$(FLOW_RESULTS)/6_final_reports.spef: $(FLOW_RESULTS)/6_final.odb $(FLOW_SCRIPTS)extract_rc.tcl
+$(eval $(call stamp_rule,extract_rc,flow/extract_rc.tcl))
+
+$(FLOW_RESULTS)/6_final_reports.spef: $(FLOW_RESULTS)/6_final.odb $(call stamp,extract_rc)
 	@mkdir -p $(FLOW_REPORTS)
 	ODB_FILE=$< SPEF_OUT=$@ $(call LAYOUT_RUN,$(FLOW_SCRIPTS)extract_rc.tcl) > $(FLOW_REPORTS)/extract_rc.log 2>&1
 REPORT_GDS   ?= $(FLOW_RESULTS)/6_final.gds
