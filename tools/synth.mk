@@ -34,7 +34,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases
+.PHONY: synth synth-timing eqv eqv-cases eco-synth eqv-eco
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -42,6 +42,17 @@ $(eval $(call stamp_rule,synth,$(SYNTH_INPUTS)))
 
 $(SYNTH_DIR)/esc_chip.v: $(call stamp,synth)
 	$(call synthesize,$(SYNTH_DIR),$(LINES))
+
+# The ECO's patched copy of the RTL, synthesized by the same script
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_DIR)/design.json $(call stamp,synth)
+	mkdir -p $(@D)
+	cd $(ECO_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
+	    rtl/files.f $(abspath $(FUNC_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
+	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	cat $(@D)/esc_chip.area.txt
 
 # Sizing runs, such as make synth-lines-48
 synth-lines-%: $(BUILD_DIR)/synth/lines%/esc_chip.v
@@ -100,6 +111,11 @@ eqv: $(EQV_NETLIST)
 	    tools/eqv_job.yaml > $(EQV_DIR)/job.yaml
 	cd $$(realpath $(EQV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; tail -20 eqcheck.out; exit $$status
+
+# The ECO's final netlist against the patched RTL
+eqv-eco:
+	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(ECO_VARIANT)/6_final.v \
+	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_eco
 
 # Every case under tests/cases/eqv_* is a sed edit of the routed netlist,
 # which must end in a difference (exit 1) at the point that expected.txt names.
