@@ -32,6 +32,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The functional ECO of release 1.1 is laid out as a variant of its own,
+# from the released chip (see the ECO section below).
+ECO_VARIANT = eco
+ECO_DIR     = $(BUILD_DIR)/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_SYNTH   = $(ECO_DIR)/synth/esc_chip.v
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -443,3 +450,70 @@ drc-extra: $(CHIP_GDS) $(FINAL_DEF)
 	sha256sum $(DRC_EXTRA_DIR)/esc_chip.gds
 	timeout $(DRC_EXTRA_HOURS)h signoff run signoff/esc_chip_drc_extra.toml --only drc -v \
 	  --out $(DRC_EXTRA_DIR)/signoff
+
+# ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on the released chip
+# ------------------------------------------------------------------------------
+
+# The patches in eco/ are applied to a copy of the released RTL and bench
+# under build/eco/src, which the ECO's synthesis, bench and sign-off read.
+# The released sources stay as they are, so make still builds release 1.0.
+ECO_PATCHES  = eco/link_lost.patch eco/link_lost_tb.patch
+ECO_CONES    = eco/link_lost.cones
+ECO_SOURCES  = rtl/files.f $(RTL_FILES) tb/esc_model.sv tb/esc_tb.sv design.json \
+               tests/cases/bench_runs.txt $(ECO_PATCHES)
+BASE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/base
+ECO_RESULTS  = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_BUILD)/reports/ihp-sg13g2/esc_chip/$(ECO_VARIANT)
+ECO_LOG      = $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(ECO_VARIANT)/eco_patch.log
+KIT_LIBS     = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco-source eco-edit eco eco-final eco-checks
+
+$(eval $(call stamp_rule,eco_source,$(ECO_SOURCES)))
+$(eval $(call stamp_rule,eco_cones,scripts/eco_cones.py $(ECO_CONES)))
+$(eval $(call stamp_rule,eco_patch,flow/eco_patch.tcl))
+
+eco-source: $(ECO_DIR)/design.json
+
+# The sign-off reads the copy through a design file whose paths point into it.
+$(ECO_DIR)/design.json: $(call stamp,eco_source)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests/cases
+	cp -r rtl tb design.json $(ECO_SRC)/
+	cp tests/cases/bench_runs.txt $(ECO_SRC)/tests/cases/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --batch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC))/rtl/|' \
+	    -e 's|"tb/|"$(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC))/tb/|' $(ECO_SRC)/design.json > $@
+
+eco-edit: $(ECO_DIR)/edit.tcl
+
+# The released and the patched netlists give the cells to add and the pins
+# to reconnect.
+$(ECO_DIR)/edit.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH) $(call stamp,eco_cones)
+	$(PYTHON_EXE) scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH) \
+	  $(addprefix --lib ,$(KIT_LIBS)) --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
+	  --changed $(ECO_CONES) --edit $@ --report $(ECO_DIR)/cones.txt
+
+# The ECO stage starts from the released routed database and writes the
+# variant's 5_route.odb. The stock final steps and the GDS rules then run on
+# the variant as on the released chip.
+eco:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/5_route.odb
+
+eco-final:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) final
+
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+$(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/6_final.odb $(ECO_DIR)/edit.tcl $(call stamp,eco_patch)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_ODB=$(BASE_RESULTS)/6_final.odb ECO_START_SDC=$(BASE_RESULTS)/6_final.sdc \
+	  ECO_EDIT=$(ECO_DIR)/edit.tcl ECO_REPORT=$(ECO_REPORTS)/eco_patch.rpt ECO_TREE_FANOUT=8 \
+	  $(call LAYOUT_RUN,$(PROJECT_DIR)/flow/eco_patch.tcl) > $(ECO_DIR)/eco_patch.out 2>&1 || \
+	  { tail -20 $(ECO_DIR)/eco_patch.out; exit 1; }
+	sed -n '/Item  *Released/,$$p' $(ECO_REPORTS)/eco_patch.rpt | sed -n '1,/^$$/p;/^ *Cells added/,/^$$/p'
+endif
