@@ -34,7 +34,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases eco-synth eqv-eco
+.PHONY: synth synth-timing eqv eqv-cases eco-synth eqv-eco eqv-eco-cases
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -116,6 +116,19 @@ eqv: $(EQV_NETLIST)
 eqv-eco:
 	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(ECO_VARIANT)/6_final.v \
 	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_eco
+
+# The ECO's final netlist against the released RTL must differ, at the flag
+# bit of an engine port.
+eqv-eco-cases:
+	@if $(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(ECO_VARIANT)/6_final.v \
+	    EQV_DIR=$(BUILD_DIR)/eqv_eco_released > $(BUILD_DIR)/eqv_eco_released.log 2>&1; then \
+	  echo "eco_released: the proof passed the ECO netlist against the released RTL"; exit 1; \
+	fi
+	@grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD_DIR)/eqv_eco_released/eqcheck.out || \
+	  { echo "eco_released: ended without a difference"; exit 1; }
+	@grep -q "Found difference for PO: eng[01]_data\[1\]" $(BUILD_DIR)/eqv_eco_released/eqcheck.out || \
+	  { echo "eco_released: differs, but not at an engine flag bit"; exit 1; }
+	@echo "eco_released: differs as expected, $$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(BUILD_DIR)/eqv_eco_released/eqcheck.out)"
 
 # Every case under tests/cases/eqv_* is a sed edit of the routed netlist,
 # which must end in a difference (exit 1) at the point that expected.txt names.
