@@ -145,7 +145,8 @@ floorplan-check: $(PLACED_DEF)
 
 SIM_BUILD   = $(BUILD_DIR)/simchk
 SCAN_ODB   ?= $(FLOW_RESULTS)/6_final.odb
-STITCH_LOG ?= $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)/3_3_place_gp.log
+STITCH_LOG ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ECO_LOG), \
+                $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)/3_3_place_gp.log)
 
 WRITE_NETLIST = ODB_FILE=$(abspath $(SCAN_ODB)) $(call LAYOUT_RUN,$(FLOW_SCRIPTS)write_netlist.tcl)
 
@@ -517,3 +518,19 @@ $(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/6_final.odb $(ECO_DIR)/edit.tcl $(ca
 	  { tail -20 $(ECO_DIR)/eco_patch.out; exit 1; }
 	sed -n '/Item  *Released/,$$p' $(ECO_REPORTS)/eco_patch.rpt | sed -n '1,/^$$/p;/^ *Cells added/,/^$$/p'
 endif
+
+# The ECO's own checks that need more than the variant: the four-state run of
+# the patched RTL, and the released chip's GDS held to the sum of release 1.0.
+# A GDS carries the time it was written, so the sum is taken with its dates
+# set to zero (scripts/gds_content_sum.py).
+.PHONY: reset-sim-eco release-check
+
+reset-sim-eco:
+	tools/reset_sim.sh $(PROJECT_DIR)/eco/link_lost.patch reset_eco
+
+release-check: $(BASE_RESULTS)/esc_chip.gds
+	@$(PYTHON_EXE) scripts/gds_content_sum.py $< | tee $(BUILD_DIR)/release_check.sum
+	@expected=$$(cut -d' ' -f1 runs/release_1.0_gds.sum); \
+	  actual=$$(cut -d' ' -f1 $(BUILD_DIR)/release_check.sum); \
+	  if [ "$$expected" = "$$actual" ]; then echo "PASS release 1.0 GDS rebuilt unchanged"; \
+	  else echo "FAIL release 1.0 GDS differs: $$actual, expected $$expected"; exit 1; fi

@@ -99,3 +99,45 @@ datapath reset during a drain                      the drain stops, the transmit
 transmit reset during a packet                     the rest of the packet is discarded, sending resumes at the
                                                    next packet start
 ================================================== ==========================================================
+
+In release 1.1, the link-loss flag of section 5 adds the following cases.
+A loss here is seen in the phase 1 cycle after a capture edge (the
+specification, section 6.5).
+
+================================================== ==========================================================
+Requests                                           Outcome (release 1.1)
+================================================== ==========================================================
+link loss and a window close in one cycle          the loss counts for the closing window, whose headers
+                                                   carry flags bit 1
+link loss that completes a window                  the window closes at least four cycles after the loss,
+                                                   with flags bit 1 set
+link loss in a cycle after a window's close        not counted for that window; counted for the other half
+                                                   if it is filling, else for no window
+link loss and a window open                        cannot meet, since opens fall in phase 0; a loss in the
+                                                   cycle after the open counts for the new window
+link loss while both halves fill                   counted for both windows
+receive reset while a window fills                 every aligned link is lost at the first capture edge
+                                                   of the hold, so the window carries flags bit 1
+datapath reset while a flag is set                 both flags are cleared with the halves, and the window
+                                                   opened at the next block start starts clear
+transmit reset while a window drains               the flag is unchanged, and the packets sent after the
+                                                   reset carry it
+================================================== ==========================================================
+
+5. Packet header flags
+======================
+
+The fourth byte of every packet header holds the window's flags, as the
+following table gives for each release.
+
+===== ============ =======================================================================
+Bit   Release      Meaning
+===== ============ =======================================================================
+0     1.0 and 1.1  the window closed at its deadline
+1     1.1          a link that was aligned lost its alignment, or was held by a receive
+                   reset, in a cycle of the window (the specification, section 6.5)
+1     1.0          always 0
+7:2   1.0 and 1.1  always 0
+===== ============ =======================================================================
+
+All four headers of a window carry the same flags.

@@ -56,6 +56,32 @@ step tm2       make tm2-check REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/
 step outline   make final-check
 step cases     make report-cases
 
+# ------------------------------------------------------------------------------
+# Release 1.0 rebuilt unchanged
+# ------------------------------------------------------------------------------
+
+step release make release-check
+
+# ------------------------------------------------------------------------------
+# Release 1.1: the link-loss ECO on the released chip
+# ------------------------------------------------------------------------------
+
+eco_gds=build/flow/results/ihp-sg13g2/esc_chip/eco/esc_chip.gds
+
+step eco           make eco
+step eco_final     make eco-final
+step eco_routed    make route-check FLOW_VARIANT=eco
+step eco_equiv     make eqv-eco
+step eco_equivbad  make eqv-eco-cases
+step eco_signoff   signoff run signoff/esc_chip_eco.toml
+step eco_scan      make scan-sim FLOW_VARIANT=eco
+step eco_reset     make reset-sim-eco
+step eco_clocks    make clock-report FLOW_VARIANT=eco
+step eco_crossings make crossing-report FLOW_VARIANT=eco
+step eco_ports     make port-report FLOW_VARIANT=eco
+step eco_tm2       make tm2-check FLOW_VARIANT=eco REPORT_GDS=$eco_gds
+step eco_outline   make final-check FLOW_VARIANT=eco
+
 echo "signoff: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
