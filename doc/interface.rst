@@ -101,27 +101,31 @@ transmit reset during a packet                     the rest of the packet is dis
 ================================================== ==========================================================
 
 In release 1.1, the link-loss flag of section 5 adds the following cases.
-A loss here is seen in the phase 1 cycle after a capture edge (the
-specification, section 6.5).
+A loss is seen in the phase 1 cycle after a capture edge, 9 CLK cycles
+after the BCLK edge that samples the nibble causing it (the specification,
+section 6.5). C is the phase 2 cycle in which a soft reset write commits.
 
 ================================================== ==========================================================
 Requests                                           Outcome (release 1.1)
 ================================================== ==========================================================
 link loss and a window close in one cycle          the loss counts for the closing window, whose headers
                                                    carry flags bit 1
-link loss that completes a window                  the window closes at least four cycles after the loss,
-                                                   with flags bit 1 set
-link loss in a cycle after a window's close        not counted for that window; counted for the other half
-                                                   if it is filling, else for no window
+link loss that completes a window                  the window closes at the earliest four cycles after the
+                                                   loss is seen, with flags bit 1 set
+link loss and the deadline close                   bit 1 is set only for a loss seen up to the close cycle
+link loss in a cycle after a window's close        not counted for that window; counted for a half that is
+                                                   filling then, else for no window
 link loss and a window open                        cannot meet, since opens fall in phase 0; a loss in the
                                                    cycle after the open counts for the new window
-link loss while both halves fill                   counted for both windows
-receive reset while a window fills                 every aligned link is lost at the first capture edge
-                                                   of the hold, so the window carries flags bit 1
+link acquires and then loses in one window         bit 1 set
+link loss while a receive hold stands              not seen, and counted for no window
+receive reset while a window fills                 every aligned link is seen lost in cycle C + 3, so a
+                                                   window still filling then carries flags bit 1
+receive reset and a window close in C to C + 2     the closing window does not carry the reset's losses
 datapath reset while a flag is set                 both flags are cleared with the halves, and the window
                                                    opened at the next block start starts clear
-transmit reset while a window drains               the flag is unchanged, and the packets sent after the
-                                                   reset carry it
+transmit reset while a window drains               the flag is unchanged, and each packet sent after the
+                                                   reset carries its own window's flag
 ================================================== ==========================================================
 
 5. Packet header flags
@@ -134,7 +138,7 @@ following table gives for each release.
 Bit   Release      Meaning
 ===== ============ =======================================================================
 0     1.0 and 1.1  the window closed at its deadline
-1     1.1          a link that was aligned lost its alignment, or was held by a receive
+1     1.1          the crossbar saw a link lost, by a loss of alignment or a receive
                    reset, in a cycle of the window (the specification, section 6.5)
 1     1.0          always 0
 7:2   1.0 and 1.1  always 0

@@ -222,6 +222,9 @@ aligned link loses alignment, and drops every fragment in progress, when
 * a frame-0 mark falls outside the bound, or frames do not count 0 to 31
   between two frame-0 marks.
 
+A receiver that loses alignment at a mark never aligns at that same mark,
+so it is out of alignment for at least one CLK4 period.
+
 Every link starts out of alignment after a receive reset.
 
 3.4 Fragment acceptance
@@ -318,7 +321,8 @@ at the following events only.
 
 Open
   At the start of chip superframe w, half w mod 2 opens if it is idle: it
-  becomes filling, its validity and drop bits are cleared, and it takes
+  becomes filling, its validity and drop bits (and in release 1.1 its
+  link-loss flag, section 6.5) are cleared, and it takes
   window number w and the common exponent then in force. After a
   datapath reset, no half opens before a block start. A half that is not
   idle at its superframe start is not opened, and the window is lost. This
@@ -415,31 +419,45 @@ pin at most 20 CLK cycles after the window's last SRAM write (section
 This section applies to release 1.1. In release 1.0, flags bit 1 is
 always 0.
 
-Flags bit 1 is set in all four headers of a window when at least one link
-that was aligned was lost in a cycle of that window, and is clear
-otherwise. A link that is out of alignment for the whole window does not
-set it, and neither does a link that acquires alignment during the
-window.
+Flags bit 1 is set in all four headers of a window when the crossbar sees
+a link lost in a cycle of that window, and is clear otherwise. Acquiring
+alignment alone does not set it, so a link that is out of alignment for
+the whole window, or that acquires alignment during it, leaves it clear.
+A link that acquires and then loses alignment in one window sets it.
 
 The crossbar keeps a copy of each link's alignment. The copy is taken from
 the unpacker at every capture edge, the CLK edge that ends phase 0 (section
 4.2), and reads 0 while the receive domain is held by a soft reset (section
 2.2). A link is lost at a capture edge when its copy changes from 1 to 0
-there. Every loss of alignment of section 3.3 is reported in this way, and
-so is a receive reset of an aligned link, whose hold clears the copy at
-the first capture edge after the hold starts. The loss is seen in the CLK
-cycle that follows the capture edge, which is always a phase 1 cycle. For
-a loss caused by the nibble that the receiver takes at CLK4 edge E, that
-cycle starts at E + 9 CLK cycles.
+there, and the loss is seen in the CLK cycle that follows, which is always
+a phase 1 cycle. For a loss caused by the nibble that the receiver takes at
+CLK4 edge E (the BCLK edge that samples it at the pins), that cycle starts
+at E + 9 CLK cycles. A receiver never aligns again on the mark that made it
+lose alignment (section 3.3), so it stays out of alignment for at least one
+CLK4 period and every such loss reaches the copy, except while the receive
+domain is held. A loss while the hold stands is not seen.
+
+A receive reset of an aligned link is seen as a loss in the same way. The
+configuration commits the reset write in a phase 2 cycle C, and the hold
+is set at the edge that ends C. The capture edge that ends cycle C + 2
+takes every copy as 0, and the losses are seen in cycle C + 3.
 
 The cycles of a window run from its open cycle up to and including its
 close cycle. The open cycle is the cycle in which the half is found idle
 at the superframe start and opened (always phase 0), and the close cycle
 is the cycle in which the close conditions of section 6.1 hold. A loss
-seen in any of these cycles counts for the window. Both halves can be
-filling at once, and a loss then counts for both. Because a lost link
-counts as done, a loss can itself complete a window. Such a window closes
-at least four cycles after the loss is seen, and carries the flag.
+seen in any of these cycles counts for the window. Only one half fills at
+a time, because a window closes by its deadline and the other half opens
+at frame 32. The rule still counts a loss for every half that is
+filling.
+
+A lost link counts as done from the capture edge after the one at which
+its loss is seen, because the crossbar updates fill done at each capture
+edge from the copies taken at the one before. So a loss can itself
+complete a window, which then closes at the earliest in the phase 1 cycle
+four cycles after the loss is seen, and carries the flag. A window that
+reaches its deadline first closes there, with flags bit 0 set, and carries
+bit 1 only for a loss seen up to that close cycle.
 
 Every header of the window carries the flag as it stands at the end of
 the close cycle. A loss seen after the close cycle counts only for a
@@ -452,11 +470,13 @@ Resets act on the flag as follows.
   reads 0 up to the first capture edge after the release, so a link that
   loses alignment before that edge is not reported. No window opens before
   the next block start.
-* A receive reset clears every link's alignment. A window that is filling
-  when the hold starts therefore has its flag set if any link was aligned,
-  and completes with every link done.
-* A transmit reset leaves the flag unchanged. The headers of the packets
-  that are sent after it carry it.
+* A receive reset clears every link's alignment. A window that is still
+  filling in cycle C + 3 has its flag set if any link was aligned at the
+  capture edge that ended cycle C - 2, and then completes with every link
+  done. A window that closes in cycle C, C + 1 or C + 2 does not carry the
+  reset's losses.
+* A transmit reset leaves the flag unchanged. Each packet sent after it
+  carries its own window's flag.
 * A chip reset (``rst_n``) clears the copy and the flag.
 
 7. Configuration
@@ -567,7 +587,7 @@ as one CLK period. A CLK4 register is read on the next CLK edge, and a CLK
 word enters CLK2 on the next CLK edge. A CLK register read in CLK2 or CLK4
 changes only on CLK edges where that clock does not rise, so every
 transfer takes exactly one CLK period in silicon and in zero-delay
-simulation alike. The crossbar captures at phase 1, the receivers read a
+simulation alike. The crossbar captures on the edge that ends phase 0, the receivers read a
 copy of the timer taken at phase 2, and the sequencer and the
 configuration change their signals to the transmitters only on CLK edges
 where CLK2 falls.

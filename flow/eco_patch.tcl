@@ -380,8 +380,10 @@ lock_released 0
 # ------------------------------------------------------------------------------
 
 # A tree is followed from its root through buffers. A leaf is a net of the
-# tree with a load of the pin's kind, and each new pin joins the nearest
-# leaf that is below the fanout limit.
+# tree that drives registers' pins of the pin's kind and no buffer, and each
+# new pin joins the nearest leaf that is below the fanout limit. Nets that
+# drive clock gates are not leaves: registers there would be clocked a gate
+# delay early.
 set fanout_limit $::env(ECO_TREE_FANOUT)
 
 proc tree_leaves { root_iterm pin } {
@@ -395,21 +397,25 @@ proc tree_leaves { root_iterm pin } {
     dict set seen [$net getName] 1
     set sinks 0
     set loads 0
+    set branches 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } { continue }
       set inst [$iterm getInst]
       incr loads
       if { [is_buffer $inst] } {
+        incr branches
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend queue [$output getNet]
           }
         }
-      } elseif { [[$iterm getMTerm] getName] eq $pin } {
+      } elseif { [[$iterm getMTerm] getName] eq $pin && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]] } {
         incr sinks
+      } else {
+        incr branches
       }
     }
-    if { $sinks > 0 } {
+    if { $sinks > 0 && $branches == 0 } {
       lappend leaves [list $net $loads]
     }
   }
