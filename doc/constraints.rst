@@ -19,6 +19,12 @@ and the sign-off read alike. The clocks, budgets and margins come from
 the specification (Euxenite-ESC error-sample concentrator), and the
 sign-off limits add the port windows that it leaves open.
 
+The constraints apply to releases 1.0 and 1.1 alike. The link-loss ECO of
+release 1.1 adds one CLK4-to-CLK path group member, the unpackers'
+alignment outputs into the crossbar's loss register, which is read on the
+next CLK edge in one CLK period like every other CLK4 register, and adds
+no exception.
+
 The chip is one flat level, so both modes are timed flat with the pad
 library beside the standard cells. The corners are given in the following
 table. The slow corner is timed with the largest wire parasitics and the

@@ -78,3 +78,43 @@ R6   M   After a transmit reset a port resumes in the   A transmitter discards w
          middle of a packet                             word of a packet, and the gap rule lets an
                                                         engine drop the cut one
 ==== === ============================================== ============================================== =====================================
+
+4. Findings on release 1.1
+==========================
+
+The link-loss flag of release 1.1 (specification, section 6.5) was
+reviewed in the same way before its bench was written, against the
+requirements and the specification and port datasheet only. The
+following table gives the findings. The bench runs are those of the
+patched bench of release 1.1.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+L1   S   A receive reset commits in a close cycle: one  The losses are seen in cycle C + 3, and a      ``linkreset`` (receive reset
+         rule sets the closing window's flag, another   window closing in C to C + 2 does not carry    mid-window); a close in C to C + 2 is
+         clears it                                      them                                           not run
+L2   S   The cycle in which the hold clears the copy    The hold is set at the edge that ends the      ``linkreset`` (receive reset
+         is not given, so a close two cycles later      phase 2 commit cycle C, and the capture edge   mid-window)
+         reads both ways                                that ends C + 2 takes the copies as 0
+L3   S   A link that acquires and then loses in one     Acquiring alone leaves the flag clear, a       no run
+         window reads as set and as clear               later loss in the same window sets it
+L4   S   A receiver that loses at a frame-0 mark might  A receiver never aligns at the mark that       no run
+         align at the same mark, and no loss is seen    made it lose, so it is out for a CLK4 period
+L5   S   The delay from a completing loss to the close  A lost link counts as done from the next       ``linklost`` (window 1 closes four
+         was not derivable, nor its meeting with the    capture edge, the close follows at the         cycles after the loss)
+         deadline                                       earliest four cycles later
+L6   M   A link aligns and loses while a receive hold   A loss while the hold stands is not seen, as   no run
+         stands, and no loss is seen                    the specification and port datasheet state
+L7   M   The port datasheet timed the flag by the loss  It counts a loss by the cycle the crossbar     ``linklost`` (windows 2 and 3, a
+         itself, the specification by the cycle it is   sees it, 9 CLK cycles after the BCLK edge      loss in the close cycle and one CLK4
+         seen                                           that samples the nibble                        period later)
+L8   M   Both halves filling at once cannot happen, so  One half fills at a time; the rule still       no run (cannot happen)
+         its datasheet row cannot be tested             counts a loss for every filling half
+L9   M   The open did not say that it clears the flag   Section 6.1 names the flag among what an       ``linklost`` (windows 5 and 6, losses
+                                                        open clears                                    either side of an open)
+L10  M   After a transmit reset, packets could carry    Each packet carries its own window's flag      ``linkreset`` (transmit reset)
+         the flag that stood at the reset
+L11  M   Section 10 said the crossbar captures at       It captures on the edge that ends phase 0      none needed
+         phase 1, which would move the loss a cycle
+==== === ============================================== ============================================== =====================================
