@@ -86,7 +86,8 @@ The link-loss flag of release 1.1 (specification, section 6.5) was
 reviewed in the same way before its bench was written, against the
 requirements and the specification and port datasheet only. The
 following table gives the findings. The bench runs are those of the
-patched bench of release 1.1.
+patched bench of release 1.1, where ``linklost`` and ``linkreset`` are the
+second tests of the ``unfinished`` and ``softreset`` runs.
 
 ==== === ============================================== ============================================== =====================================
 Id   Sev Failing case                                   Fix                                            Covered by
