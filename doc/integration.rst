@@ -429,3 +429,26 @@ records.
   the SRAMs are not tested.
 * The specification gives no duty cycle tolerance for ``clk`` and does
   not divide the 200 ps of uncertainty between jitter and other effects.
+
+11. Release 1.1
+===============
+
+Release 1.1 differs from release 1.0 in one function: bit 1 of the packet
+header's flags reports a link lost during the window (Euxenite-ESC ports
+and registers, section 5). An engine that ignores the bit sees no other
+change. Everything else in this datasheet applies to both releases, as
+the following table gives.
+
+========================== ================================ ================================
+Item                       Release 1.0                      Release 1.1
+========================== ================================ ================================
+Header flags bit 1         always 0                         link lost in the window
+Die, pad ring and pinout   as section 1                     unchanged (frozen, 7 of 7 items)
+Constraints                Euxenite-ESC timing constraints  unchanged
+Scan chains                5,093, 5,093, 5,092, 5,092       5,093, 5,096, 5,092, 5,092
+Flow variant and views     ``base``, build/handoff/base/    ``eco``, build/handoff/eco/
+Worst setup, hold (ns)     +0.571, +0.048                   +0.471, +0.047
+========================== ================================ ================================
+
+The figures of section 9 are release 1.0's. Release 1.1's are in the
+README and in Run record: release 1.1, the link-loss flag as an ECO.
