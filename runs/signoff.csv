@@ -18,3 +18,22 @@ esc_chip,synth_cells,53448
 esc_chip,timed_endpoints,124613
 esc_chip,window_drain_fraction,0.904219
 esc_chip,wire_length_um,4.90223e+06
+esc_chip_eco,bench_cycles_per_sample,5
+esc_chip_eco,bench_window_cycles,6400
+esc_chip_eco,bench_window_drain_cycles,5787
+esc_chip_eco,bench_window_latency_cycles,15
+esc_chip_eco,cell_area_um2,1.90078e+06
+esc_chip_eco,core_area_um2,3.83651e+06
+esc_chip_eco,die_area_um2,6.9696e+06
+esc_chip_eco,excepted_endpoints,28
+esc_chip_eco,exceptions,8
+esc_chip_eco,hold_slack_ns,0.04689
+esc_chip_eco,max_delays_ns,13.3334
+esc_chip_eco,multicycles,5
+esc_chip_eco,period_ns,6.6667
+esc_chip_eco,power_mw,113.316
+esc_chip_eco,setup_slack_ns,0.470515
+esc_chip_eco,synth_cells,53443
+esc_chip_eco,timed_endpoints,124631
+esc_chip_eco,window_drain_fraction,0.904219
+esc_chip_eco,wire_length_um,4.91676e+06
