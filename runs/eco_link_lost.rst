@@ -159,3 +159,72 @@ Worst hold slack, fast (ns)      0.093    0.092   0.091
 Fanout violations                0        6       0
 Router markers                   0        0       0
 ================================ ======== ======= =======
+
+5. Sign-off of release 1.0 and 1.1
+==================================
+
+The whole ``signoff run signoff/esc_chip_eco.toml --record`` at commit
+c05278e passed 29 checks and failed one: the design check counted 14
+bench runs against at most 12. The bench patch then ran the two new tests
+after ``unfinished`` and ``softreset`` in the same runs, and ``--only
+lock,design,bench,coverage,mutants,gatesim,goals --record`` at daf8726
+passed lock, design (14 of 14), bench, coverage, gatesim and mutants,
+with the same recorded figures. Its goals check failed only because the
+``--only`` run measured no layout figures. The following table sets the
+main figures beside those of release 1.0 (the whole run at fb4245b and the
+clock report of base).
+
+=================================== ==================== ====================
+Figure                              Release 1.0          Release 1.1
+=================================== ==================== ====================
+Setup, worst (ns)                   +0.571 (func, slow)  +0.471 (func, slow)
+Hold, worst (ns)                    +0.048 (shift, fast) +0.047 (shift, fast)
+CLK insertion, slow (ns)            2.953 to 3.326       2.953 to 3.327
+CLK4 insertion, slow (ns)           3.148 to 3.423       3.148 to 3.423
+CLK skew, slow (ns)                 0.373                0.373
+CLK4 to CLK pair skew, slow (ns)    -0.172 to 0.057      -0.174 to 0.124
+IR drop, VDD and VSS (mV)           5.11, 7.13           5.12, 7.14
+Power on the workload (mW)          113.3                113.3
+Drain cycles, share of the window   5,787, 0.904         5,787, 0.904
+Placed cells                        73,084               73,168
+Wire length (m)                     4.902                4.917
+Mutants, all and control            27/30, 18/20         27/30, 18/20
+Coverage, lines and branches (%)    100, 99.6            100, 99.6
+Frozen items                        -                    7 of 7
+Cells added, moved; nets rerouted   -                    88, 0; 182
+=================================== ==================== ====================
+
+The worst setup path moved from ``sample_bank[1]`` to ``sample_bank[11]``
+into ``sample_port0[20]``, 0.1 ns worse. The ECO put fanout buffers on
+``slot[4]`` to ``slot[6]``, which the new header cone reads; whether the
+path passes them was not traced. The CLK4-to-CLK pair skew widened on the
+new pairs from the unpackers' ``u_aligned`` into ``link_lost``, whose
+clock leaf lies 236 um away.
+
+The sign-off draws 30 and 20 mutants over the whole patched RTL. None fell
+in the new logic, and the five survivors are those of release 1.0. Five
+mutants of the new logic were tried on the bench by hand in scratch
+copies (the close cycle left out of the count, the open not clearing the
+flag, counting while draining, the receive hold not counted, and the flag
+tied to 0), and each failed at least one run. They are not part of any
+make target. Every new RTL line is covered, and the one uncovered branch
+is release 1.0's (``close_half`` with both halves ready).
+
+The project's own checks on the ECO chip passed: the scan shift through
+all four chains (5,093, 5,096, 5,092 and 5,092 registers, 81,643 bits, no
+unknown), the four-state reset run of the patched RTL, the clock,
+crossing and port reports at both corners in both modes, the TopMetal2
+check and the floorplan check. The proof of the final netlist against the
+patched RTL ended equivalent, and against the released RTL it found the
+difference at ``eng0_data[1]``. ``make handoff FLOW_VARIANT=eco`` read back
+all 26 items.
+
+6. Release 1.0 unchanged
+========================
+
+A GDS write stamps the time into the library and every structure, so two
+builds of the same layout differ in those bytes. scripts/gds_content_sum.py
+takes the SHA-256 with the dates set to zero, and runs/release_1.0_gds.sum
+holds that sum for release 1.0's GDS (raw SHA-256 86df574b... in its
+hand-off manifest). ``make release-check`` holds a rebuilt release 1.0 to
+it, and failed as it should on the ECO chip's GDS.
