@@ -30,4 +30,4 @@ lines44,3ef9fd3,place,-0.703,-10.728,-0.230,,,2470168,64.4
 l40h,3ef9fd3+,route,0.770,,0.072,,0,,
 l40l,3ef9fd3+,route,,,,,0,,
 base,fb4245b,signoff,0.571,0,0.048,,0,1899931,65.0
-eco,5efef5b,signoff,0.471,0,0.047,,0,1900780,65.0
+eco,c05278e,signoff,0.471,0,0.047,,0,1900780,65.0
