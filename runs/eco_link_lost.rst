@@ -46,7 +46,12 @@ its inputs changes.
    their names through synthesis, gates do not. The pins that the patch
    changes are listed in eco/link_lost.cones, and every other input pin
    of such a cell is compared by a 512-vector random simulation of its
-   cone. No other pin differed. The fan-in cones of the two changed pins
+   cone. No other pin differed. Random stimuli rarely reach a condition
+   such as the header slot, so this comparison cannot show that the list
+   is complete: a trial list that named ``tx0_data[2]`` in place of the
+   two changed pins passed it. The proof of the final netlist against the
+   patched RTL would catch such a list, since the netlist would keep
+   release 1.0's bit 1; that was reasoned, not run. The fan-in cones of the two changed pins
    and of the three new registers are written out gate for gate as an
    edit, with the clock and reset pins of the new registers left to the
    layout's trees.

@@ -42,11 +42,14 @@ step routed    make route-check
 step equiv     make eqv EQV_NETLIST=build/flow/results/ihp-sg13g2/esc_chip/base/6_final.v
 step equivbad  make eqv-cases
 
-# Release 1.1: the ECO through its reroute and route check, and its bench on
-# the patched RTL. make signoff proves its netlist against the patched RTL.
+# Release 1.1: the ECO through its reroute and route check, its bench on the
+# patched RTL, and its final netlist against the patched RTL. The proof is
+# what catches a changed register left out of eco/link_lost.cones.
 step eco       make eco
 step ecorouted make route-check FLOW_VARIANT=eco
 step ecobench  signoff run signoff/esc_chip_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 8
+step ecofinal  make eco-final
+step ecoequiv  make eqv-eco
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
