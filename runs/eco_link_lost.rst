@@ -224,7 +224,25 @@ patched RTL ended equivalent, and against the released RTL it found the
 difference at ``eng0_data[1]``. ``make handoff FLOW_VARIANT=eco`` read back
 all 26 items.
 
-6. Release 1.0 unchanged
+6. Clean build
+==============
+
+``make signoff`` in a clean clone of commit 5efef5b passed all 27 of its
+steps in 76 minutes. Release 1.0's whole sign-off ended ``SIGNOFF PASS``
+with 30 checks, and the ECO chip's ``SIGNOFF PASS`` with 31 checks, its
+record check finding every figure as recorded (setup +0.471 ns, hold
++0.047 ns, 88 cells added, none moved, 182 nets rerouted). The ECO's own
+checks, its proof and its bad case all passed.
+
+::
+
+   PASS release (7 s)
+   PASS release 1.0 GDS rebuilt unchanged
+   PASS eco_signoff (1664 s)
+   SIGNOFF PASS esc_chip_eco: 31 passed; not applicable: rebuilt, levels, faults
+   27 passed, 0 failed
+
+7. Release 1.0 unchanged
 ========================
 
 A GDS write stamps the time into the library and every structure, so two
@@ -232,4 +250,6 @@ builds of the same layout differ in those bytes. scripts/gds_content_sum.py
 takes the SHA-256 with the dates set to zero, and runs/release_1.0_gds.sum
 holds that sum for release 1.0's GDS (raw SHA-256 86df574b... in its
 hand-off manifest). ``make release-check`` holds a rebuilt release 1.0 to
-it, and failed as it should on the ECO chip's GDS.
+it, and failed as it should on the ECO chip's GDS. The clean build's
+release 1.0 GDS had the raw SHA-256 a75d4885..., and the same content sum
+as release 1.0 (506721de...).
