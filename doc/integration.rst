@@ -401,11 +401,11 @@ Off-grid table                    6,456 markers, all on Metal1 pins  fill of dad
 The following points were left unchecked or are not given in the
 records.
 
-* The kit's extra DRC rules were not run on the whole chip. The
-  sign-off's release bar leaves them out above 10,000 cells, and one of
-  the extra decks did not end (section 9.4, and Run record: sign-off of
-  the chip, section 4). Only the extra fill rules were run, on the fill
-  layers alone.
+* The kit's extra DRC rules are left out of the sign-off above 10,000
+  cells, as its release bar does. They were run once to an end on the
+  release 1.0 GDS, apart from the sign-off, in 210 minutes, and found no
+  marker beyond the Pad.fR ones (Run record: extra DRC rules on the
+  release 1.0 chip). They were not run on the release 1.1 GDS.
 * The Pad.fR markers lie where the kit's own bond pad meets its own I/O
   cell. The sign-off notes them and does not count them, and they have
   not been resolved.

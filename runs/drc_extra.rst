@@ -1,0 +1,68 @@
+..
+   ==========================================================================
+   drc_extra.rst    The kit's extra DRC rules on the release 1.0 GDS
+   ==========================================================================
+
+====================================================
+Run record: extra DRC rules on the release 1.0 chip
+====================================================
+
+1. Run
+======
+
+The sign-off's DRC leaves the kit's extra rules out above 10,000 cells, as
+its release bar does, and on this die one extra deck had run for over two
+hours without an end. ``make drc-extra`` runs the sign-off command's DRC
+once on release 1.0's GDS with the extra rules, from
+signoff/esc_chip_drc_extra.toml (patience 12, ``decks.extra_rules =
+true``), and stops it after four hours. It is outside ``make signoff``
+and CI. The run read the GDS of the base build (raw SHA-256
+86df574b1e11..., the one in release 1.0's hand-off manifest), started at
+04:48 and ran beside the ECO work on the same machine.
+
+2. Decks
+========
+
+The sign-off split the rules into the main decks and six extra decks.
+The following table gives each deck, its rules, its time and its result,
+from the decks' own logs and marker files.
+
+========== ============================ ========== =====================================
+Deck       Rules                        Time       Result
+========== ============================ ========== =====================================
+front      main, front end              12 min     ended, no marker
+back       main, back end               16 min     ended, 1,158 Pad.fR markers
+wells      main, wells                  10 min     ended, no marker
+density    density                      23 min     ended, no marker
+extra1     LU.a                         15 min     ended, no marker
+extra2     LU.d                         28 min     ended, no marker
+extra3     LU.d1                        30 min     ended, no marker
+extra4     LU.c, LU.c1                  114 min    ended, no marker
+extra5     88 rules (M1.c, fill, ...)   19 min     ended, no marker
+extra0     179 rules (AFil, Act, ...)   204 min    ended, no marker
+========== ============================ ========== =====================================
+
+The Pad.fR markers are the known ones where the kit's bond pad meets its
+own I/O cell (658 on Metal2, 124 on TopMetal2 and 94 on each of Metal3,
+Metal4, Metal5 and TopMetal1), which the sign-off notes and does not
+count.
+
+3. Result
+=========
+
+Every deck ended. The drc check passed its three items in 210 minutes
+(12,575 s), having run 863 KLayout rules with the density deck, and found
+no marker beyond the 1,158 Pad.fR markers that it notes and does not
+count:
+
+::
+
+   PASS  drc          3 of 3 items passed, 12575 s
+           pass deck: ran 863 KLayout rules, density
+           note: not counted: 1158 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: drc_violations=0
+
+The longest deck, extra0, took 12,248 s, so the earlier run that was
+stopped after two hours had not been close to its end. Nothing in the
+project changed on account of this run. The release 1.1 GDS was not run
+with the extra rules.
