@@ -520,17 +520,22 @@ $(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/6_final.odb $(ECO_DIR)/edit.tcl $(ca
 endif
 
 # The ECO's own checks that need more than the variant: the four-state run of
-# the patched RTL, and the released chip's GDS held to the sum of release 1.0.
-# A GDS carries the time it was written, so the sum is taken with its dates
-# set to zero (scripts/gds_content_sum.py).
+# the patched RTL, and the GDS of releases 1.0 and 1.1 held to their recorded
+# sums. A GDS carries the time it was written, so the sum is taken with its
+# dates set to zero (scripts/gds_content_sum.py).
 .PHONY: reset-sim-eco release-check
 
 reset-sim-eco:
 	tools/reset_sim.sh $(PROJECT_DIR)/eco/link_lost.patch reset_eco
 
-release-check: $(BASE_RESULTS)/esc_chip.gds
-	@$(PYTHON_EXE) scripts/gds_content_sum.py $< | tee $(BUILD_DIR)/release_check.sum
-	@expected=$$(cut -d' ' -f1 runs/release_1.0_gds.sum); \
-	  actual=$$(cut -d' ' -f1 $(BUILD_DIR)/release_check.sum); \
-	  if [ "$$expected" = "$$actual" ]; then echo "PASS release 1.0 GDS rebuilt unchanged"; \
-	  else echo "FAIL release 1.0 GDS differs: $$actual, expected $$expected"; exit 1; fi
+# Release, recorded sum file, GDS
+RELEASE_GDS_CHECK = \
+	@$(PYTHON_EXE) scripts/gds_content_sum.py $(3) | tee $(BUILD_DIR)/release_check_$(1).sum; \
+	  expected=$$(cut -d' ' -f1 $(2)); \
+	  actual=$$(cut -d' ' -f1 $(BUILD_DIR)/release_check_$(1).sum); \
+	  if [ "$$expected" = "$$actual" ]; then echo "PASS release $(1) GDS rebuilt unchanged"; \
+	  else echo "FAIL release $(1) GDS differs: $$actual, expected $$expected"; exit 1; fi
+
+release-check: $(BASE_RESULTS)/esc_chip.gds $(ECO_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.0,runs/release_1.0_gds.sum,$(BASE_RESULTS)/esc_chip.gds)
+	$(call RELEASE_GDS_CHECK,1.1,runs/release_1.1_gds.sum,$(ECO_RESULTS)/esc_chip.gds)

@@ -57,12 +57,6 @@ step outline   make final-check
 step cases     make report-cases
 
 # ------------------------------------------------------------------------------
-# Release 1.0 rebuilt unchanged
-# ------------------------------------------------------------------------------
-
-step release make release-check
-
-# ------------------------------------------------------------------------------
 # Release 1.1: the link-loss ECO on the released chip
 # ------------------------------------------------------------------------------
 
@@ -70,6 +64,7 @@ eco_gds=build/flow/results/ihp-sg13g2/esc_chip/eco/esc_chip.gds
 
 step eco           make eco
 step eco_final     make eco-final
+step release       make release-check
 step eco_routed    make route-check FLOW_VARIANT=eco
 step eco_equiv     make eqv-eco
 step eco_equivbad  make eqv-eco-cases
