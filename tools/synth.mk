@@ -34,7 +34,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases eco-synth eqv-eco eqv-eco-cases
+.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -50,6 +50,18 @@ $(ECO_SYNTH): $(ECO_DIR)/design.json $(call stamp,synth)
 	mkdir -p $(@D)
 	cd $(ECO_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
 	    rtl/files.f $(abspath $(FUNC_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
+	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	cat $(@D)/esc_chip.area.txt
+
+# The 160 MHz grade's patched copy, synthesized by the same script at the
+# grade's period
+grade-synth: $(GRADE_SYNTH)
+
+$(GRADE_SYNTH): $(GRADE_DIR)/design.json $(call stamp,synth)
+	mkdir -p $(@D)
+	cd $(GRADE_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
+	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
 	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
 	cat $(@D)/esc_chip.area.txt

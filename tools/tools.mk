@@ -38,9 +38,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Runs one Tcl script of the layout flow with the flow's settings loaded.
 LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
 
+# A variant's own configuration, such as the grade's, comes after the
+# project's, which it includes.
+VARIANT_CONFIG  = $(filter-out $(FLOW_SCRIPTS)config.mk,$(FLOW_CONFIG))
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
-                    macros.tcl tapcell.tcl pdn.tcl pad_links.tcl)
-PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl)
+                    macros.tcl tapcell.tcl pdn.tcl pad_links.tcl) $(VARIANT_CONFIG)
+PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl) $(VARIANT_CONFIG)
 CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl input_delays.tcl) \
                   $(PROJECT_DIR)/tools/estimate_rules.tcl
 GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
