@@ -39,6 +39,21 @@ ECO_DIR     = $(BUILD_DIR)/eco
 ECO_SRC     = $(ECO_DIR)/src
 ECO_SYNTH   = $(ECO_DIR)/synth/esc_chip.v
 
+# Release 1.2, the 160 MHz grade of release 1.1, is laid out afresh from the
+# patched RTL at its own period (see the grade section below).
+GRADE_VARIANT = g160
+GRADE_DIR     = $(BUILD_DIR)/$(GRADE_VARIANT)
+GRADE_SRC     = $(GRADE_DIR)/src
+GRADE_SDC     = $(GRADE_DIR)/esc_chip_func.sdc
+GRADE_SYNTH   = $(GRADE_DIR)/synth/esc_chip.v
+GRADE_PERIOD  = 6.25
+
+ifeq ($(FLOW_VARIANT),$(GRADE_VARIANT))
+FLOW_NETLIST = $(GRADE_SYNTH)
+FLOW_SDC     = $(GRADE_SDC)
+FLOW_CONFIG  = $(PROJECT_DIR)/flow/config_160.mk
+endif
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -539,3 +554,41 @@ RELEASE_GDS_CHECK = \
 release-check: $(BASE_RESULTS)/esc_chip.gds $(ECO_RESULTS)/esc_chip.gds
 	$(call RELEASE_GDS_CHECK,1.0,runs/release_1.0_gds.sum,$(BASE_RESULTS)/esc_chip.gds)
 	$(call RELEASE_GDS_CHECK,1.1,runs/release_1.1_gds.sum,$(ECO_RESULTS)/esc_chip.gds)
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the 160 MHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's sources are release 1.1's, copied and patched under
+# build/g160/src, with any patch of the grade's own in grade/. Its
+# functional constraints are the project's with the CLK period line changed,
+# and its design file points into the copy, at the grade's period.
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_SOURCES = $(ECO_SOURCES) $(sort $(wildcard grade/*.patch)) constraints/esc_chip_func.sdc \
+                scripts/grade_design.py flow/config_160.mk
+GRADE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(GRADE_VARIANT)
+
+.PHONY: grade-source grade
+
+$(eval $(call stamp_rule,grade_source,$(GRADE_SOURCES)))
+
+grade-source: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/design.json: $(call stamp,grade_source)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)/tests/cases
+	cp -r rtl tb design.json $(GRADE_SRC)/
+	cp tests/cases/bench_runs.txt $(GRADE_SRC)/tests/cases/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --batch -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's/^set clk_period 6\.6667$$/set clk_period $(GRADE_PERIOD)/' constraints/esc_chip_func.sdc > $(GRADE_SDC)
+	@test "$$(grep -c '^set clk_period $(GRADE_PERIOD)$$' $(GRADE_SDC))" = 1 || \
+	  { echo "$(GRADE_SDC) does not set the CLK period to $(GRADE_PERIOD) once"; exit 1; }
+	$(PYTHON_EXE) scripts/grade_design.py $(GRADE_SRC)/design.json \
+	  --source $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SRC)) --period $(GRADE_PERIOD) \
+	  --config flow/config_160.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
+
+# The grade from its synthesis to the chip GDS
+grade: grade-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) final

@@ -15,7 +15,10 @@ set_case_analysis 0 [get_ports scan_en]
 # CLK, CLK2 and CLK4
 # ------------------------------------------------------------------------------
 
-create_clock -name CLK -period 6.6667 [get_ports clk]
+# CLK period of the speed grade. A grade's copy of this file changes only
+# this line, and the budgets below that follow from it are rounded to 0.1 ps.
+set clk_period 6.6667
+create_clock -name CLK -period $clk_period [get_ports clk]
 
 set clkgen u_core/u_clkgen
 
@@ -88,7 +91,7 @@ set_output_delay -clock ECLK1 -max  5.5 $engine1
 # ------------------------------------------------------------------------------
 
 set_output_delay -clock BCLK -min 0.0    [get_ports bsync]
-set_output_delay -clock BCLK -max 6.6667 [get_ports bsync]
+set_output_delay -clock BCLK -max $clk_period [get_ports bsync]
 
 # The bsync register loads only at the CLK edge that starts phase 2, half a
 # BCLK period before the edge that samples it, so setup gets two CLK periods.
@@ -102,16 +105,18 @@ set_multicycle_path -hold 3 -start -from [get_clocks CLK] -to [get_ports bsync]
 # Reset, mode and scan ports, against CLK at its pin
 # ------------------------------------------------------------------------------
 
-set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set_input_delay -clock CLK -min 0.0    $static_inputs
-set_input_delay -clock CLK -max 1.6667 $static_inputs
+set quarter_period [format %.4f [expr {$clk_period / 4}]]
 
-set_output_delay -clock CLK -min 0.0    [get_ports {scan_out[*]}]
-set_output_delay -clock CLK -max 1.6667 [get_ports {scan_out[*]}]
+set static_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay -clock CLK -min 0.0 $static_inputs
+set_input_delay -clock CLK -max $quarter_period $static_inputs
+
+set_output_delay -clock CLK -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock CLK -max $quarter_period [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous. Its assertion reaches every register through the
 # clears of the reset synchronizers and must do so well within the 16 CLK
 # cycles for which it is held, so it is bounded to two CLK periods.
-set_max_delay 13.3334 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [format %.4f [expr {2 * $clk_period}]] -ignore_clock_latency -from [get_ports rst_n]
 # Release is timed by the synchronizers, so removal from rst_n is not checked.
 set_false_path -hold -from [get_ports rst_n]
