@@ -199,12 +199,69 @@ Frozen items                        -                    7 of 7
 Cells added, moved; nets rerouted   -                    88, 0; 182
 =================================== ==================== ====================
 
-The worst setup path moved from ``sample_bank[1]`` to ``sample_bank[11]``
-into ``sample_port0[20]``, 0.1 ns worse. The ECO put fanout buffers on
-``slot[4]`` to ``slot[6]``, which the new header cone reads; whether the
-path passes them was not traced. The CLK4-to-CLK pair skew widened on the
-new pairs from the unpackers' ``u_aligned`` into ``link_lost``, whose
-clock leaf lies 236 um away.
+Release 1.0's worst setup path in the sign-off's report is ``map_index[3]``
+into ``entry_link[0]`` at +0.571 ns, and ``sample_bank[1]`` into
+``sample_port0[20]`` follows at +0.587 ns. On the ECO chip the worst is
+``sample_bank[11]`` into ``sample_port0[20]`` at +0.471 ns. This path does
+not pass the repair's fanout buffers on ``slot[4]`` to ``slot[7]``
+(``fanout28666`` to ``fanout28669``). No cell that the ECO added or
+resized lies in the fan-in cone of ``sample_port0[20]``, although the slot
+registers reach it on their unbuffered branches. The path's cells and the
+wires of its data nets are those of release 1.0, and the loss is in the
+launch clock. ``half_lost[0]`` and ``half_lost[1]`` joined
+``clknet_leaf_288``, the leaf that also clocks ``sample_bank[11]``, 253 and
+284 um from its driver. Their wire took the leaf's load from 25.9 to
+67.2 fF. The driver, a ``sg13g2_buf_2``, became 0.098 ns slower, and the
+slower clock edge added 0.052 ns to the register's clock-to-output delay.
+
+The following table compares the stages that changed. Both databases were
+timed with the project's report setup (func mode, slow corner, extracted
+wires), which gives larger slacks than the sign-off.
+
+==================================== =========== =========== =======
+Stage                                Release 1.0 Release 1.1 Change
+==================================== =========== =========== =======
+``clknet_leaf_288`` loads            6           8           +2
+``clknet_leaf_288`` load (fF)        25.9        67.2        +41.3
+Leaf output slew (ns)                0.097       0.221       +0.124
+Leaf buffer delay (ns)               0.202       0.300       +0.098
+Clock at ``sample_bank[11]`` (ns)    3.583       3.681       +0.098
+Clock to output (ns)                 0.532       0.584       +0.052
+``_055936_`` delay (ns)              1.233       1.234       +0.001
+Data arrival (ns)                    8.464       8.615       +0.151
+Clock at ``sample_port0[20]`` (ns)   9.811       9.811       +0.001
+Slack (ns)                           1.054       0.903       -0.151
+==================================== =========== =========== =======
+
+The report lines of the leaf and the launch register are the following,
+release 1.0 above and release 1.1 below (capacitance in pF).
+
+::
+
+   6  0.0259  0.0974  0.2017  3.5829 ^ clkbuf_leaf_288_clk_root/X (sg13g2_buf_2)
+   5  0.0522  0.1664  0.5321  4.1152 v u_core/u_rseq/sample_bank[11]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+
+   8  0.0672  0.2210  0.2996  3.6809 ^ clkbuf_leaf_288_clk_root/X (sg13g2_buf_2)
+   5  0.0522  0.1665  0.5840  4.2654 v u_core/u_rseq/sample_bank[11]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+
+The sign-off's report of the ECO chip puts 72.4 fF on the same leaf, with
+a slew of 0.238 ns and a delay of 0.342 ns. The other five registers of the
+leaf (``sample_bank[5]``, ``sample_bank[9]``, ``rd_en[3]``, ``rd_en[9]``
+and ``u_bank4/address_q[5]``) are clocked 0.098 ns later as well, so the
+worst path from ``sample_bank[5]`` also lost 0.151 ns (1.309 to 1.158 ns
+in the report setup). Of the data nets, only ``_055936_``'s output gained
+capacitance (0.1 fF). Its wires are unchanged in the DEF, which points to
+a rerouted neighbour. The output of ``_041872_`` on release 1.0's worst
+path gained 0.5 fF in the same way, and that path lost 0.012 ns (+0.571 to
++0.559 ns in the sign-off).
+
+Nothing was changed for this. The leaf rule counts loads and not wire
+length, and a choice that also weighed the wire was not tried. The fast
+corner and the sign-off's release 1.0 timing of this path were not
+traced.
+
+The CLK4-to-CLK pair skew widened on the new pairs from the unpackers'
+``u_aligned`` into ``link_lost``, whose clock leaf lies 236 um away.
 
 The sign-off draws 30 and 20 mutants over the whole patched RTL. None fell
 in the new logic, and the five survivors are those of release 1.0. Five
