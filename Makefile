@@ -234,7 +234,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report port-report tm2-check final-check report-cases
+.PHONY: clock-report crossing-report port-report path-study tm2-check final-check report-cases
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -259,7 +259,8 @@ PYTHON_EXE   ?= python3
 # session of its own, and writes $(3)_STAGE_CORNER_MODE.rpt. With $(4), an
 # edit sourced after the constraints, it runs at the slow corner only.
 REPORT_RUN = ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner EDIT_FILE=$(4) \
-             MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc REPORT_FILE=$$stem.rpt \
+             MODE_SDC=$$(if [ $$mode = func ]; then echo $(abspath $(FLOW_SDC)); \
+                         else echo $(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc; fi) REPORT_FILE=$$stem.rpt \
              $(call LAYOUT_RUN,$(FLOW_SCRIPTS)$(1)) > $$stem.log 2>&1
 
 define REPORT_INPUTS
@@ -300,6 +301,11 @@ crossing-report: $(REPORT_SPEF)
 
 port-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_ports.tcl,func shift,ports)
+
+# Worst path of each class, such as the bank select, the SRAM read, each
+# crossing and each port group, at both corners
+path-study: $(REPORT_SPEF)
+	$(call TIMING_REPORTS,path_study.tcl,func,paths)
 
 tm2-check:
 	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }
