@@ -62,7 +62,7 @@ close $stream
 
 set period ""
 set sdc [open $::env(MODE_SDC)]
-regexp -line {^set clk_period ([0-9.]+)$} [read $sdc] -> period
+regexp {create_clock -name CLK -period ([0-9.]+)} [read $sdc] -> period
 close $sdc
 if { $period == "" } {
   result 0 ${item}_timing "no CLK period in [file tail $::env(MODE_SDC)]"
