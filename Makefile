@@ -415,17 +415,19 @@ handoff-views:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR)/source $(HANDOFF_WORK)
 	cp $(CHIP_GDS) $(HANDOFF_DIR)/esc_chip.gds
-	cp $(PROJECT_DIR)/constraints/esc_chip_func.sdc $(PROJECT_DIR)/constraints/esc_chip_shift.sdc $(HANDOFF_DIR)/source/
+	cp $(abspath $(FLOW_SDC)) $(PROJECT_DIR)/constraints/esc_chip_shift.sdc $(HANDOFF_DIR)/source/
 	@$(call HANDOFF_RUN,handoff_views.tcl,views)
 	@for corner in slow fast; do \
 	  SPEF_OUT=$(HANDOFF_DIR)/esc_chip_$$corner.spef $(call HANDOFF_RUN,extract_rc.tcl,spef_$$corner); \
 	done
 	@for corner in slow fast; do \
 	  CORNER=$$corner SPEF_FILE=$(HANDOFF_DIR)/esc_chip_$$corner.spef \
-	    MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_func.sdc $(call HANDOFF_RUN,handoff_model.tcl,model_$$corner); \
+	    MODE_SDC=$(abspath $(FLOW_SDC)) $(call HANDOFF_RUN,handoff_model.tcl,model_$$corner); \
 	done
 	@for mode in func shift; do \
-	  MODE_SDC=$(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc $(call HANDOFF_RUN,handoff_sdc.tcl,sdc_$$mode); \
+	  MODE_SDC=$$(if [ $$mode = func ]; then echo $(abspath $(FLOW_SDC)); \
+	              else echo $(PROJECT_DIR)/constraints/esc_chip_$$mode.sdc; fi) \
+	    $(call HANDOFF_RUN,handoff_sdc.tcl,sdc_$$mode); \
 	done
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF_DIR) \
 	  --variant $(FLOW_VARIANT) --database $(HANDOFF_ODB)

@@ -4,6 +4,14 @@
 
 source [file dirname [info script]]/read_timing.tcl
 
+# Estimates follow the extraction rules where the layout tool's hook can
+# set that up, as in the clock tree stage.
+if { $parasitics == "estimated from placement" && [info exists ::env(ESTIMATE_RULES_TCL)] } {
+  source $::env(ESTIMATE_RULES_TCL)
+  estimate_parasitics -placement
+  set parasitics "estimated from placement by the extraction rules"
+}
+
 # Before the tree, clocks stay ideal.
 set stage [file rootname [file tail $::env(ODB_FILE)]]
 if { [string match {[23]_*} $stage] } {
