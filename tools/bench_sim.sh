@@ -6,10 +6,13 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb/poppy
+sources=$(cd "${BENCH_SOURCES:-$root}" && pwd) || exit 1
+build=${BENCH_BUILD:-$root/build/tb/poppy}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 jobs=${JOBS:-3}
-cd "$root"
+build_threads=${BUILD_THREADS:-4}
+stop=${BENCH_STOP:-0}
+cd "$sources"
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -49,8 +52,8 @@ run_one() {
   log=$build/$name.log
   began=$(date +%s.%N)
   # shellcheck disable=SC2086
-  poppy sim -f "$build/files.f" --top esc_tb -nospecify --threads 1 --cache "$build/cache" "${start[@]}" \
-    $line +period_ns=6.6667 > "$log" 2>&1
+  poppy sim -f "$build/files.f" --top esc_tb -nospecify --threads 1 --build-threads "$build_threads" \
+    --cache "$build/cache" "${start[@]}" $line +period_ns=6.6667 > "$log" 2>&1
   status=$?
   ended=$(date +%s.%N)
   if [ "$status" = 0 ] && [ "$(grep -v '^\s*$' "$log" | tail -n 1)" = "BENCH PASS" ]; then
@@ -61,6 +64,8 @@ run_one() {
   fi
 }
 
+# With BENCH_STOP=1 the runs go one at a time in list order, and the first
+# failing run ends the list.
 results=$build/results.txt
 : > "$results"
 began=$(date +%s.%N)
@@ -69,6 +74,13 @@ while read -r line; do
   case "$line" in
     ''|'#'*) continue ;;
   esac
+  if [ "$stop" = 1 ]; then
+    run_one "$line" >> "$results" < /dev/null
+    if grep -q ' FAIL ' "$results"; then
+      break
+    fi
+    continue
+  fi
   run_one "$line" >> "$results" &
   active=$((active + 1))
   if [ "$active" -ge "$jobs" ]; then
