@@ -546,10 +546,52 @@ endif
 # the patched RTL, and the GDS of releases 1.0 and 1.1 held to their recorded
 # sums. A GDS carries the time it was written, so the sum is taken with its
 # dates set to zero (scripts/gds_content_sum.py).
-.PHONY: reset-sim-eco release-check
+.PHONY: reset-sim-eco eco-mutants release-check
 
 reset-sim-eco:
 	tools/reset_sim.sh $(PROJECT_DIR)/eco/link_lost.patch reset_eco
+
+# Each patch under eco/mutants/ is a fault of the link-loss logic, applied
+# to a copy of the patched sources. The bench then runs on the copy up to
+# its first failing run, which must come. Each case under
+# tests/cases/eco_mutant_* holds an equivalent change, which must survive
+# every run and so fail the check.
+ECO_MUTANTS = $(BUILD_DIR)/eco_mutants
+
+# A failing run counts only if the bench reached its own verdict, so that a
+# mutant the simulator cannot build is not taken as found.
+ECO_MUTANT_CHECK = \
+  copy=$(ECO_MUTANTS)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC) $$copy/src; \
+  if ! patch -p1 --batch -d $$copy/src < $$patch > $$copy/patch.log 2>&1; then \
+    echo "$$name: the patch does not apply, see $$copy/patch.log"; false; \
+  elif BENCH_SOURCES=$$copy/src BENCH_BUILD=$$copy/bench BENCH_STOP=1 \
+       tools/bench_sim.sh > $$copy/bench.log 2>&1; then \
+    echo "$$name: survived every bench run, $$(tail -n 1 $$copy/bench.log)"; false; \
+  else \
+    run=$$(grep -m 1 ' FAIL ' $$copy/bench/results.txt | cut -d' ' -f1); \
+    if [ -n "$$run" ] && grep -q '^BENCH FAIL' $$copy/bench/$$run.log; then \
+      echo "$$name: killed by run $$(grep -c . $$copy/bench/results.txt) ($$run)," \
+        "$$(grep -m 1 '^ERROR' $$copy/bench/$$run.log)"; \
+    else \
+      echo "$$name: no bench verdict, see $$copy/bench.log"; false; \
+    fi; \
+  fi
+
+eco-mutants: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_MUTANTS)
+	@failed=0; for patch in $(PROJECT_DIR)/eco/mutants/*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  ( $(ECO_MUTANT_CHECK) ) || failed=1; \
+	done; exit $$failed
+	@for case in $(PROJECT_DIR)/tests/cases/eco_mutant_*; do \
+	  name=$$(basename $$case); patch=$$case/mutant.patch; \
+	  if ( $(ECO_MUTANT_CHECK) ) > $(ECO_MUTANTS)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed an equivalent change, $$(cat $(ECO_MUTANTS)/$$name.log)"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(ECO_MUTANTS)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item, $$(cat $(ECO_MUTANTS)/$$name.log)"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(sed 's/^[^:]*: //' $(ECO_MUTANTS)/$$name.log)"; \
+	done
 
 # Release, recorded sum file, GDS
 RELEASE_GDS_CHECK = \

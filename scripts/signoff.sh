@@ -71,6 +71,7 @@ step eco_equivbad  make eqv-eco-cases
 step eco_signoff   signoff run signoff/esc_chip_eco.toml
 step eco_scan      make scan-sim FLOW_VARIANT=eco
 step eco_reset     make reset-sim-eco
+step eco_mutants   make eco-mutants
 step eco_clocks    make clock-report FLOW_VARIANT=eco
 step eco_crossings make crossing-report FLOW_VARIANT=eco
 step eco_ports     make port-report FLOW_VARIANT=eco
