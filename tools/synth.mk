@@ -34,7 +34,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases
+.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -128,6 +128,11 @@ eqv: $(EQV_NETLIST)
 eqv-eco:
 	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(ECO_VARIANT)/6_final.v \
 	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_eco
+
+# The grade's final netlist against its own RTL
+eqv-grade:
+	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(GRADE_VARIANT)/6_final.v \
+	  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_grade
 
 # The ECO's final netlist against the released RTL must differ, at the flag
 # bit of an engine port.
