@@ -642,3 +642,16 @@ $(GRADE_DIR)/design.json: $(call stamp,grade_source)
 # The grade from its synthesis to the chip GDS
 grade: grade-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) final
+
+.PHONY: grade-rtl-check reset-sim-grade
+
+# With no patch of its own, the grade's RTL must be release 1.1's as the
+# ECO's copy holds it, file for file. A grade patch needs a proof instead.
+grade-rtl-check: $(GRADE_DIR)/design.json $(ECO_DIR)/design.json
+	@test -z "$(wildcard grade/*.patch)" || \
+	  { echo "FAIL grade patches $(wildcard grade/*.patch) need a proof against release 1.1"; exit 1; }
+	@diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl && echo "PASS the grade's RTL is release 1.1's"
+
+# Four-state run of the grade's RTL, which is release 1.1's
+reset-sim-grade: grade-rtl-check
+	tools/reset_sim.sh $(PROJECT_DIR)/eco/link_lost.patch reset_grade

@@ -28,55 +28,78 @@ step() {
   tail -n 30 "$log"
 }
 
-# ------------------------------------------------------------------------------
-# Layout
-# ------------------------------------------------------------------------------
+# Releases to build and sign off, such as RELEASES=1.2 for the grade alone.
+# Release 1.1 starts from release 1.0's routed chip.
+releases=" ${RELEASES:-1.0 1.1 1.2} "
 
-step synth   make synth
-step final   make final
-step picture make routed-picture
-step routed  make route-check
-
-# ------------------------------------------------------------------------------
-# Sign-off command
-# ------------------------------------------------------------------------------
-
-step signoff signoff run signoff/esc_chip.toml
+selected() {
+  [[ $releases == *" $1 "* ]]
+}
 
 # ------------------------------------------------------------------------------
-# Own checks
+# Release 1.0
 # ------------------------------------------------------------------------------
 
-step scan      make scan-sim
-step reset     make reset-sim
-step clocks    make clock-report
-step crossings make crossing-report
-step ports     make port-report
-step tm2       make tm2-check REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/base/esc_chip.gds
-step outline   make final-check
-step cases     make report-cases
+if selected 1.0; then
+  step synth     make synth
+  step final     make final
+  step picture   make routed-picture
+  step routed    make route-check
+  step signoff   signoff run signoff/esc_chip.toml
+  step scan      make scan-sim
+  step reset     make reset-sim
+  step clocks    make clock-report
+  step crossings make crossing-report
+  step ports     make port-report
+  step tm2       make tm2-check REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/base/esc_chip.gds
+  step outline   make final-check
+  step cases     make report-cases
+fi
 
 # ------------------------------------------------------------------------------
 # Release 1.1: the link-loss ECO on the released chip
 # ------------------------------------------------------------------------------
 
-eco_gds=build/flow/results/ihp-sg13g2/esc_chip/eco/esc_chip.gds
+if selected 1.1; then
+  step eco           make eco
+  step eco_final     make eco-final
+  if selected 1.0; then
+    step release     make release-check
+  fi
+  step eco_routed    make route-check FLOW_VARIANT=eco
+  step eco_equiv     make eqv-eco
+  step eco_equivbad  make eqv-eco-cases
+  step eco_signoff   signoff run signoff/esc_chip_eco.toml
+  step eco_scan      make scan-sim FLOW_VARIANT=eco
+  step eco_reset     make reset-sim-eco
+  step eco_mutants   make eco-mutants
+  step eco_clocks    make clock-report FLOW_VARIANT=eco
+  step eco_crossings make crossing-report FLOW_VARIANT=eco
+  step eco_ports     make port-report FLOW_VARIANT=eco
+  step eco_tm2       make tm2-check FLOW_VARIANT=eco REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/eco/esc_chip.gds
+  step eco_outline   make final-check FLOW_VARIANT=eco
+fi
 
-step eco           make eco
-step eco_final     make eco-final
-step release       make release-check
-step eco_routed    make route-check FLOW_VARIANT=eco
-step eco_equiv     make eqv-eco
-step eco_equivbad  make eqv-eco-cases
-step eco_signoff   signoff run signoff/esc_chip_eco.toml
-step eco_scan      make scan-sim FLOW_VARIANT=eco
-step eco_reset     make reset-sim-eco
-step eco_mutants   make eco-mutants
-step eco_clocks    make clock-report FLOW_VARIANT=eco
-step eco_crossings make crossing-report FLOW_VARIANT=eco
-step eco_ports     make port-report FLOW_VARIANT=eco
-step eco_tm2       make tm2-check FLOW_VARIANT=eco REPORT_GDS=$eco_gds
-step eco_outline   make final-check FLOW_VARIANT=eco
+# ------------------------------------------------------------------------------
+# Release 1.2: the 160 MHz grade, laid out afresh
+# ------------------------------------------------------------------------------
+
+if selected 1.2; then
+  step grade_final     make grade
+  step grade_picture   make routed-picture FLOW_VARIANT=g160 ROUTED_PICTURE=doc/routed_160.png
+  step grade_routed    make route-check FLOW_VARIANT=g160
+  step grade_rtl       make grade-rtl-check
+  step grade_equiv     make eqv-grade
+  step grade_signoff   signoff run signoff/esc_chip_160.toml
+  step grade_scan      make scan-sim FLOW_VARIANT=g160
+  step grade_reset     make reset-sim-grade
+  step grade_clocks    make clock-report FLOW_VARIANT=g160
+  step grade_crossings make crossing-report FLOW_VARIANT=g160
+  step grade_ports     make port-report FLOW_VARIANT=g160
+  step grade_paths     make path-study FLOW_VARIANT=g160
+  step grade_tm2       make tm2-check FLOW_VARIANT=g160 REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/g160/esc_chip.gds
+  step grade_outline   make final-check FLOW_VARIANT=g160
+fi
 
 echo "signoff: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
