@@ -234,7 +234,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report port-report path-study tm2-check final-check report-cases
+.PHONY: clock-report crossing-report port-report path-study duty-study tm2-check final-check report-cases
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -306,6 +306,26 @@ port-report: $(REPORT_SPEF)
 # crossing and each port group, at both corners
 path-study: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,path_study.tcl,func,paths)
+
+# The ECLK registers and ECLK itself follow the falling edge of clk. The
+# study times the ports and each path class again with clk at other duty
+# cycles, given in percent of the period high.
+DUTY_CYCLES ?= 40 45 55 60
+
+duty-study: $(REPORT_SPEF)
+	$(REPORT_INPUTS)
+	@failed=0; for duty in $(DUTY_CYCLES); do \
+	  folder=$(FLOW_REPORTS)/duty_$$duty; mkdir -p $$folder; \
+	  sed -e 's/^create_clock -name CLK -period $$clk_period \[get_ports clk\]$$/create_clock -name CLK -period $$clk_period -waveform [list 0 [expr {$$clk_period * '$$duty' \/ 100.0}]] [get_ports clk]/' \
+	    $(abspath $(FLOW_SDC)) > $$folder/esc_chip_func.sdc; \
+	  grep -q -- '-waveform' $$folder/esc_chip_func.sdc || { echo "no duty cycle set in $$folder/esc_chip_func.sdc"; exit 1; }; \
+	  for corner in slow fast; do for script in report_ports path_study; do \
+	    stem=$$folder/$${script}_$$corner; \
+	    ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner MODE_SDC=$$folder/esc_chip_func.sdc \
+	      REPORT_FILE=$$stem.rpt $(call LAYOUT_RUN,$(FLOW_SCRIPTS)$$script.tcl) > $$stem.log 2>&1 || failed=1; \
+	    echo "$$duty % high, $$corner: $$(grep -h ' report (' $$stem.log)"; \
+	  done; done; \
+	done; exit $$failed
 
 tm2-check:
 	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }

@@ -23,15 +23,23 @@ proc result { ok item detail } {
 
 proc um { dbu } { return [ord::dbu_to_microns $dbu] }
 
-# Settings of the flow, read from config.mk (plain "export NAME = value" lines).
+# Settings of the flow, read from config.mk (plain "export NAME = value"
+# lines). A variant's configuration includes the project's from its own
+# folder and then sets its own.
 set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value] } {
-    dict set settings $name $value
+
+proc read_settings { path } {
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if { [regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> name] } {
+      read_settings [file join [file dirname $path] $name]
+    } elseif { [regexp {^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value] } {
+      dict set ::settings $name $value
+    }
   }
+  close $config
 }
-close $config
+read_settings $::env(FLOW_CONFIG)
 
 # ------------------------------------------------------------------------------
 # Targets
