@@ -119,3 +119,34 @@ L10  M   After a transmit reset, packets could carry    Each packet carries its 
 L11  M   Section 10 said the crossbar captures at       It captures on the edge that ends phase 0      none needed
          phase 1, which would move the loss a cycle
 ==== === ============================================== ============================================== =====================================
+
+5. Findings on release 1.2
+==========================
+
+The 160 MHz grade (release 1.2) keeps release 1.1's RTL, bench, package
+and floorplan plan and is laid out afresh at a CLK period of 6.25 ns. Its
+plan was reviewed in the same way before layout. The following table
+gives the findings and the run or check that covers each.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+G1   S   Every CLK path loses 0.417 ns, so release      The path study judges the bank select and the  ``make path-study`` at placement, on
+         1.1's worst path, the bank select into         SRAM read first, and the SRAM read is taken    the first tree and on the routed
+         ``sample_port0``, projects to +0.05 ns, and    as the floor that no logic change moves        chip; the sign-off's slack check
+         the SRAM read into the bank read registers
+         to +0.3 ns
+G2   S   Ideal clocks misstate the engine and link      Ports, crossings, receive recovery and clock   ``make path-study``, clock, crossing
+         ports, the ``bsync`` budget, the crossings     gates are judged on the first tree with        and port reports on ``4_cts``; the
+         and the falling-edge ECLK registers, both      propagated clocks, and hold at the fast        same reports and the sign-off on the
+         ways                                           corner                                         routed chip
+G3   S   A logic change to close a path could move a    A grade patch may only restructure logic that  ``make grade-rtl-check`` (no patch:
+         register or its next state, which the locked   keeps every register and its next state, and   the RTL equals release 1.1's file for
+         bench does not check in every cycle            needs a proof against release 1.1              file); ``make eqv-grade``
+G4   M   A change to a shared file (functional          ``make signoff`` holds the GDS of releases     ``make release-check`` in
+         constraints, design file, layout settings)     1.0 and 1.1 to their recorded content sums     ``make signoff``
+         can move releases 1.0 and 1.1
+G5   M   A pending row could let release 1.0 or 1.1     Pending rows name only ``esc_chip_160``        sign-off of ``esc_chip`` and
+         end OPEN                                       items, and ``make signoff`` requires SIGNOFF   ``esc_chip_eco`` in ``make signoff``
+                                                        PASS of the other two
+==== === ============================================== ============================================== =====================================

@@ -28,6 +28,16 @@ step() {
   tail -n 30 "$log"
 }
 
+# Releases 1.0 and 1.1 must end SIGNOFF PASS. Only the grade may end OPEN,
+# on pending rows that name it alone.
+signed_off() {
+  local output status
+  output=$(signoff run "$1")
+  status=$?
+  echo "$output"
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' <<< "$output"
+}
+
 # Releases to build and sign off, such as RELEASES=1.2 for the grade alone.
 # Release 1.1 starts from release 1.0's routed chip.
 releases=" ${RELEASES:-1.0 1.1 1.2} "
@@ -45,7 +55,7 @@ if selected 1.0; then
   step final     make final
   step picture   make routed-picture
   step routed    make route-check
-  step signoff   signoff run signoff/esc_chip.toml
+  step signoff   signed_off signoff/esc_chip.toml
   step scan      make scan-sim
   step reset     make reset-sim
   step clocks    make clock-report
@@ -69,7 +79,7 @@ if selected 1.1; then
   step eco_routed    make route-check FLOW_VARIANT=eco
   step eco_equiv     make eqv-eco
   step eco_equivbad  make eqv-eco-cases
-  step eco_signoff   signoff run signoff/esc_chip_eco.toml
+  step eco_signoff   signed_off signoff/esc_chip_eco.toml
   step eco_scan      make scan-sim FLOW_VARIANT=eco
   step eco_reset     make reset-sim-eco
   step eco_mutants   make eco-mutants
