@@ -384,13 +384,16 @@ CROSSING_RUN    ?= $(FLOW_VARIANT)
 CROSSING_COMMIT ?= $(shell awk -F, '$$1 == "$(CROSSING_RUN)" { commit = $$2 } END { print commit }' \
                      $(PROJECT_DIR)/runs/runs.csv)
 
+# One datasheet a release: the grade's is doc/crossings_160.rst.
+CROSSING_DOC ?= $(PROJECT_DIR)/doc/$(if $(filter $(GRADE_VARIANT),$(FLOW_VARIANT)),crossings_160,crossings).rst
+
 crossing-doc:
 	@for report in $(CROSSING_REPORTS); do \
 	  test -f $$report || { echo "$$report is missing (make crossing-report)"; exit 1; }; \
 	done
 	@test -n "$(CROSSING_COMMIT)" || { echo "runs/runs.csv has no commit for run $(CROSSING_RUN)"; exit 1; }
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/crossing_table.py $(CROSSING_REPORTS) \
-	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(PROJECT_DIR)/doc/crossings.rst
+	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(CROSSING_DOC)
 
 # ------------------------------------------------------------------------------
 # Hand-off
