@@ -25,6 +25,11 @@ alignment outputs into the crossbar's loss register, which is read on the
 next CLK edge in one CLK period like every other CLK4 register, and adds
 no exception.
 
+The functional constraints set the CLK period on one line, and the
+budgets that follow from it are computed from that line. Release 1.2,
+the 160 MHz grade of release 1.1, uses the same files with that line set
+to 6.25 ns (section 6).
+
 The chip is one flat level, so both modes are timed flat with the pad
 library beside the standard cells. The corners are given in the following
 table. The slow corner is timed with the largest wire parasitics and the
@@ -126,10 +131,13 @@ Early derate                0.95 on cell and net delays
 
 The specification does not divide the uncertainty between the jitter of
 the board clock and other effects. The 200 ps is therefore the whole
-allowance for the period jitter of ``clk``. The constraints also take
-``clk`` at a 50 % duty cycle. The ECLK registers and the half-period
-paths into them use the falling edge, so the duty cycle of the board
-clock sets the ECLK phase and the time left on those paths.
+allowance for the period jitter of ``clk``. The constraints take ``clk``
+at a 50 % duty cycle, and releases 1.0 and 1.1 were timed at that duty
+cycle only. The ECLK registers and the half-period paths into them use
+the falling edge, so the duty cycle of the board clock sets the ECLK
+phase and the time left on those paths. The 160 MHz grade was also timed
+with ``clk`` high for 40 to 60 % of its period, which gives the duty
+cycle that its board clock must hold (section 6.5).
 
 3. Interface budgets
 ====================
@@ -141,7 +149,9 @@ Every port is timed at its pin against the clock that the far side uses.
 The board is modelled as a ``sg13g2_buf_8`` driving every input and 10 pF
 on every output, the load of the specification (section 10). The
 functional budgets are given in the following table. A minimum output
-delay below zero is a hold requirement at the far side.
+delay below zero is a hold requirement at the far side. The maxima of
+``bsync``, the reset, mode and scan ports follow from the CLK period
+line (sections 3.4 and 3.5), and the others are fixed in ns.
 
 ======== ========= ========= ==================================================
 Against  Min (ns)  Max (ns)  Ports
@@ -211,8 +221,9 @@ BCLK period (two CLK periods, 13.3334 ns) before the BCLK rising edge
 that samples it (specification, sections 3.3 and 10). Its output window
 is the general one of the sign-off limits for functional ports, 0 to 25 %
 of the clock's period, so the maximum is 0.25 x 26.6668 = 6.6667 ns. The
-multicycle paths of section 5 set the launch edge, which gives the
-following margins with ideal clocks.
+constraints set it as one CLK period, taken from the period line, which
+is the same figure. The multicycle paths of section 5 set the launch
+edge, which gives the following margins with ideal clocks.
 
 =========== ======================================================= ==========
 Check       Arithmetic                                              Margin (ns)
@@ -225,11 +236,13 @@ Hold        13.3334 (previous BCLK edge to launch) - 0.0 - 0.05     13.2834
 ------------------------------
 
 These ports take the general window of the sign-off limits against CLK at
-the ``clk`` pin, 0 to 25 % of its period, 0.25 x 6.6667 = 1.6667 ns. In
-the functional mode ``test_mode`` and ``scan_en`` are constant by case
-analysis, ``scan_in`` reaches only scan inputs that ``scan_en`` holds off,
-and ``scan_out`` is held low. The assertion of ``rst_n`` is bounded by a
-maximum delay and its release is not timed from the pin (section 5).
+the ``clk`` pin, 0 to 25 % of its period, 0.25 x 6.6667 = 1.6667 ns. The
+constraints compute the maximum from the period line and round it to
+0.1 ps. In the functional mode ``test_mode`` and ``scan_en`` are constant
+by case analysis, ``scan_in`` reaches only scan inputs that ``scan_en``
+holds off, and ``scan_out`` is held low. The assertion of ``rst_n`` is bounded by a
+maximum delay of two CLK periods, computed from the period line, and its
+release is not timed from the pin (section 5).
 
 4. Scan shift mode
 ==================
@@ -377,3 +390,157 @@ Longest maximum delay         13.3334 ns  sign-off run, fb4245b
 
 The count of eight matches the six exceptions of the functional mode
 (E1, E2, E5 to E8) and the two of the shift mode (E3, E4).
+
+6. Release 1.2, 160 MHz grade
+=============================
+
+6.1 Clocks
+----------
+
+Release 1.2 is release 1.1 laid out afresh with CLK at 160 MHz. Its
+functional constraints are release 1.1's file with the period line set
+to 6.25 ns, and ``make grade-source`` writes that copy for the grade's
+build. Nothing else in the file changes, and the scan shift constraints
+are the same file. The grade's sign-off limits give the periods of
+6.25, 12.5 and 25 ns, the port budgets of section 3 in ns and the same
+general windows of 25 % of the period.
+
+The functional clocks of the grade are given in the following table.
+Each is defined at the point and from the master of section 2.1. The
+waveforms take ``clk`` at 50 %, as the constraints do.
+
+======= ========================= ===================== ======= =========== ================
+Clock   Defined at                Master                MHz     Period (ns) Waveform (ns)
+======= ========================= ===================== ======= =========== ================
+CLK     ``clk`` port              none                  160     6.25        0, 3.125
+CLK2    ``u_clk2_mux/u_cell/X``   CLK, divided by 2     80      12.5        0, 6.25
+CLK4    ``u_clk4_mux/u_cell/X``   CLK, divided by 4     40      25.0        0, 12.5
+BCLK    ``bclk`` port             CLK4, divided by 1    40      25.0        0, 12.5
+ECLK0   ``eclk0`` port            CLK, edges 4, 6, 8    80      12.5        9.375, 15.625
+ECLK1   ``eclk1`` port            as ECLK0              80      12.5        9.375, 15.625
+======= ========================= ===================== ======= =========== ================
+
+ECLK still rises on the second falling CLK edge of a CLK2 period, 1.5 CLK
+periods (9.375 ns) after CLK2. Scan shift stays at 25 MHz from the
+``clk`` pad (section 2.2), and the margins of section 2.3 apply
+unchanged.
+
+6.2 Budgets derived from the period
+-----------------------------------
+
+Every budget that the constraints compute from the CLK period is given
+again in the following table. The crossings from CLK4 to CLK and from
+CLK to CLK2 and CLK4 take one CLK period from the clock definitions
+alone.
+
+=================================== ======================= =========== ===========
+Budget                              Rule                    1.0, 1.1    1.2
+                                                            (ns)        (ns)
+=================================== ======================= =========== ===========
+``bsync`` maximum output delay      one CLK period, 25 % of 6.6667      6.25
+                                    the BCLK period
+Static inputs, maximum input delay  a quarter CLK period,   1.6667      1.5625
+                                    rounded to 0.1 ps
+``scan_out`` maximum output delay   as static inputs        1.6667      1.5625
+``rst_n`` maximum delay (E7)        two CLK periods         13.3334     12.5
+Crossings with CLK, setup           one CLK period          6.6667      6.25
+=================================== ======================= =========== ===========
+
+The minimum delays of these ports stay at 0.0 ns, and every other budget
+of section 3 is fixed in ns. The crossing report of the routed grade
+(run g160 in the run table) times each of the three crossings at
+6.250 ns setup and 0.000 ns hold, with no exception.
+
+6.3 Margins with ideal clocks
+-----------------------------
+
+The arithmetic of sections 3.2 to 3.4 is redone at the grade's periods in
+the following table. The link receivers capture one BCLK period after
+launch, the engine ports are launched on CLK2 and captured 9.375 ns later
+at ECLK, and ``bsync`` is launched two CLK periods (12.5 ns) before the
+BCLK edge that samples it.
+
+================ =================================================== ===========
+Check            Arithmetic                                          Margin (ns)
+================ =================================================== ===========
+Link setup       25.0 - 13.5 - 0.2                                   11.3
+Link hold        3.5 - 0.05                                          3.45
+Engine setup     9.375 - 5.5 - 0.2                                   3.675
+Engine hold      12.5 - 9.375 - 1.0 - 0.05                           2.075
+``bsync`` setup  12.5 - 6.25 - 0.2                                   6.05
+``bsync`` hold   12.5 - 0.0 - 0.05                                   12.45
+================ =================================================== ===========
+
+Against release 1.0, the link setup margin loses 1.6668 ns and the
+engine setup margin 0.625 ns. The link pads, delay cells and wires, and
+the ``bclk`` pad into 10 pF, take their share of these margins as in
+section 3.2.
+
+6.4 Measured slack
+------------------
+
+The port and crossing reports of the routed grade (run g160 in the run
+table) time every interface at its pins with propagated clocks and
+extracted wires, ``clk`` at 50 %. Their worst slacks are given in the
+following table.
+
+======================== ============ ============ ============ ============
+Interface                Setup, slow  Hold, slow   Setup, fast  Hold, fast
+                         (ns)         (ns)         (ns)         (ns)
+======================== ============ ============ ============ ============
+Link inputs              1.838        10.468       7.235        6.529
+Engine outputs           2.623        0.751        3.156        1.285
+``bsync``                3.383        13.555       4.937        12.618
+Reset and mode inputs    2.458        not timed    7.376        not timed
+Scan inputs              1.404        0.599        1.427        0.228
+CLK4 to CLK              2.829        0.424        4.729        0.185
+CLK to CLK2              2.670        0.623        4.643        0.225
+CLK to CLK4              2.964        0.732        4.757        0.257
+======================== ============ ============ ============ ============
+
+The engine rows give the worse of the two ports. The path study of the
+same layout gives a worst setup slack of +0.305 ns at the slow corner, on
+the SRAM read into the bank read registers, and a worst hold slack of
++0.091 ns at the fast corner, on a bank address into its SRAM.
+
+6.5 Duty cycle of ``clk``
+-------------------------
+
+ECLK follows the falling edge of ``clk``. With ``clk`` high for a
+fraction d of its period, ECLK rises (1 + d) x 6.25 ns after CLK2, so
+each 5 % of duty cycle moves it by 0.3125 ns. A longer high phase gives
+the engine setup check that time and takes it from the engine hold
+check. The duty-cycle study (``make duty-study``) timed the routed grade
+with ``clk`` high for 40, 45, 50, 55 and 60 % of the period, with the
+same margins, at both corners. The engine figures are given in the
+following table.
+
+========= ============ ============ ============ ============ ============
+High (%)  ECLK rise    Setup, slow  Hold, slow   Setup, fast  Hold, fast
+          (ns)         (ns)         (ns)         (ns)         (ns)
+========= ============ ============ ============ ============ ============
+40        8.75         1.998        1.376        2.531        1.910
+45        9.0625       2.310        1.064        2.843        1.597
+50        9.375        2.623        0.751        3.156        1.285
+55        9.6875       2.935        0.439        3.468        0.972
+60        10.0         3.248        0.126        3.781        0.660
+========= ============ ============ ============ ============ ============
+
+``clk`` must be high for 40 to 60 % of its period at the ``clk`` pin,
+the range that was timed. At 60 % the engine hold at the slow corner
+binds, with 0.126 ns left on the ``eng0`` port. At 40 % the engine setup
+at the slow corner keeps 1.998 ns on the ``eng1`` port, and the limit is
+the range of the study. No other path class of the path study moved across the range.
+The port report's scan input row also moves, to 0.802 ns of setup at
+40 % and the fast corner, because its worst path ends at the scan input
+of the falling-edge register ``eclk0_q``. That path is timed only because
+the kit's Liberty keeps its setup arc with ``scan_en`` held low, and the
+path study leaves it to the shift mode. The duty cycle is held in
+addition to the period jitter, which stays within the 200 ps of setup
+uncertainty.
+
+The shift mode was timed at 50 % only. There the ECLK outputs, launched
+on the falling edge, keep 0.426 ns of setup at the slow corner. Each
+percent of high time moves that edge by 0.4 ns of the 40 ns period, and a
+longer high phase takes it from this slack. A tester clock away from 50 %
+is outside what was timed.

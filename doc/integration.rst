@@ -13,11 +13,12 @@ Euxenite-ESC integration notes
 Euxenite-ESC collects the error reports of 320 DSL lines from eight
 line-card links and hands them, tone by tone, to two vectoring engines.
 It is built with ``LINES`` = 40 (L below). The chip is the timing master
-of the backplane. It takes one 150 MHz clock, drives BCLK and the
-superframe mark ``bsync`` to the line cards, and forwards an engine clock
-with each of its two engine ports. The specification is the datasheet
-Euxenite-ESC error-sample concentrator, and the ports and registers are
-in Euxenite-ESC ports and registers.
+of the backplane. It takes one 150 MHz clock (160 MHz in release 1.2,
+section 12), drives BCLK and the superframe mark ``bsync`` to the line
+cards, and forwards an engine clock with each of its two engine ports.
+The specification is the datasheet Euxenite-ESC error-sample
+concentrator, and the ports and registers are in Euxenite-ESC ports and
+registers.
 
 The die is 2,640 um square (6.97 mm2) with its seal ring. Each side has
 25 pad sites of 80 um, each with a 70 um bond pad, and the pads follow
@@ -51,9 +52,12 @@ them in one place.
 
 ``clk`` is the only clock input. It runs at 150 MHz (6.6667 ns) in the
 functional mode and at 25 MHz at most in scan shift, and it must run
-while ``rst_n`` is low. Timing takes it at a 50 % duty cycle. The ECLK
-registers use its falling edge, so its duty cycle sets the phase of the
-engine clocks. The specification gives no tolerance for the duty cycle.
+while ``rst_n`` is low. Releases 1.0 and 1.1 were timed with ``clk`` at
+a 50 % duty cycle only. The ECLK registers use its falling edge, so its
+duty cycle sets the phase of the engine clocks. The specification gives
+no tolerance for the duty cycle. Release 1.2 was timed with ``clk`` high
+for 40 to 60 % of its period, and its board clock must stay in that
+range (section 12.2).
 
 Every clock is timed with 200 ps of setup and 50 ps of hold uncertainty.
 This is the whole allowance for the jitter of the board clock, since the
@@ -120,8 +124,8 @@ backplane with longer traces, or a card with a wider clock to output
 range, must still keep the sum inside 3.5 to 13.5 ns.
 
 Each link carries one nibble and a slot mark per BCLK cycle. A frame is
-F = 5L/4 timeslots (45), a superframe 32 frames (1,440 BCLK cycles or
-38.4 us), and a block four superframes. The frame format is given in the
+F = 5L/4 timeslots (50), a superframe 32 frames (1,600 BCLK cycles or
+42.67 us), and a block four superframes. The frame format is given in the
 specification, section 3.
 
 3.3 bsync
@@ -141,7 +145,7 @@ Each engine port sends one byte per ECLK period while ``eng*_valid`` is
 high, and ``eng*_data`` is zero while it is low. Packets have no start
 signal. Inside a packet ``eng*_valid`` is never low for more than three
 cycles in a row, and between packets it is low for at least four. A packet
-is 6 + 33L bytes (1,194). Port 0 carries the even tones and port 1 the odd
+is 6 + 33L bytes (1,326). Port 0 carries the even tones and port 1 the odd
 ones, in step (specification, section 6).
 
 4. Reset
@@ -429,6 +433,8 @@ records.
   the SRAMs are not tested.
 * The specification gives no duty cycle tolerance for ``clk`` and does
   not divide the 200 ps of uncertainty between jitter and other effects.
+  Releases 1.0 and 1.1 were timed at 50 % only. Release 1.2 was timed from
+  40 to 60 % in the functional mode and at 50 % in scan shift.
 
 11. Release 1.1
 ===============
@@ -452,3 +458,110 @@ Worst setup, hold (ns)     +0.571, +0.048                   +0.471, +0.047
 
 The figures of section 9 are release 1.0's. Release 1.1's are in the
 README and in Run record: release 1.1, the link-loss flag as an ECO.
+Release 1.2 is given in section 12.
+
+12. Release 1.2
+===============
+
+12.1 Design
+-----------
+
+Release 1.2 is the 160 MHz speed grade of release 1.1. It has the same
+RTL, with the link-loss flag, the same die and the same pad ring, and it
+is laid out afresh with CLK at 6.25 ns. Its pinout is identical to
+release 1.1's. The floorplan check holds the pad ring of the routed grade
+to Euxenite-ESC pinout pad by pad, and it passed with 0 of 94 pads
+differing.
+
+Frames, packets, the reset sequences and configuration are counted in
+clock cycles and do not change. Their durations are 150/160 of release
+1.1's, so a superframe of 1,600 BCLK cycles takes 40.0 us and the 16 CLK
+cycles of the shortest chip reset take 100 ns.
+
+12.2 Clocks and pin timing
+--------------------------
+
+The board supplies ``clk`` and receives the forwarded clocks and
+``bsync`` as the following table gives. The budgets count from each
+clock at its own pin, as in section 3, with 10 pF on each output.
+
+=============================== ==== =========================== ========================================
+Pin                             Dir  Releases 1.0 and 1.1        Release 1.2
+=============================== ==== =========================== ========================================
+``clk``                         in   150 MHz (6.6667 ns), timed  160 MHz (6.25 ns), high for 40 to 60 %
+                                     at 50 % high                of the period
+``clk`` in scan shift           in   25 MHz at most              unchanged
+``bclk``                        out  37.5 MHz (26.6668 ns)       40 MHz (25 ns)
+``eclk0``, ``eclk1``            out  75 MHz (13.3334 ns), rise   80 MHz (12.5 ns), rise 1.5 CLK periods
+                                     10.0 ns after CLK2          after CLK2, 9.375 ns at 50 % high
+``bsync``                       out  valid 6.6667 ns before the  valid 6.25 ns before the sampling edge
+                                     sampling edge and held      and held until it
+                                     until it
+``link*_data``, ``link*_slot``  in   new value 3.5 to 13.5 ns    unchanged
+                                     after BCLK
+``eng*_data``, ``eng*_valid``   out  valid 5.5 ns before and     unchanged
+                                     1.0 ns after ECLK
+``rst_n``                       in   low for at least 16 CLK     low for at least 16 CLK cycles (100 ns)
+                                     cycles (106.7 ns)
+=============================== ==== =========================== ========================================
+
+``clk`` must be high for 40 to 60 % of its period at the ``clk`` pin,
+the range over which the grade was timed. ECLK0 and ECLK1 follow the
+falling edge of ``clk``, so their rise moves by 0.3125 ns with each 5 %
+of duty cycle, from 8.75 ns after CLK2 at 40 % to 10.0 ns at 60 %. ECLK
+itself stays at 50 %, because all its edges come from falling edges of
+``clk``. The engines see no change, because their budgets count from
+ECLK at its own pin, but the chip's own margins do change. At 60 % the
+engine hold slack falls to 0.126 ns at the slow corner, and at 40 % the
+engine setup slack falls to 1.998 ns (Euxenite-ESC timing constraints,
+section 6.5). The period jitter of ``clk`` must still stay within the
+200 ps of section 2.1.
+
+A line card gets ``bsync`` at least 6.25 ns before the BCLK edge that
+samples it, counted at the chip's pins, which is 0.42 ns less than in
+releases 1.0 and 1.1. A line card or backplane laid out against the
+6.6667 ns window must be checked again against 6.25 ns. The link window
+is unchanged in ns and now lies in a BCLK period of 25 ns.
+
+Scan shift runs at 25 MHz at most with the pin timing of section 8. The
+grade's chains hold 5,094, 5,093, 5,093 and 5,093 scan flip-flops
+(20,373), so a load takes 5,094 x 40 ns = 203.76 us.
+
+12.3 Measured figures
+---------------------
+
+The figures of the routed grade (run g160 in the run table) are given in
+the following table, with ``clk`` at 50 % unless the row says otherwise.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+BCLK delay, ``clk`` to ``bclk``   6.574 ns slow, 2.912 ns fast       port report
+ECLK delay, ``clk`` to ``eclk*``  9.129 and 9.375 ns slow, 3.934 and port report
+                                  4.006 ns fast, from the falling
+                                  edge
+Link input slack                  setup 1.838 ns (slow), hold        port report
+                                  6.529 ns (fast)
+Engine output slack               setup 2.623 ns, hold 0.751 ns      port report
+                                  (both slow)
+``bsync`` slack                   setup 3.383 ns (slow), hold        port report
+                                  12.618 ns (fast)
+Engine hold, ``clk`` 60 % high    0.126 ns (slow)                    duty-cycle study
+Engine setup, ``clk`` 40 % high   1.998 ns (slow)                    duty-cycle study
+ECLK output slack in shift        setup 0.426 ns (slow)              port report, shift mode
+CLK insertion from ``clk``, slow  2.893 to 3.302 ns, limit 3.5 ns    clock report
+Pinout                            94 pads, 0 differ                  floorplan check
+Scan chains                       5,094, 5,093, 5,093, 5,093         floorplan check
+================================= ================================== =====================================
+
+12.4 Not checked
+----------------
+
+The following points were left unchecked for release 1.2.
+
+* The duty cycle was studied in the functional mode only. Scan shift was
+  timed at 50 %, where the ECLK outputs keep 0.426 ns of setup at the
+  slow corner and each percent of duty cycle moves their launch edge by
+  0.4 ns.
+* The grade's power, supply drop and physical checks are not given in
+  this datasheet. Section 9 gives release 1.0's at 150 MHz.

@@ -21,8 +21,8 @@ master of the backplane: it drives BCLK and a superframe mark, ``bsync``,
 to the line cards.
 
 The chip is one flat level, ``esc_chip``, in IHP SG13G2 with its pad
-ring. Its core, ``esc_core``, runs from a 150 MHz pad clock and two
-clocks divided from it on chip.
+ring. Its core, ``esc_core``, runs from a 150 MHz pad clock (160 MHz in
+release 1.2, section 2.1) and two clocks divided from it on chip.
 
 The sizing parameter ``LINES`` is the number of lines per link, a multiple
 of 4 from 16 to 48. The chip is built with ``LINES`` = 40 (section 11),
@@ -56,6 +56,11 @@ CLK4     26.6668      CLK / 4     link receivers and unpackers
 BCLK     26.6668      CLK4        ``bclk`` pad, backplane clock at 0 degrees
 ECLK0/1  13.3334      CLK2        ``eclk0`` and ``eclk1`` pads, at 270 degrees
 ======== ============ =========== ==================================================
+
+Release 1.2 runs the same design with CLK at 160 MHz (6.25 ns), so CLK2
+and ECLK0/1 run at 12.5 ns and CLK4 and BCLK at 25 ns. Throughput and
+latency are unchanged in CLK cycles, and the port budgets of section 10
+stay as given in ns.
 
 The clock generator ``esc_clkgen`` sits at the centre of the core. A
 2-bit counter ``div_count`` advances on every CLK rising edge. CLK2 is the
