@@ -384,8 +384,11 @@ CROSSING_RUN    ?= $(FLOW_VARIANT)
 CROSSING_COMMIT ?= $(shell awk -F, '$$1 == "$(CROSSING_RUN)" { commit = $$2 } END { print commit }' \
                      $(PROJECT_DIR)/runs/runs.csv)
 
+comma := ,
+
 # One datasheet a release: the grade's is doc/crossings_160.rst.
 CROSSING_DOC ?= $(PROJECT_DIR)/doc/$(if $(filter $(GRADE_VARIANT),$(FLOW_VARIANT)),crossings_160,crossings).rst
+CROSSING_TITLE ?= Euxenite-ESC clock crossings$(if $(filter $(GRADE_VARIANT),$(FLOW_VARIANT)),$(comma) 160 MHz grade)
 
 crossing-doc:
 	@for report in $(CROSSING_REPORTS); do \
@@ -393,7 +396,7 @@ crossing-doc:
 	done
 	@test -n "$(CROSSING_COMMIT)" || { echo "runs/runs.csv has no commit for run $(CROSSING_RUN)"; exit 1; }
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/crossing_table.py $(CROSSING_REPORTS) \
-	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(CROSSING_DOC)
+	  --run $(CROSSING_RUN) --commit $(CROSSING_COMMIT) --output $(CROSSING_DOC) --title "$(CROSSING_TITLE)"
 
 # ------------------------------------------------------------------------------
 # Hand-off

@@ -18,6 +18,25 @@ esc_chip,synth_cells,53448
 esc_chip,timed_endpoints,124613
 esc_chip,window_drain_fraction,0.904219
 esc_chip,wire_length_um,4.90223e+06
+esc_chip_160,bench_cycles_per_sample,5
+esc_chip_160,bench_window_cycles,6400
+esc_chip_160,bench_window_drain_cycles,5787
+esc_chip_160,bench_window_latency_cycles,15
+esc_chip_160,cell_area_um2,1.8999e+06
+esc_chip_160,core_area_um2,3.83651e+06
+esc_chip_160,die_area_um2,6.9696e+06
+esc_chip_160,excepted_endpoints,28
+esc_chip_160,exceptions,8
+esc_chip_160,hold_slack_ns,0.074122
+esc_chip_160,max_delays_ns,12.5
+esc_chip_160,multicycles,5
+esc_chip_160,period_ns,6.25
+esc_chip_160,power_mw,120.78
+esc_chip_160,setup_slack_ns,0.293207
+esc_chip_160,synth_cells,53450
+esc_chip_160,timed_endpoints,124631
+esc_chip_160,window_drain_fraction,0.904219
+esc_chip_160,wire_length_um,4.90918e+06
 esc_chip_eco,bench_cycles_per_sample,5
 esc_chip_eco,bench_window_cycles,6400
 esc_chip_eco,bench_window_drain_cycles,5787
