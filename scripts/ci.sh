@@ -51,8 +51,9 @@ step ecobench  signoff run signoff/esc_chip_eco.toml --only lock,design,bench --
 step ecofinal  make eco-final
 step ecoequiv  make eqv-eco
 
-# Release 1.2: the 160 MHz grade's sources, constraints and bench at 6.25 ns
-step gradesrc   make grade-source
+# Release 1.2: the 160 MHz grade's sources, constraints, synthesis and bench
+# at 6.25 ns
+step gradesrc   make grade-synth
 step gradebench signoff run signoff/esc_chip_160.toml --only lock,design,bench --out build/signoff/ci-grade -j 8
 
 echo "ci: ${failures[*]:-no failures}"
