@@ -550,6 +550,8 @@ Engine hold, ``clk`` 60 % high    0.126 ns (slow)                    duty-cycle 
 Engine setup, ``clk`` 40 % high   1.998 ns (slow)                    duty-cycle study
 ECLK output slack in shift        setup 0.426 ns (slow)              port report, shift mode
 CLK insertion from ``clk``, slow  2.893 to 3.302 ns, limit 3.5 ns    clock report
+Power on the workload             120.8 mW (113.3 mW at 150 MHz)     sign-off, typical corner
+Static IR drop                    5.45 mV VDD, 7.80 mV VSS           sign-off
 Pinout                            94 pads, 0 differ                  floorplan check
 Scan chains                       5,094, 5,093, 5,093, 5,093         floorplan check
 ================================= ================================== =====================================
@@ -563,5 +565,4 @@ The following points were left unchecked for release 1.2.
   timed at 50 %, where the ECLK outputs keep 0.426 ns of setup at the
   slow corner and each percent of duty cycle moves their launch edge by
   0.4 ns.
-* The grade's power, supply drop and physical checks are not given in
-  this datasheet. Section 9 gives release 1.0's at 150 MHz.
+* The kit's extra DRC rules were not run on the grade's GDS.
