@@ -669,7 +669,11 @@ $(GRADE_DIR)/design.json: $(call stamp,grade_source)
 grade: grade-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_VARIANT) final
 
-.PHONY: grade-rtl-check reset-sim-grade
+.PHONY: grade-rtl-check reset-sim-grade release-check-grade
+
+# The grade's GDS held to release 1.2's recorded content sum
+release-check-grade: $(GRADE_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.2,runs/release_1.2_gds.sum,$(GRADE_RESULTS)/esc_chip.gds)
 
 # With no patch of its own, the grade's RTL must be release 1.1's as the
 # ECO's copy holds it, file for file. A grade patch needs a proof instead.

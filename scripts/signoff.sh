@@ -96,6 +96,7 @@ fi
 
 if selected 1.2; then
   step grade_final     make grade
+  step grade_release   make release-check-grade
   step grade_picture   make routed-picture FLOW_VARIANT=g160 ROUTED_PICTURE=doc/routed_160.png
   step grade_routed    make route-check FLOW_VARIANT=g160
   step grade_rtl       make grade-rtl-check
