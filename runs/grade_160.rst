@@ -124,6 +124,14 @@ in 39 minutes with 8 jobs.
    PASS  drc          3 of 3 items passed, 2359 s
    SIGNOFF PASS esc_chip_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+``make signoff`` in a clean clone of 21ea201 then rebuilt all three
+releases and passed all 42 of its steps in 142 minutes. The grade's
+sign-off there ended ``SIGNOFF PASS esc_chip_160: 30 passed``, the record
+check comparing its 19 figures with those written above, and its GDS has
+the same content sum as this run's (runs/release_1.2_gds.sum). Releases
+1.0 and 1.1 ended ``SIGNOFF PASS`` with 30 and 31 checks and matched
+their own sums.
+
 The worst setup path is an SRAM read, ``u_bank5`` ``A_DOUT[25]`` into
 ``rd_data[25]`` at +0.293 ns (functional mode, slow corner). The worst
 hold is +0.074 ns at the fast corner, into the scan data pin of a
