@@ -111,6 +111,31 @@ foreach row $rows {
 }
 
 # ------------------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------------------
+
+# The worst slew over every register and SRAM clock pin is given as a
+# figure. The sign-off judges clock-pin slew at the typical corner.
+set slew_worst 0.0
+set slew_pin   ""
+set slew_pins  0
+foreach pin [all_registers -clock_pins] {
+  incr slew_pins
+  foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+    if { $slew == "" } {
+      result 0 "$mode clocked" "no slew at [get_full_name $pin]"
+      continue
+    }
+    if { $slew > $slew_worst } {
+      set slew_worst $slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+}
+puts $output ""
+puts $output [format "Worst clock-pin slew %.3f ns at %s, over %d clock pins" $slew_worst $slew_pin $slew_pins]
+
+# ------------------------------------------------------------------------------
 # Crossing register pairs
 # ------------------------------------------------------------------------------
 

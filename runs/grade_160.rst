@@ -145,7 +145,9 @@ Each of the project's own checks ran on the routed grade and passed:
 
 * clock report at both corners and in both modes: insertion at most
   3.334 ns (CLK4, slow), 166 ps under the 3.5 ns limit, where release 1.0
-  kept 77 ps; CLK skew 0.409 ns;
+  kept 77 ps; CLK skew 0.409 ns; worst clock-pin slew 0.171 ns at the
+  slow corner and 0.076 ns at the fast one (a figure only, which the
+  sign-off judges at the typical corner, 109.9 ps of its 150 ps there);
 * crossing report at both corners at the new periods, every group timed
   as one 6.25 ns CLK period with no exception;
 * port report at both corners in both modes;
@@ -188,6 +190,7 @@ CLK4 skew (ns)                      0.275                0.334
 CLK4 to CLK pair skew (ns)          -0.174 to 0.124      -0.090 to 0.133
 CLK to CLK2 pair skew (ns)          0.038 to 0.217       -0.013 to 0.095
 CLK to CLK4 pair skew (ns)          -0.133 to 0.122      -0.092 to 0.092
+Clock-pin slew, slow and fast (ns)  0.221, 0.097         0.171, 0.076
 IR drop, VDD and VSS (mV)           5.12, 7.14           5.45, 7.80
 Power on the workload (mW)          113.3                120.8
 Drain cycles, share of the window   5,787, 0.904         5,787, 0.904
@@ -198,7 +201,9 @@ Mutants, all and control            27/30, 18/20         27/30, 18/20
 Coverage, lines and branches (%)    100, 99.6            100, 99.6
 =================================== ==================== ====================
 
-Power rises with the clock, 6.6 % for 6.7 % more cycles a second, and
+Release 1.1's worst clock-pin slew is on ``half_lost[1]``, whose leaf
+the ECO loaded (runs/eco_link_lost.rst). Power rises with the clock,
+6.6 % for 6.7 % more cycles a second, and
 the workload ran in the same number of CLK cycles. The layout picture of
 the grade is doc/routed_160.png.
 
