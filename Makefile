@@ -54,6 +54,18 @@ FLOW_SDC     = $(GRADE_SDC)
 FLOW_CONFIG  = $(PROJECT_DIR)/flow/config_160.mk
 endif
 
+# Release 1.3 is the grade laid out afresh with spare-cell clusters, from the
+# grade's synthesized netlist and constraints (see the spare section below).
+SPARE_VARIANT = spare
+SPARE_DIR     = $(BUILD_DIR)/$(SPARE_VARIANT)
+
+ifeq ($(FLOW_VARIANT),$(SPARE_VARIANT))
+FLOW_NETLIST  = $(GRADE_SYNTH)
+FLOW_SDC      = $(GRADE_SDC)
+FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_spare.mk
+VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk post_pdn_spare.tcl spare_cells.tcl)
+endif
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -685,3 +697,28 @@ grade-rtl-check: $(GRADE_DIR)/design.json $(ECO_DIR)/design.json
 # Four-state run of the grade's RTL, which is release 1.1's
 reset-sim-grade: grade-rtl-check
 	tools/reset_sim.sh $(PROJECT_DIR)/eco/link_lost.patch reset_grade
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the grade with spare cells
+# ------------------------------------------------------------------------------
+
+# The grade's netlist, constraints, bench and limits, laid out with the spare
+# clusters of flow/spare_cells.tcl. The design file is the grade's with the
+# variant's flow configuration.
+SPARE_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(SPARE_VARIANT)
+
+.PHONY: spare-source spare
+
+$(eval $(call stamp_rule,spare_source,$(GRADE_SOURCES) flow/config_spare.mk))
+
+spare-source: $(SPARE_DIR)/design.json
+
+$(SPARE_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,spare_source)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/grade_design.py design.json \
+	  --source $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SRC)) --period $(GRADE_PERIOD) \
+	  --config flow/config_spare.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
+
+# The spare chip from the grade's synthesis to the chip GDS
+spare: spare-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) final

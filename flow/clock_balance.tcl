@@ -32,10 +32,13 @@ proc median_arrival { pins } {
   return [lindex $values [expr { [llength $values] / 2 }]]
 }
 
+# Spare registers (flow/spare_cells.tcl) ride on the branch that they joined
+# and set no target: the medians are the design's registers'.
 proc domain_pins { clock_name } {
   set pins {}
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
     if { [string match *div_count* [get_full_name $pin]] } { continue }
+    if { [string match spare_* [get_full_name $pin]] } { continue }
     lappend pins $pin
   }
   return $pins

@@ -235,6 +235,21 @@ foreach link [array names spoke_terms] {
   set spoke_stages [expr { max($spoke_stages, int(ceil($length / $repeater_pitch))) }]
 }
 
+# Spare registers in the receiver regions (flow/spare_cells.tcl) join the
+# spoke whose end lies nearest them.
+foreach term [$clk4_root getITerms] {
+  set inst [$term getInst]
+  if { ![string match spare_* [$inst getName]] } { continue }
+  lassign [$inst getLocation] x y
+  set nearest {}
+  dict for {link end} $spoke_ends {
+    lassign $end end_x end_y
+    set distance [expr { abs($x - $end_x) + abs($y - $end_y) }]
+    if { $nearest == {} || $distance < [lindex $nearest 0] } { set nearest [list $distance $link] }
+  }
+  lappend spoke_terms([lindex $nearest 1]) $term
+}
+
 set spoke_nets {}
 set spoke_wires {}
 foreach link [lsort -integer [array names spoke_terms]] {

@@ -25,8 +25,17 @@ proc pad_core_iterm { block port pin } {
 # first stage of a reset synchronizer, whose output is not a clean capture.
 set heads {}
 set others {}
+# Unused spare registers, whose data input is still on their cluster's tie
+# cell, stay off the chains (flow/spare_cells.tcl).
+proc unused_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } { return 0 }
+  set data_net [[$inst findITerm D] getNet]
+  return [expr { $data_net != "NULL" && [string match spare_*_TIE_*_net [$data_net getName]] }]
+}
+
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] } { continue }
+  if { [unused_spare $inst] } { continue }
   if { [regexp {eclk[01]_q} [$inst getName]] } {
     lappend heads $inst
   } else {
