@@ -456,9 +456,9 @@ Flow variant and views     ``base``, build/handoff/base/    ``eco``, build/hando
 Worst setup, hold (ns)     +0.571, +0.048                   +0.471, +0.047
 ========================== ================================ ================================
 
-The figures of section 9 are release 1.0's. Release 1.1's are in the
-README and in Run record: release 1.1, the link-loss flag as an ECO.
-Release 1.2 is given in section 12.
+The figures of section 9 are release 1.0's. Release 1.1's are in
+Euxenite-ESC release notes, section 2, and in Run record: release 1.1,
+the link-loss flag as an ECO. Release 1.2 is given in section 12.
 
 12. Release 1.2
 ===============
@@ -566,3 +566,36 @@ The following points were left unchecked for release 1.2.
   slow corner and each percent of duty cycle moves their launch edge by
   0.4 ns.
 * The kit's extra DRC rules were not run on the grade's GDS.
+
+13. Hand-off views
+==================
+
+``make handoff`` builds the views that chip integration takes from the
+routed database into build/handoff/base/, with a manifest of each file's
+corner or mode, checksum, commit and database, and reads each one back in
+a fresh database or timer. The following table lists them.
+
+=========================== ===============================================
+View                        Files
+=========================== ===============================================
+Chip GDS, sealed and filled ``esc_chip.gds``
+Abstract LEF                ``esc_chip.lef``
+Liberty, function mode      ``esc_chip_slow.lib``, ``esc_chip_fast.lib``
+Netlist                     ``esc_chip.v``, ``esc_chip_physical.v``
+SPEF                        ``esc_chip_slow.spef``, ``esc_chip_fast.spef``
+Constraints as read         ``esc_chip_func.sdc``, ``esc_chip_shift.sdc``
+Source constraints          ``source/esc_chip_func.sdc``, ``source/esc_chip_shift.sdc``
+=========================== ===============================================
+
+``make handoff FLOW_VARIANT=eco`` builds the same views of the release
+1.1 chip into build/handoff/eco/, with a manifest of its own. In the build
+of commit c05278e all 26 of its items read back. ``make handoff
+FLOW_VARIANT=g160`` builds the grade's views into build/handoff/g160/,
+with its Liberty models and constraints at 6.25 ns. In the build of
+commit fd94bad all 26 of its items read back.
+
+``make handoff-cases`` shows the read-back failing on a truncated SPEF, a
+LEF without pins and a missing model. The SPEF comes from an extraction
+without the Liberty libraries (Run record: pad-net parasitics at
+hand-off), and slow and fast carry the same wires, since the kit's rules
+hold one RC model.

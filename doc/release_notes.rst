@@ -1,0 +1,386 @@
+..
+   ==========================================================================
+   release_notes.rst    Euxenite-ESC releases with their figures
+   ==========================================================================
+
+==========================
+Euxenite-ESC release notes
+==========================
+
+Euxenite-ESC is a DSL vectoring error-sample concentrator in IHP SG13G2,
+built as one flat level, ``esc_chip``, with its pad ring and seal ring at
+``LINES`` = 40. Every release keeps the die, the pad ring and the package
+of release 1.0. Each figure below is given with the run and commit it
+comes from.
+
+1. Release 1.0
+==============
+
+1.1 Design
+----------
+
+Release 1.0 is the chip as specified, with CLK at 150 MHz and two divided
+clocks. It is routed to a sealed, filled GDS, and a whole sign-off run of
+it ends ``SIGNOFF PASS``. The routed chip is shown below.
+
+.. image:: routed.png
+   :width: 300
+
+The RTL is frozen at commit 7897b3f, which made 40 the default of
+``LINES`` and is the last commit that changed a file under rtl/. The files
+under rtl/ are release 1.0's. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+1.2 Targets and results
+-----------------------
+
+The following table gives each target against the measured figure. The
+layout is run ``base`` at ``LINES`` = 40, built by the flow of commit
+29dd4ef. The sign-off figures come from the whole ``signoff run`` of that
+layout at commit fb4245b, and the clock figures from the project's clock
+report on the same routed database. ``make signoff`` from a clean clone
+of the release commit 27ecc06 rebuilt the same layout and gave the same
+figures, with 30 checks passing.
+
+============================= ============= ============================= ======
+Target                        Specified     Measured                      Status
+============================= ============= ============================= ======
+Cycles per sample             at most 5.0   5.000 (``workload``)          met
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles) met
+Window drain cycles           at most 7,680 5,787 (``workload``)          met
+Window latency                at most 20    15 cycles (``workload``)      met
+Bench runs                    all pass      12 of 12                      met
+Line and branch coverage      90 %          100 % and 99.6 %              met
+Mutants, all and control      85 %, 70 %    27 of 30, 18 of 20            met
+Setup, both modes and corners 0 ns          +0.571 ns (func, slow)        met
+Hold, both modes and corners  0 ns          +0.048 ns (shift, fast)       met
+Clock insertion, slow corner  3.5 ns        3.423 ns (CLK4), 3.326 (CLK)  met
+Skew within a domain          0.6 ns        0.373 ns (CLK), 0.275 (CLK4)  met
+Skew at crossing pairs        0.6 ns        -0.172 to 0.217 ns            met
+Port register skew, CLK       0.5 ns        0.072 ns (slow)               met
+Utilization at RTL freeze     62 %          60.5 % placed, 65.0 % routed  met
+Die area                      6,969,600 um2 6,969,600 um2 (2,640 um)      met
+Static IR drop                36 mV         5.11 mV VDD, 7.13 mV VSS      met
+LVS                           no fault      23 of 23 items                met
+DRC, main and density rules   no marker     no marker                     met
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 30 checks       met
+============================= ============= ============================= ======
+
+The specification sets utilization at 62 % at RTL freeze, as the size by
+which the number of lines is chosen. Placements measured 60.5 % of the
+core at 40 lines and 64.4 % at 44, so the chip is built with 40
+(Euxenite-ESC size and built LINES, section 5). The routed chip takes
+65.0 % with the clock trees and the repair and hold buffers. The clock
+figures are the slow corner's, in func and shift alike. The two divider
+registers of the clock generator are listed apart at 0.876 ns and are not
+counted in the CLK skew, since they stand ahead of the CLK2 and CLK4
+trees as part of the generator. The falling-edge ECLK registers are
+listed in the sign-off configuration as clocked apart from the port
+registers. The sign-off's DRC runs the kit's main and density rules and
+leaves the extra rules out, as its release bar does above 10,000 cells.
+One of the extra decks had run over two hours without an end (Run record:
+sign-off of the chip). Total power on the workload is 113.3 mW, of which
+67.2 mW is in the output pads at the 10 pF board load.
+
+1.3 Outline at RTL freeze
+-------------------------
+
+The following table gives the outline at 40 lines, from the placed
+database of variant ``lines40`` and the routed database of run ``base``.
+
+========================== ==========================================
+Figure                     Value
+========================== ==========================================
+Die                        2,640 x 2,640 um, 6,969,600 um2
+Core                       1,959.36 x 1,958.04 um, 3,836,505 um2
+Cells from synthesis       53,374, of which 20,372 flip-flops
+Utilization at placement   60.5 % (2,320,910 um2 of cells and SRAMs)
+Utilization routed         65.0 % (73,084 cells placed)
+========================== ==========================================
+
+The die is held at its largest size by the pad ring's 25 sites a side.
+
+1.4 Checks
+----------
+
+``make ci`` runs the sign-off of the sources, the bench, its mutants and
+its coverage, then synthesis, placement, the floorplan check, the early
+sign-off, the flow through detailed routing to the sealed, filled GDS, the
+route check (no router marker, no negative slack at either corner), and
+the proof of the routed netlist against the RTL with its two bad cases.
+
+``make signoff`` rebuilds release 1.0 from a clean checkout to GDS, runs
+the whole sign-off command, and then the project's own checks: the scan
+shift simulation, the four-state reset simulation, the clock, crossing
+and port reports at both corners and modes, the TopMetal2 spacing check
+on the final GDS, the floorplan check on the routed chip, and the bad
+cases of each report. It then holds the rebuilt release 1.0 GDS to the
+content sum in runs/release_1.0_gds.sum (the GDS with its time stamps set
+to zero, since each write stamps the time). The release must end
+``SIGNOFF PASS``. From a clean clone of the release 1.0 commit 27ecc06,
+``make signoff`` passed all 13 of its steps in 54 minutes, the sign-off
+command ending ``SIGNOFF PASS`` with every figure equal to the run at
+fb4245b, and the release run with ``--release`` on the same build also
+ended ``SIGNOFF PASS`` (Run record: release 1.0).
+
+1.5 Known weaknesses
+--------------------
+
+signoff/pending is empty. The following points are known and left as
+they are.
+
+* The slow-corner clock insertion keeps 77 ps to its 3.5 ns target, and
+  hold in the shift mode at the fast corner 48 ps (Run record: closure at
+  LINES = 40).
+* Five mutants survive within the bars (4, 14, 20, 96 and 97). Mutant 4
+  only reloads a line-map entry with the value it holds. The others change
+  no port value in functional mode at the built size, so no bench run can
+  catch them (Run record: surviving mutants).
+* No stimulus at the ports closes a window at its deadline at the built
+  size. A link that loses its slot marks counts as done, and a fragment
+  that keeps them ends before the deadline. The ``unfinished`` run checks
+  the close without the unfinished lines, their invalid bits and the next
+  window instead, and the deadline flag of the packet header stays
+  unexercised.
+* The flow's last step puts 1.6 pF on each pad-to-bond-pad net, because it
+  loads the Liberty libraries before it extracts (Run record: pad-net
+  parasitics at hand-off). The own reports and the hand-off SPEF extract
+  without them (0.39 pF). The route check still loads them first and so
+  times those nets pessimistically.
+* The kit's bond pad against its I/O cell breaks Pad.fR (1,158 markers),
+  which the sign-off notes and does not count.
+* The kit's extra DRC rules ran once to an end on the release 1.0 GDS
+  (``make drc-extra``, 210 minutes, every deck ended) and found no marker
+  beyond the Pad.fR ones (Run record: extra DRC rules on the release 1.0
+  chip). They were not run on the release 1.1 GDS, and the sign-off's own
+  DRC still leaves them out.
+
+2. Release 1.1
+==============
+
+2.1 Design
+----------
+
+Release 1.1 sets header flags bit 1 in all four headers of a window when
+the crossbar sees a link lost in a cycle of the window, by a loss of
+alignment or a receive reset ("Euxenite-ESC error-sample concentrator",
+section 6.5). The change adds three registers and 77 gates. It is a patch
+in eco/ that make applies to a copy of the RTL and bench, and
+flow/eco_patch.tcl carries it into release 1.0's routed database: the
+changed cones are copied in, dead gates removed, new cells placed with
+every released cell locked, the new registers put on their nearest clock
+and reset leaves and into scan chain 1, the changed nets rerouted,
+repaired and refilled (Run record: release 1.1, the link-loss flag as an
+ECO). It is an all-layer ECO, because release 1.0 has no spare cells.
+``make eco-final`` builds the chip as flow variant ``eco``, and its
+sign-off configuration signoff/esc_chip_eco.toml holds the same limits, a
+``[frozen]`` table and the ECO's own goals.
+
+Release 1.1's RTL is release 1.0's with eco/link_lost.patch applied, which
+make does in build/eco/src.
+
+2.2 Targets and results
+-----------------------
+
+The following table gives release 1.1's figures beside release 1.0's. They
+come from ``make signoff`` in a clean clone of commit 5efef5b, which
+passed all 27 of its steps in 76 minutes. It rebuilt release 1.0, whose
+sign-off ended ``SIGNOFF PASS`` (30 checks) and whose GDS matched release
+1.0's content sum, then built the ECO chip from it, whose whole sign-off
+ended ``SIGNOFF PASS`` (31 checks, the frozen table, the goals and the
+record among them), and ran the own checks on both. Every sign-off figure
+of the ECO equals the recorded one of the earlier whole run at c05278e.
+The clock figures come from the project's clock report on the ECO's
+routed database.
+
+============================= ============= =============================== ===============================
+Target                        Specified     Release 1.0                     Release 1.1
+============================= ============= =============================== ===============================
+Cycles per sample             at most 5.0   5.000                           5.000
+Window drain, share of fill   at most 1.0   0.904                           0.904
+Bench runs                    all pass      12 of 12                        12 of 12
+Line and branch coverage      90 %          100 % and 99.6 %                100 % and 99.6 %
+Mutants, all and control      85 %, 70 %    27 of 30, 18 of 20              27 of 30, 18 of 20
+Setup, both modes and corners 0 ns          +0.571 ns (func, slow)          +0.471 ns (func, slow)
+Hold, both modes and corners  0 ns          +0.048 ns (shift, fast)         +0.047 ns (shift, fast)
+Clock insertion, slow corner  3.5 ns        3.423 ns (CLK4), 3.326 (CLK)    3.423 ns (CLK4), 3.327 (CLK)
+Skew within a domain          0.6 ns        0.373 ns (CLK), 0.275 (CLK4)    0.373 ns (CLK), 0.275 (CLK4)
+Skew at crossing pairs        0.6 ns        -0.172 to 0.217 ns              -0.174 to 0.217 ns
+Static IR drop                36 mV         5.11 mV VDD, 7.13 mV VSS        5.12 mV VDD, 7.14 mV VSS
+Power on the workload         none          113.3 mW                        113.3 mW
+LVS                           no fault      23 of 23 items                  23 of 23 items
+DRC, main and density rules   no marker     no marker                       no marker
+Cells added by the ECO        at most 160   -                               88
+Released cells moved          0             -                               0
+Nets rerouted                 at most 268   -                               182
+Frozen ports, pins, outline,  unchanged     -                               7 of 7 items
+placement and clock tree
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 30 checks         SIGNOFF PASS, 31 checks
+============================= ============= =============================== ===============================
+
+The ECO's ceilings are twice its estimates from the edit (80 cells added,
+none moved, 134 nets). It added 88 cells: 77 gates, 3 registers and 8
+fanout buffers that the repair put on released nets that the new loads
+took past 8. It removed the 4 gates of the released flag bit's cones, and
+resized 2. The setup slack fell by 0.1 ns on the released path from
+``sample_bank[11]`` to ``sample_port0[20]``. The ECO's fanout buffers do
+not lie on it. The path lost 0.151 ns in its launch clock, because the
+new ``half_lost`` registers took the clock leaf of ``sample_bank[11]``
+from 25.9 to 67.2 fF (Run record: release 1.1, the link-loss flag as an
+ECO, section 5). The proof of the ECO's final netlist against the patched
+RTL ends equivalent, and the same netlist against the released RTL
+differs at ``eng0_data[1]``.
+
+2.3 Checks
+----------
+
+For release 1.1, ``make ci`` then runs the ECO stage on the routed chip,
+the route check of the ECO, the sign-off of the patched sources and
+bench, the ECO chip's GDS and the proof of its netlist against the
+patched RTL.
+
+``make signoff`` builds the ECO chip from the rebuilt release 1.0 chip,
+proves the ECO's netlist against the patched RTL, and runs the whole
+sign-off and the same own checks on the ECO chip, with the bench runs of
+five mutants of the link-loss logic (``make eco-mutants``, each of which
+must fail a run). It holds the rebuilt release 1.1 GDS to
+runs/release_1.1_gds.sum in the same way as release 1.0's. The release
+must end ``SIGNOFF PASS``, and it needs release 1.0's routed chip.
+
+2.4 Known weaknesses
+--------------------
+
+Release 1.1 adds the following to the points of section 1.5.
+
+* The ECO's new registers hang 240 to 280 um from their clock leaf
+  drivers, because the nearer leaves held 8 loads or also drive clock
+  gates. The clock report still passes with the CLK skew unchanged at
+  0.373 ns. The clock pin of ``half_lost[1]`` has the chip's worst slew,
+  0.221 ns at the slow corner, where release 1.0's worst is 0.158 ns. The
+  sign-off's clock slew check, at the typical corner, passes.
+* Bench cases that no run reaches: a loss at a deadline close (no
+  deadline close is reachable, section 1.5), a loss near a close that
+  waited for a drain (the model cannot fix that close to the cycle, and a
+  trial failed as too close to call), a link that acquires and then loses
+  in one window, a loss while a receive hold stands, and a receive reset
+  whose commit meets a close. The rule that a loss counts for both halves
+  cannot be exercised, since one half fills at a time. The specification
+  states each outcome.
+* The ECO's edit copies the cones of the pins that eco/link_lost.cones
+  lists. Its random simulation of every other pin cannot reach rare
+  conditions such as the header slot, so a list that left out a changed
+  pin would pass it (a trial list naming ``tx0_data[2]`` instead did). The
+  proof of the ECO's netlist against the patched RTL, in CI and ``make
+  signoff``, would catch it, because such a netlist keeps release 1.0's
+  bit 1. That was reasoned, and not run with a wrong list.
+* The ECO changed the wires of 31 released nets that it did not touch,
+  one of them a CLK leaf, because the router moves neighbours.
+* The five surviving mutants of the ECO's sign-off are those of release
+  1.0. None is in the new logic. Five mutants of the new logic are kept
+  as patches in eco/mutants/, and ``make eco-mutants`` requires each to
+  fail a bench run. It runs them on the simulator of tools/, not on the
+  sign-off's bench build, and stops each at its first failing run.
+
+3. Release 1.2
+==============
+
+3.1 Design
+----------
+
+Release 1.2 runs release 1.1 at 160 MHz: CLK at 6.25 ns, CLK2 and the
+engine clocks at 12.5 ns, CLK4 and BCLK at 25 ns, scan shift still at
+25 MHz. Its RTL and bench are release 1.1's, copied and patched by ``make
+grade-source`` into build/g160/src, and the bench runs at
+``+period_ns=6.25``. The functional constraints set the CLK period on one
+line and derive the ``bsync``, static-input, ``scan_out`` and ``rst_n``
+budgets from it, and the grade's copy changes only that line
+("Euxenite-ESC timing constraints", section 6). ``make grade`` synthesizes
+the copy and lays it out as flow variant ``g160`` with the package,
+floorplan and flow settings of release 1.0, from placement on. No class of
+path needed a fix of its own, no grade patch was made, and no multicycle
+path was added (Run record: release 1.2, the 160 MHz speed grade). The
+grade's layout is shown below.
+
+.. image:: routed_160.png
+   :width: 300
+
+3.2 Targets and results
+-----------------------
+
+The following table gives each target against the grade's figures. They
+come from ``make signoff`` in a clean clone of commit 21ea201, which
+passed all 42 of its steps in 142 minutes. Its grade sign-off ended
+``SIGNOFF PASS`` with 30 checks, every figure equal to the recorded whole
+run at 9f9158f (``--record``), and the grade's GDS content equal to that
+run's. The clock figures come from the project's clock report on the same
+routed database.
+
+============================= ============= ===============================
+Target                        Specified     Release 1.2 (160 MHz)
+============================= ============= ===============================
+Cycles per sample             at most 5.0   5.000
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
+Window latency                at most 20    15 cycles
+Bench runs at 6.25 ns         all pass      12 of 12
+Line and branch coverage      90 %          100 % and 99.6 %
+Mutants, all and control      85 %, 70 %    27 of 30, 18 of 20
+Setup, both modes and corners 0 ns          +0.293 ns (func, slow)
+Hold, both modes and corners  0 ns          +0.074 ns (func and shift, fast)
+Clock insertion, slow corner  3.5 ns        3.334 ns (CLK4), 3.302 (CLK)
+Skew within a domain          0.6 ns        0.409 ns (CLK), 0.334 (CLK4)
+Skew at crossing pairs        0.6 ns        -0.092 to 0.133 ns
+Port register skew, CLK       0.5 ns        0.032 ns (slow)
+Die area                      6,969,600 um2 6,969,600 um2 (2,640 um)
+Static IR drop                36 mV         5.45 mV VDD, 7.80 mV VSS
+Power on the workload         none          120.8 mW
+LVS                           no fault      23 of 23 items
+DRC, main and density rules   no marker     no marker
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 30 checks
+============================= ============= ===============================
+
+The worst setup path is an SRAM read into its bank read register, the
+grade's floor, since the SRAM's output comes 5.1 to 5.3 ns after its clock
+at the slow corner. Release 1.1's worst path, the bank select into the
+sample ports, was placed again for the new period and keeps +0.942 ns in
+the project's path study. Insertion keeps 166 ps under its target and
+the scan shift hold 74 ps, where release 1.0 kept 77 and 48 ps. Power
+rises 6.6 % with the clock. ``clk`` was timed with 40 to 60 % of its
+period high, and at 60 % the engine port hold keeps 0.126 ns ("Euxenite-ESC
+integration notes", section 12). The grade's pinout is release 1.1's.
+
+3.3 Checks
+----------
+
+For release 1.2, ``make ci`` writes the grade's sources and constraints
+and runs the sign-off of the grade's sources and bench at 6.25 ns.
+
+``make signoff`` builds the grade, checks that its RTL is release 1.1's,
+proves its netlist, and runs its whole sign-off and the own checks with
+the path study. Only the grade may end ``SIGNOFF OPEN``, on pending rows
+of its own. The grade's GDS content sum is recorded in
+runs/release_1.2_gds.sum, and ``make signoff`` holds it there since
+a694a98.
+
+Releases 1.0 and 1.1 were rebuilt after the constraints changed, in the
+working build and in the same clean clone of 21ea201, where both again
+ended ``SIGNOFF PASS`` (30 and 31 checks) and both GDS matched their
+recorded content sums (``make release-check``).
+
+3.4 Known weaknesses
+--------------------
+
+Release 1.2 adds the following to the points of sections 1.5 and 2.4.
+
+* The grade's setup margin is +0.293 ns, on the SRAM read into the bank
+  read registers, which no logic change moves.
+* ``clk`` was timed with 40 to 60 % of its period high in the functional
+  mode only. The shift mode was timed at 50 %, where the ECLK outputs
+  keep 0.67 ns of setup at the slow corner.
+* The kit's extra DRC rules were not run on the grade's GDS.
+* The link-loss bench cases that no run reaches, listed in section 2.4,
+  are not reached at 6.25 ns either, since the bench is release 1.1's.
+
+4. Release 1.3
+==============
+
+Release 1.3 is release 1.2 laid out afresh with spare-cell clusters for metal-only changes.
