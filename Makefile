@@ -722,3 +722,28 @@ $(SPARE_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,spare_source)
 # The spare chip from the grade's synthesis to the chip GDS
 spare: spare-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) final
+
+# Release 1.1's change counted in spare cells of the spare variant, on its
+# routed DEF when there is one, else on the placed DEF. Only a saved DEF is
+# read, so no layout stage runs here. Every case under tests/cases/rehearsal_*
+# must then fail.
+.PHONY: spare-rehearsal
+
+REHEARSAL_RUN = ECO_EDIT=$(ECO_DIR)/edit.tcl ECO_REPORT=$(ECO_REPORTS)/eco_patch.rpt \
+                $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_DIR)/flow/spare_rehearsal.tcl
+
+spare-rehearsal: FLOW_VARIANT = $(SPARE_VARIANT)
+spare-rehearsal: REHEARSAL_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(PLACED_DEF)))
+spare-rehearsal:
+	@test -n "$(REHEARSAL_DEF)" || { echo "no placed or routed DEF of $(FLOW_VARIANT)"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	DEF_FILE=$(REHEARSAL_DEF) REPORT_FILE=$(FLOW_REPORTS)/spare_rehearsal.rpt $(REHEARSAL_RUN)
+	@for case in $(PROJECT_DIR)/tests/cases/rehearsal_*; do \
+	  name=$$(basename $$case); \
+	  if DEF_FILE=$(REHEARSAL_DEF) EDIT_FILE=$$case/edit.tcl $(REHEARSAL_RUN) > $(FLOW_REPORTS)/$$name.log 2>&1; then \
+	    echo "$$name: the rehearsal passed a bad layout"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(FLOW_REPORTS)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $(FLOW_REPORTS)/$$name.log)"; \
+	done
