@@ -321,8 +321,10 @@ path-study: $(REPORT_SPEF)
 
 # The ECLK registers and ECLK itself follow the falling edge of clk. The
 # study times the ports and each path class again with clk at other duty
-# cycles, given in percent of the period high.
+# cycles, given in percent of the period high. The shift mode times the
+# ports only, because the path classes are functional ones.
 DUTY_CYCLES ?= 40 45 55 60
+SHIFT_SDC   ?= $(PROJECT_DIR)/constraints/esc_chip_shift.sdc
 
 duty-study: $(REPORT_SPEF)
 	$(REPORT_INPUTS)
@@ -330,10 +332,14 @@ duty-study: $(REPORT_SPEF)
 	  folder=$(FLOW_REPORTS)/duty_$$duty; mkdir -p $$folder; \
 	  sed -e 's/^create_clock -name CLK -period $$clk_period \[get_ports clk\]$$/create_clock -name CLK -period $$clk_period -waveform [list 0 [expr {$$clk_period * '$$duty' \/ 100.0}]] [get_ports clk]/' \
 	    $(abspath $(FLOW_SDC)) > $$folder/esc_chip_func.sdc; \
-	  grep -q -- '-waveform' $$folder/esc_chip_func.sdc || { echo "no duty cycle set in $$folder/esc_chip_func.sdc"; exit 1; }; \
-	  for corner in slow fast; do for script in report_ports path_study; do \
-	    stem=$$folder/$${script}_$$corner; \
-	    ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner MODE_SDC=$$folder/esc_chip_func.sdc \
+	  sed -e 's/^create_clock -name CLK -period \([0-9.]*\) \[get_ports clk\]$$/create_clock -name CLK -period \1 -waveform [list 0 [expr {\1 * '$$duty' \/ 100.0}]] [get_ports clk]/' \
+	    $(SHIFT_SDC) > $$folder/esc_chip_shift.sdc; \
+	  for mode in func shift; do grep -q -- '-waveform' $$folder/esc_chip_$$mode.sdc || \
+	    { echo "no duty cycle set in $$folder/esc_chip_$$mode.sdc"; exit 1; }; done; \
+	  for corner in slow fast; do for run in func/report_ports func/path_study shift/report_ports; do \
+	    mode=$${run%/*}; script=$${run#*/}; \
+	    stem=$$folder/$${script}_$$corner; [ $$mode = func ] || stem=$${stem}_$$mode; \
+	    ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner MODE_SDC=$$folder/esc_chip_$$mode.sdc \
 	      REPORT_FILE=$$stem.rpt $(call LAYOUT_RUN,$(FLOW_SCRIPTS)$$script.tcl) > $$stem.log 2>&1 || failed=1; \
 	    echo "$$duty % high, $$corner: $$(grep -h ' report (' $$stem.log)"; \
 	  done; done; \

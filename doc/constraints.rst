@@ -526,10 +526,11 @@ High (%)  ECLK rise    Setup, slow  Hold, slow   Setup, fast  Hold, fast
 60        10.0         3.248        0.126        3.781        0.660
 ========= ============ ============ ============ ============ ============
 
-``clk`` must be high for 40 to 60 % of its period at the ``clk`` pin,
-the range that was timed. At 60 % the engine hold at the slow corner
-binds, with 0.126 ns left on the ``eng0`` port. At 40 % the engine setup
-at the slow corner keeps 1.998 ns on the ``eng1`` port, and the limit is
+In the functional mode ``clk`` must be high for 40 to 60 % of its
+period at the ``clk`` pin, the range that was timed. At 60 % the engine
+hold at the slow corner binds, with 0.126 ns left on the ``eng0`` port.
+At 40 % the engine setup at the slow corner keeps 1.998 ns on the
+``eng1`` port, and the limit is
 the range of the study. No other path class of the path study moved across the range.
 The port report's scan input row also moves, to 0.802 ns of setup at
 40 % and the fast corner, because its worst path ends at the scan input
@@ -539,8 +540,28 @@ path study leaves it to the shift mode. The duty cycle is held in
 addition to the period jitter, which stays within the 200 ps of setup
 uncertainty.
 
-The shift mode was timed at 50 % only. There the ECLK outputs, launched
-on the falling edge, keep 0.426 ns of setup at the slow corner. Each
-percent of high time moves that edge by 0.4 ns of the 40 ns period, and a
-longer high phase takes it from this slack. A tester clock away from 50 %
-is outside what was timed.
+The study times the ports in the shift mode at the same duty cycles. With
+``clk`` high for a fraction d of the 40 ns period, the ECLK outputs have
+(1 - d) x 40 - 10 - 0.2 ns to reach their pins (section 4), so each
+percent of high time takes 0.4 ns from them. The recovery from ``rst_n``
+at the ECLK registers, which also sample on the falling edge, gains the
+same time. These two slacks, which give the worst setup of the shift
+mode at each duty cycle and corner, are given in the following table.
+
+========= ============ ============ ============ ============
+High (%)  ECLK setup   ECLK setup   ``rst_n``    ``rst_n``
+          slow (ns)    fast (ns)    recovery     recovery
+                                    slow (ns)    fast (ns)
+========= ============ ============ ============ ============
+40        4.426        9.793        2.816        4.514
+45        2.426        7.793        4.816        6.514
+50        0.426        5.793        6.816        8.514
+55        -1.574       3.793        8.816        10.514
+60        -3.574       1.793        10.816       12.514
+========= ============ ============ ============ ============
+
+In the shift mode ``clk`` must be high for 40 to 50 % of its period at
+the ``clk`` pin. At 55 % the ``eclk1`` output fails its setup at the slow
+corner by 1.574 ns, and the 0.426 ns left at 50 % is about one percent of
+high time. The hold slacks of the shift mode do not move with the duty
+cycle, and the worst is 0.235 ns at the fast corner on ``scan_in[1]``.

@@ -166,8 +166,43 @@ identical to doc/pinout.rst.
 ``make duty-study`` timed the ports and path classes with ``clk`` high
 for 40, 45, 50, 55 and 60 % of its period. Only the engine ports moved,
 0.3125 ns for each 5 %. At 60 % the engine hold at the slow corner keeps
-+0.126 ns, and at 40 % the engine setup keeps +1.998 ns. The shift mode
-was timed at 50 % only.
++0.126 ns, and at 40 % the engine setup keeps +1.998 ns.
+
+The study also times the ports in the shift mode, with CLK at 40 ns, at
+the same duty cycles. It read the saved routed database of the recorded
+run, whose GDS still gives release 1.2's content sum, so no layout stage
+ran. At 50 % it gives the figures of the shift port report exactly. The
+ECLK outputs fail at the slow corner from 55 % on::
+
+   55 %  FAIL  ECLK outputs slack           setup -1.574 ns, hold 29.749 ns against CLK
+   60 %  FAIL  ECLK outputs slack           setup -3.574 ns, hold 31.749 ns against CLK
+
+The ECLK registers launch ``eclk0`` and ``eclk1`` on the falling edge of
+``clk``, which each percent of high time moves 0.4 ns later, and the
+0.426 ns left at 50 % covers about one percent. The worst shift slacks at
+each duty cycle are given in the following table. Setup is the recovery
+from ``rst_n`` at ``u_core/u_clkgen/eclk1_q`` (rst_n) or the output path
+from that register to the ``eclk1`` pin (eclk1). The hold slacks do not
+move with the duty cycle. At 40 and 60 % the worst hold is on
+``scan_in[1]`` into the scan data pin of
+``u_core/u_link_rx6/g_line[5].context_q[34]``.
+
+========= ================== ================== ============ ============
+High (%)  Setup, slow (ns)   Setup, fast (ns)   Hold, slow   Hold, fast
+                                                (ns)         (ns)
+========= ================== ================== ============ ============
+40        +2.816 (rst_n)     +4.514 (rst_n)     +0.647       +0.235
+45        +2.426 (eclk1)     +6.514 (rst_n)     +0.647       +0.235
+50        +0.426 (eclk1)     +5.793 (eclk1)     +0.647       +0.235
+55        -1.574 (eclk1)     +3.793 (eclk1)     +0.647       +0.235
+60        -3.574 (eclk1)     +1.793 (eclk1)     +0.647       +0.235
+========= ================== ================== ============ ============
+
+Nothing in the layout was changed for this. A tester must drive ``clk``
+high for 40 to 50 % of its period in the shift mode, which the timing
+constraints give (Euxenite-ESC timing constraints, section 6.5).
+``make duty-study`` therefore ends in an error with its default range,
+which goes to 60 %.
 
 6. Release 1.1 and release 1.2
 ==============================
@@ -216,5 +251,5 @@ and the SDC are at CLK 6.25 ns.
 
 The grade has no ECO and no patch, so no proof of grade RTL against
 release 1.1 was needed beyond the file comparison. The kit's extra DRC
-rules were not run on the grade's GDS. The shift mode was not timed at
-any duty cycle but 50 %.
+rules were not run on the grade's GDS. In the shift mode no duty
+cycle between 50 and 55 % and none below 40 % was timed.
