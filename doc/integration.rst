@@ -56,8 +56,10 @@ while ``rst_n`` is low. Releases 1.0 and 1.1 were timed with ``clk`` at
 a 50 % duty cycle only. The ECLK registers use its falling edge, so its
 duty cycle sets the phase of the engine clocks. The specification gives
 no tolerance for the duty cycle. Release 1.2 was timed with ``clk`` high
-for 40 to 60 % of its period, and its board clock must stay in that
-range (section 12.2).
+for 40 to 60 % of its period in the functional mode and for 40 to 60 %
+in scan shift, where the ECLK outputs miss setup above 50 % high. The
+board clock must stay at 40 to 60 % high in the functional mode and at
+40 to 50 % high in scan shift (section 12.2).
 
 Every clock is timed with 200 ps of setup and 50 ps of hold uncertainty.
 This is the whole allowance for the jitter of the board clock, since the
@@ -434,7 +436,7 @@ records.
 * The specification gives no duty cycle tolerance for ``clk`` and does
   not divide the 200 ps of uncertainty between jitter and other effects.
   Releases 1.0 and 1.1 were timed at 50 % only. Release 1.2 was timed from
-  40 to 60 % in the functional mode and at 50 % in scan shift.
+  40 to 60 % in both modes, and scan shift holds only from 40 to 50 %.
 
 11. Release 1.1
 ===============
@@ -505,8 +507,12 @@ Pin                             Dir  Releases 1.0 and 1.1        Release 1.2
                                      cycles (106.7 ns)
 =============================== ==== =========================== ========================================
 
-``clk`` must be high for 40 to 60 % of its period at the ``clk`` pin,
-the range over which the grade was timed. ECLK0 and ECLK1 follow the
+``clk`` must be high for 40 to 60 % of its period at the ``clk`` pin in
+the functional mode, the range over which the grade was timed, and for 40
+to 50 % in scan shift. In scan shift the ECLK outputs launch on the
+falling edge of the 40 ns period and keep 0.426 ns of setup at 50 % high
+at the slow corner, and each 5 % of longer high time takes 2 ns from it
+(setup -1.574 ns at 55 %, Euxenite-ESC timing constraints, section 6.5). ECLK0 and ECLK1 follow the
 falling edge of ``clk``, so their rise moves by 0.3125 ns with each 5 %
 of duty cycle, from 8.75 ns after CLK2 at 40 % to 10.0 ns at 60 %. ECLK
 itself stays at 50 %, because all its edges come from falling edges of
@@ -561,10 +567,8 @@ Scan chains                       5,094, 5,093, 5,093, 5,093         floorplan c
 
 The following points were left unchecked for release 1.2.
 
-* The duty cycle was studied in the functional mode only. Scan shift was
-  timed at 50 %, where the ECLK outputs keep 0.426 ns of setup at the
-  slow corner and each percent of duty cycle moves their launch edge by
-  0.4 ns.
+* Scan shift was timed at 40, 45, 50, 55 and 60 % high only, so nothing
+  between 50 and 55 % was timed.
 * The kit's extra DRC rules were not run on the grade's GDS.
 
 13. Hand-off views

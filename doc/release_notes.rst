@@ -373,9 +373,12 @@ Release 1.2 adds the following to the points of sections 1.5 and 2.4.
 
 * The grade's setup margin is +0.293 ns, on the SRAM read into the bank
   read registers, which no logic change moves.
-* ``clk`` was timed with 40 to 60 % of its period high in the functional
-  mode only. The shift mode was timed at 50 %, where the ECLK outputs
-  keep 0.67 ns of setup at the slow corner.
+* In scan shift the ECLK outputs keep 0.426 ns of setup at the slow
+  corner with ``clk`` 50 % high, and miss it above 50 % (-1.574 ns at
+  55 %, -3.574 ns at 60 %), so the board must hold ``clk`` at 40 to 50 %
+  high in shift. The functional mode holds from 40 to 60 %. An earlier
+  version of this list gave 0.67 ns for the shift setup, which the port
+  report of the routed grade does not show.
 * The kit's extra DRC rules were not run on the grade's GDS.
 * The link-loss bench cases that no run reaches, listed in section 2.4,
   are not reached at 6.25 ns either, since the bench is release 1.1's.
