@@ -154,10 +154,16 @@ FLOORPLAN_CHECK = FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -exit -no_init \
                   -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/check_floorplan.tcl
 
 # The check runs on the placed chip, and then on every bad case under
-# tests/cases, each of which must fail.
+# tests/cases, each of which must fail. The spare cases apply to the spare
+# variant only.
+FLOORPLAN_CASES = $(wildcard $(PROJECT_DIR)/tests/cases/floorplan_*)
+ifneq ($(FLOW_VARIANT),$(SPARE_VARIANT))
+FLOORPLAN_CASES := $(filter-out $(wildcard $(PROJECT_DIR)/tests/cases/floorplan_spare_*),$(FLOORPLAN_CASES))
+endif
+
 floorplan-check: $(PLACED_DEF)
 	DEF_FILE=$(PLACED_DEF) $(FLOORPLAN_CHECK)
-	@for case in $(PROJECT_DIR)/tests/cases/floorplan_*; do \
+	@for case in $(FLOORPLAN_CASES); do \
 	  if DEF_FILE=$(PLACED_DEF) EDIT_FILE=$$case/edit.tcl $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/$$(basename $$case).log 2>&1; then \
 	    echo "$$(basename $$case): the check passed a bad floorplan"; exit 1; \
 	  fi; \

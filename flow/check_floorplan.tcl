@@ -58,6 +58,27 @@ set supply_layers    {TopMetal1 TopMetal2}
 set chain_count      4
 set chain_tolerance  0.01
 
+# Spare cells, held only where the configuration places them
+set spare_masters {
+  SDFF  sg13g2_sdfrbpq_1     INV1  sg13g2_inv_1      INV4  sg13g2_inv_4
+  NAND2 sg13g2_nand2_1       NOR2  sg13g2_nor2_1     AND2  sg13g2_and2_1
+  OR2   sg13g2_or2_1         AOI22 sg13g2_a22oi_1    AOI21 sg13g2_a21oi_1
+  MUX2  sg13g2_mux2_1        XOR2  sg13g2_xor2_1     BUF2  sg13g2_buf_2
+  BUF4  sg13g2_buf_4         DLY   sg13g2_dlygate4sd3_1
+  DIODE sg13g2_antennanp     TIE   sg13g2_tielo
+}
+set spare_gate_kinds     {INV1 INV4 NAND2 NOR2 AND2 OR2 AOI22 AOI21 MUX2 XOR2 BUF2 BUF4 DLY}
+set spare_gate_reach     200.0
+set spare_register_reach 300.0
+set spare_cell_share     0.04
+set spare_area_share     0.015
+set spare_tie_fanout     8
+set domain_sources {
+  CLK  {*u_clkgen*u_clk_mux*u_cell  *u_clkgen*u_rst_dp*u_bypass}
+  CLK2 {*u_clkgen*u_clk2_mux*u_cell *u_clkgen*u_rst_tx*u_bypass}
+  CLK4 {*u_clkgen*u_clk4_mux*u_cell *u_clkgen*u_rst_rx*u_bypass}
+}
+
 # ------------------------------------------------------------------------------
 # Die and core
 # ------------------------------------------------------------------------------
@@ -519,6 +540,316 @@ result [expr { [llength $floating] == 0 }] "cell supplies" \
   "[llength $floating] supply pins off the grid [lrange $floating 0 3]"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return NULL
+}
+
+# Follows a net back through the cells whose masters match the pattern, from
+# their input pin, to one of the named root nets. Returns the root's name, or
+# none, and the number of inverters passed. Results are kept per net.
+proc trace_back { net roots through memo } {
+  upvar #0 $memo known
+  set path {}
+  set found none
+  set inversions 0
+  while { $net != "NULL" } {
+    set name [$net getName]
+    if { [dict exists $roots $name] } { set found [dict get $roots $name]; break }
+    if { [dict exists $known $name] } {
+      lassign [dict get $known $name] found further
+      incr inversions $further
+      break
+    }
+    lappend path $name $inversions
+    set source [driver $net]
+    if { $source == "NULL" } { break }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp $through $master] } { break }
+    if { [string match sg13g2_inv* $master] } { incr inversions }
+    set input [$inst findITerm [expr { [regexp {lgcp} $master] ? "CLK" : "A" }]]
+    set net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
+  }
+  foreach {name before} $path { dict set known $name [list $found [expr { $inversions - $before }]] }
+  return [list $found $inversions]
+}
+
+# Clocks pass buffers, inverters, delay cells and clock gates, so the ECLK
+# registers on an inverted CLK count as CLK. Reset and scan enable pass
+# buffers, delay cells and pairs of inverters.
+proc clock_domain { inst } {
+  set pin [$inst findITerm CLK]
+  if { $pin == "NULL" || [$pin getNet] == "NULL" } { return none }
+  return [lindex [trace_back [$pin getNet] $::clock_roots {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} ::clock_memo] 0]
+}
+
+proc pin_source { inst pin roots memo } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } { return none }
+  lassign [trace_back [$iterm getNet] $roots {^sg13g2_(buf|inv|dlygate)} $memo] found inversions
+  return [expr { $inversions % 2 ? "inverted $found" : $found }]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Points are binned at 100 um. Rings of bins are searched outwards until no
+# unsearched bin can hold a nearer point.
+set bin_size  [ord::microns_to_dbu 100]
+set bin_limit [expr { max([$core dx], [$core dy]) / $bin_size + 2 }]
+
+proc make_bins { points } {
+  set bins [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend bins "[expr { $x / $::bin_size }] [expr { $y / $::bin_size }]" $point
+  }
+  return $bins
+}
+
+proc nearest { bins x y } {
+  set column [expr { $x / $::bin_size }]
+  set row    [expr { $y / $::bin_size }]
+  set best {}
+  for {set ring 0} {$ring <= $::bin_limit} {incr ring} {
+    if { $best != {} && [lindex $best 0] <= ($ring - 1) * $::bin_size } { break }
+    for {set i [expr { $column - $ring }]} {$i <= $column + $ring} {incr i} {
+      for {set j [expr { $row - $ring }]} {$j <= $row + $ring} {incr j} {
+        if { max(abs($i - $column), abs($j - $row)) != $ring || ![dict exists $bins "$i $j"] } { continue }
+        foreach point [dict get $bins "$i $j"] {
+          lassign $point px py name
+          set distance [expr { abs($px - $x) + abs($py - $y) }]
+          if { $best == {} || $distance < [lindex $best 0] } { set best [list $distance $name] }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc inside { x y boxes } {
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if { $x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy } { return 1 }
+  }
+  return 0
+}
+
+set spare_check [dict exists $settings SPARE_CELLS_TCL]
+set unused_spares {}
+
+if { $spare_check } {
+  set clock_roots [dict create]
+  set reset_roots [dict create]
+  dict for {domain patterns} $domain_sources {
+    foreach pattern $patterns kind {clock reset} {
+      set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+      if { [llength $found] != 1 } { continue }
+      set net [[[$block findInst [lindex $found 0]] findITerm X] getNet]
+      if { $net != "NULL" } { dict set ${kind}_roots [$net getName] $domain }
+    }
+  }
+  set enable_roots [dict create]
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } {
+      dict set enable_roots [[[[$iterm getInst] findITerm p2c] getNet] getName] scan_en
+    }
+  }
+  set clock_memo  [dict create]
+  set reset_memo  [dict create]
+  set enable_memo [dict create]
+
+  # The area's domain is CLK4 in the receiver regions and CLK2 in the
+  # transmitter regions. From the clock stage on the regions are released,
+  # and each unit's area is the box of its own cells.
+  set area_boxes [dict create CLK4 {} CLK2 {}]
+  foreach region [$block getRegions] {
+    set domain [expr { [string match receiver_* [$region getName]] ? "CLK4" \
+                         : [string match sender_* [$region getName]] ? "CLK2" : "" }]
+    if { $domain == "" } { continue }
+    foreach box [$region getBoundaries] {
+      dict lappend area_boxes $domain [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if { [dict get $area_boxes CLK4] == {} && [dict get $area_boxes CLK2] == {} } {
+    set unit_boxes [dict create]
+    foreach inst [$block getInsts] {
+      if { ![regexp {(u_link_rx|u_eng_tx)([0-9]+)[^0-9]} [$inst getName] -> unit number] } { continue }
+      set box [$inst getBBox]
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { [dict exists $unit_boxes $unit$number] } {
+        lassign [dict get $unit_boxes $unit$number] lx ly ux uy
+        set bounds [list [expr { min($lx, [$box xMin]) }] [expr { min($ly, [$box yMin]) }] \
+                         [expr { max($ux, [$box xMax]) }] [expr { max($uy, [$box yMax]) }]]
+      }
+      dict set unit_boxes $unit$number $bounds
+    }
+    dict for {unit bounds} $unit_boxes {
+      dict lappend area_boxes [expr { [string match u_link_rx* $unit] ? "CLK4" : "CLK2" }] $bounds
+    }
+  }
+
+  # Spares by name, standard cells and design registers
+  set spares {}
+  set misnamed {}
+  set loose {}
+  set clusters [dict create]
+  set cell_points {}
+  set gate_points {}
+  set spare_registers {}
+  set design_registers {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![string match CORE* [$master getType]] || [regexp {^sg13g2_(fill|decap)} [$master getName]] } { continue }
+    set name [$inst getName]
+    lappend cell_points [list {*}[centre $inst] $name]
+    if { ![string match spare_* $name] } {
+      if { [$inst findITerm CLK] != "NULL" && [$inst findITerm GCLK] == "NULL" } { lappend design_registers $inst }
+      continue
+    }
+    lappend spares $inst
+    set spare_area [expr { $spare_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED} } { lappend loose "$name [$inst getPlacementStatus]" }
+    if { ![regexp {^spare_([0-9]+)_([0-9]+)_([A-Z0-9]+)_([0-9]+)$} $name -> x y kind index] \
+           || ![dict exists $spare_masters $kind] } {
+      lappend misnamed $name
+      continue
+    }
+    if { [dict get $spare_masters $kind] != [$master getName] } {
+      lappend misnamed "$name is [$master getName]"
+    }
+    dict lappend clusters "${x}_$y" $kind
+    if { $kind in $spare_gate_kinds } { lappend gate_points [list {*}[centre $inst] $name] }
+    if { $kind == "SDFF" } { lappend spare_registers $inst }
+  }
+  set full_clusters 0
+  dict for {anchor kinds} $clusters {
+    if { "SDFF" in $kinds } { incr full_clusters }
+  }
+  result [expr { [llength $spares] > 0 && [llength $loose] == 0 }] "spares placed" \
+    "[llength $spares] spares in [dict size $clusters] clusters ($full_clusters with registers),\
+ [llength $loose] not fixed [join [lrange $loose 0 3] {, }]"
+  result [expr { [llength $misnamed] == 0 }] "spare names" \
+    "[llength $misnamed] not spare_X_Y_KIND_N with the kind's master [join [lrange $misnamed 0 3] {, }]"
+
+  # Every standard cell to its nearest spare gate, centre to centre
+  if { [llength $gate_points] == 0 } {
+    result 0 "spare gate reach" "no spare gates in the layout"
+  } else {
+    set gate_bins [make_bins $gate_points]
+    set gate_worst {}
+    foreach point $cell_points {
+      lassign $point x y name
+      set found [nearest $gate_bins $x $y]
+      if { $gate_worst == {} || [lindex $found 0] > [lindex $gate_worst 0] } { set gate_worst [list {*}$found $name] }
+    }
+    lassign $gate_worst distance spare name
+    result [expr { [um $distance] <= $spare_gate_reach }] "spare gate reach" \
+      [format "%.1f um from %s to %s, at most %.0f um" [um $distance] $name $spare $spare_gate_reach]
+  }
+
+  # Every design register to the nearest spare register of its own domain
+  set register_points [dict create CLK {} CLK2 {} CLK4 {}]
+  foreach inst $spare_registers {
+    set domain [clock_domain $inst]
+    if { [dict exists $register_points $domain] } {
+      dict lappend register_points $domain [list {*}[centre $inst] [$inst getName]]
+    }
+  }
+  set register_notes {}
+  set register_ok 1
+  set untraced {}
+  dict for {domain points} $register_points {
+    set bins [make_bins $points]
+    set worst {}
+    set beyond 0
+    foreach inst $design_registers {
+      if { [clock_domain $inst] != $domain } { continue }
+      lassign [centre $inst] x y
+      set found [nearest $bins $x $y]
+      if { $found == {} } { set worst {}; set beyond -1; break }
+      if { [um [lindex $found 0]] > $spare_register_reach } { incr beyond }
+      if { $worst == {} || [lindex $found 0] > [lindex $worst 0] } { set worst [list {*}$found [$inst getName]] }
+    }
+    if { $beyond < 0 } {
+      set register_ok 0
+      lappend register_notes "$domain has no spare register"
+    } elseif { $worst != {} } {
+      lassign $worst distance spare name
+      if { $beyond > 0 } { set register_ok 0 }
+      lappend register_notes [format "%s %.1f um from %s to %s (%d beyond)" $domain [um $distance] $name $spare $beyond]
+    }
+  }
+  foreach inst $design_registers {
+    if { [clock_domain $inst] ni {CLK CLK2 CLK4} } { lappend untraced [$inst getName] }
+  }
+  if { [llength $untraced] > 0 } {
+    set register_ok 0
+    lappend register_notes "[llength $untraced] registers of no domain [join [lrange $untraced 0 2]]"
+  }
+  result $register_ok "spare register reach" \
+    [format "%s, at most %.0f um" [join $register_notes ", "] $spare_register_reach]
+
+  set count_share [expr { double([llength $spares]) / [llength $cell_points] }]
+  set area_share  [expr { $spare_area / $core_area }]
+  result [expr { $count_share <= $spare_cell_share && $area_share <= $spare_area_share }] "spare share" \
+    [format "%d of %d standard cells (fill cells left out) %.2f %%, %.0f um2 %.3f %% of the core, at most %.1f %% and %.1f %%" \
+       [llength $spares] [llength $cell_points] [expr { 100 * $count_share }] $spare_area [expr { 100 * $area_share }] \
+       [expr { 100 * $spare_cell_share }] [expr { 100 * $spare_area_share }]]
+
+  set tie_worst {0 none}
+  set tie_over 0
+  foreach inst $spares {
+    if { ![string match spare_*_TIE_* [$inst getName]] } { continue }
+    set loads 0
+    set output [$inst findITerm L_LO]
+    if { $output != "NULL" && [$output getNet] != "NULL" } {
+      foreach iterm [[$output getNet] getITerms] {
+        if { [$iterm isInputSignal] } { incr loads }
+      }
+    }
+    if { $loads > $spare_tie_fanout } { incr tie_over }
+    if { $loads > [lindex $tie_worst 0] } { set tie_worst [list $loads [$inst getName]] }
+  }
+  result [expr { $tie_over == 0 }] "spare tie fanout" \
+    "at most [lindex $tie_worst 0] inputs on [lindex $tie_worst 1], $tie_over ties above $spare_tie_fanout"
+
+  # Each spare register is clocked from its area's domain and takes that
+  # domain's reset and scan_en, none of them inverted. One whose data input
+  # is still on a tie net is unused.
+  set pin_faults {}
+  foreach inst $spare_registers {
+    lassign [centre $inst] x y
+    set area [expr { [inside $x $y [dict get $area_boxes CLK4]] ? "CLK4" \
+                       : [inside $x $y [dict get $area_boxes CLK2]] ? "CLK2" : "CLK" }]
+    set clock  [clock_domain $inst]
+    set reset  [pin_source $inst RESET_B $reset_roots ::reset_memo]
+    set enable [pin_source $inst SCE $enable_roots ::enable_memo]
+    set faults {}
+    if { $clock != $area } { lappend faults "CLK from $clock" }
+    if { $reset != $area } { lappend faults "RESET_B from $reset" }
+    if { $enable != "scan_en" } { lappend faults "SCE from $enable" }
+    if { [llength $faults] > 0 } { lappend pin_faults "[$inst getName] in $area: [join $faults {, }]" }
+    set data [[$inst findITerm D] getNet]
+    if { $data != "NULL" && [string match spare_*_TIE_*_net [$data getName]] } {
+      lappend unused_spares [$inst getName]
+    }
+  }
+  result [expr { [llength $spare_registers] > 0 && [llength $pin_faults] == 0 }] "spare register pins" \
+    "[expr { [llength $spare_registers] - [llength $pin_faults] }] of [llength $spare_registers] on their area's\
+ clock, reset and scan_en [join [lrange $pin_faults 0 2] {; }]"
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -570,6 +901,7 @@ if { $scan_flops == 0 } {
   set lengths {}
   set chain_notes {}
   set heads {}
+  set chained [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[[dict get $pad_of_port "scan_in\[$chain\]"] findITerm p2c] getNet]
     set length 0
@@ -581,6 +913,7 @@ if { $scan_flops == 0 } {
       if { $inst == "END" } { break }
       if { [dict exists $seen [$inst getName]] } { lappend chain_notes "chain $chain loops"; break }
       dict set seen [$inst getName] 1
+      dict set chained [$inst getName] $chain
       if { $length == 0 } { lappend heads [$inst getName] }
       incr length
       set net [[$inst findITerm Q] getNet]
@@ -592,8 +925,28 @@ if { $scan_flops == 0 } {
   set balanced [expr { $longest > 0 && ($longest - $shortest) <= $chain_tolerance * $longest }]
   set covered [expr { [tcl::mathop::+ {*}$lengths] == $scan_flops && [llength $plain_flops] == 0 }]
   set headed [regexp {eclk[01]_q} [lindex $heads 0]]
+  set flop_note "$scan_flops scan flops"
+
+  # Unused spare registers are counted apart by name and stay off the chains.
+  # Every other scan flop, a used spare too, is on one.
+  if { $spare_check } {
+    set unused [dict create]
+    foreach name $unused_spares { dict set unused $name 1 }
+    set off_chain {}
+    set chained_unused {}
+    foreach inst [$block getInsts] {
+      if { ![is_scan_flop $inst] } { continue }
+      set name [$inst getName]
+      if { [dict exists $unused $name] && [dict exists $chained $name] } { lappend chained_unused $name }
+      if { ![dict exists $unused $name] && ![dict exists $chained $name] } { lappend off_chain $name }
+    }
+    set covered [expr { [llength $off_chain] == 0 && [llength $chained_unused] == 0 && [llength $plain_flops] == 0 }]
+    append flop_note ", [llength $unused_spares] unused spares apart [join [lrange $unused_spares 0 1]],\
+ unused on a chain [llength $chained_unused] [join [lrange $chained_unused 0 2]],\
+ others off the chains [llength $off_chain] [join [lrange $off_chain 0 2]]"
+  }
   result [expr { $balanced && $covered && $headed && [llength $chain_notes] == 0 }] "scan chains" \
-    "lengths $lengths, $scan_flops scan flops, [llength $plain_flops] plain flops, chain 0 headed by [lindex $heads 0] [join $chain_notes {, }]"
+    "lengths $lengths, $flop_note, [llength $plain_flops] plain flops, chain 0 headed by [lindex $heads 0] [join $chain_notes {, }]"
 }
 
 # ------------------------------------------------------------------------------
