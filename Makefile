@@ -759,3 +759,20 @@ spare-rehearsal:
 	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $(FLOW_REPORTS)/$$name.log)"; \
 	done
+
+# Spare cells of the spare variant by kind, region, reach, tie fanout and
+# share, on its placed DEF and on its routed DEF when there is one. Only
+# saved DEFs are read, so no layout stage runs here.
+.PHONY: spare-report
+
+SPARE_REPORT = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/report_spares.tcl
+
+spare-report: FLOW_VARIANT = $(SPARE_VARIANT)
+spare-report:
+	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $(FLOW_REPORTS)/spares_routed.rpt
+	DEF_FILE=$(PLACED_DEF) REPORT_FILE=$(FLOW_REPORTS)/spares_placed.rpt $(SPARE_REPORT)
+	@if [ -f $(FLOW_RESULTS)/6_final.def ]; then \
+	  DEF_FILE=$(FLOW_RESULTS)/6_final.def REPORT_FILE=$(FLOW_REPORTS)/spares_routed.rpt $(SPARE_REPORT); \
+	else echo "no routed DEF of $(FLOW_VARIANT) at $(FLOW_RESULTS)/6_final.def"; fi
