@@ -34,7 +34,7 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade
+.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade eqv-spare
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -133,6 +133,11 @@ eqv-eco:
 eqv-grade:
 	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(GRADE_VARIANT)/6_final.v \
 	  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_grade
+
+# The spare chip's final netlist, spares included, against the grade's RTL
+eqv-spare:
+	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(SPARE_VARIANT)/6_final.v \
+	  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_spare
 
 # The ECO's final netlist against the released RTL must differ, at the flag
 # bit of an engine port.

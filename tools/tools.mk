@@ -43,7 +43,7 @@ LAYOUT_RUN = $(FLOW_MAKE) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_S
 VARIANT_CONFIG  = $(filter-out $(FLOW_SCRIPTS)config.mk,$(FLOW_CONFIG))
 FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS),config.mk make_tracks.tcl pad_ring.tcl scan_swap.tcl \
                     macros.tcl tapcell.tcl pdn.tcl pad_links.tcl) $(VARIANT_CONFIG) $(VARIANT_HOOKS)
-PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl) $(VARIANT_CONFIG)
+PLACE_HOOKS     = $(addprefix $(FLOW_SCRIPTS),config.mk scan_stitch.tcl) $(VARIANT_CONFIG) $(VARIANT_HOOKS)
 CTS_HOOKS       = $(addprefix $(FLOW_SCRIPTS),clock_roots.tcl post_cts.tcl clock_balance.tcl input_delays.tcl) \
                   $(PROJECT_DIR)/tools/estimate_rules.tcl
 GRT_HOOKS       = $(addprefix $(FLOW_SCRIPTS),route_layers.tcl)
