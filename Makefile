@@ -63,7 +63,8 @@ ifeq ($(FLOW_VARIANT),$(SPARE_VARIANT))
 FLOW_NETLIST  = $(GRADE_SYNTH)
 FLOW_SDC      = $(GRADE_SDC)
 FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_spare.mk
-VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk post_pdn_spare.tcl spare_cells.tcl)
+VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk post_pdn_spare.tcl spare_cells.tcl \
+                  post_gp_spare.tcl spare_domains.tcl)
 endif
 
 -include $(PROJECT_DIR)/tools/synth.mk
@@ -734,6 +735,18 @@ $(SPARE_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,spare_source)
 # The spare chip from the grade's synthesis to the chip GDS
 spare: spare-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) final
+
+.PHONY: spare-early release-check-spare
+
+# The early sign-off on the placed spare chip, where a spare register whose
+# clock pin no clock reached would be an unclocked register.
+spare-early: spare-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) place
+	signoff run signoff/esc_chip_spare.toml --early $(FLOW_BUILD)/def/$(SPARE_VARIANT)/3_place.def
+
+# The spare chip's GDS held to release 1.3's recorded content sum
+release-check-spare: $(SPARE_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.3,runs/release_1.3_gds.sum,$(SPARE_RESULTS)/esc_chip.gds)
 
 # Release 1.1's change counted in spare cells of the spare variant, on its
 # routed DEF when there is one, else on the placed DEF. Only a saved DEF is

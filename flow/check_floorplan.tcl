@@ -667,36 +667,6 @@ if { $spare_check } {
   set reset_memo  [dict create]
   set enable_memo [dict create]
 
-  # The area's domain is CLK4 in the receiver regions and CLK2 in the
-  # transmitter regions. From the clock stage on the regions are released,
-  # and each unit's area is the box of its own cells.
-  set area_boxes [dict create CLK4 {} CLK2 {}]
-  foreach region [$block getRegions] {
-    set domain [expr { [string match receiver_* [$region getName]] ? "CLK4" \
-                         : [string match sender_* [$region getName]] ? "CLK2" : "" }]
-    if { $domain == "" } { continue }
-    foreach box [$region getBoundaries] {
-      dict lappend area_boxes $domain [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  if { [dict get $area_boxes CLK4] == {} && [dict get $area_boxes CLK2] == {} } {
-    set unit_boxes [dict create]
-    foreach inst [$block getInsts] {
-      if { ![regexp {(u_link_rx|u_eng_tx)([0-9]+)[^0-9]} [$inst getName] -> unit number] } { continue }
-      set box [$inst getBBox]
-      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if { [dict exists $unit_boxes $unit$number] } {
-        lassign [dict get $unit_boxes $unit$number] lx ly ux uy
-        set bounds [list [expr { min($lx, [$box xMin]) }] [expr { min($ly, [$box yMin]) }] \
-                         [expr { max($ux, [$box xMax]) }] [expr { max($uy, [$box yMax]) }]]
-      }
-      dict set unit_boxes $unit$number $bounds
-    }
-    dict for {unit bounds} $unit_boxes {
-      dict lappend area_boxes [expr { [string match u_link_rx* $unit] ? "CLK4" : "CLK2" }] $bounds
-    }
-  }
-
   # Spares by name, standard cells and design registers
   set spares {}
   set misnamed {}
@@ -823,30 +793,29 @@ if { $spare_check } {
   result [expr { $tie_over == 0 }] "spare tie fanout" \
     "at most [lindex $tie_worst 0] inputs on [lindex $tie_worst 1], $tie_over ties above $spare_tie_fanout"
 
-  # Each spare register is clocked from its area's domain and takes that
-  # domain's reset and scan_en, none of them inverted. One whose data input
-  # is still on a tie net is unused.
+  # Each spare register is clocked from one of the three domains and takes
+  # that domain's reset, and scan_en, none of them inverted. The domain is
+  # the one that the registers around it need (flow/spare_domains.tcl), which
+  # the register reach item judges. One whose data input is still on a tie
+  # net is unused.
   set pin_faults {}
   foreach inst $spare_registers {
-    lassign [centre $inst] x y
-    set area [expr { [inside $x $y [dict get $area_boxes CLK4]] ? "CLK4" \
-                       : [inside $x $y [dict get $area_boxes CLK2]] ? "CLK2" : "CLK" }]
     set clock  [clock_domain $inst]
     set reset  [pin_source $inst RESET_B $reset_roots ::reset_memo]
     set enable [pin_source $inst SCE $enable_roots ::enable_memo]
     set faults {}
-    if { $clock != $area } { lappend faults "CLK from $clock" }
-    if { $reset != $area } { lappend faults "RESET_B from $reset" }
+    if { $clock ni {CLK CLK2 CLK4} } { lappend faults "CLK from $clock" }
+    if { $reset != $clock } { lappend faults "RESET_B from $reset" }
     if { $enable != "scan_en" } { lappend faults "SCE from $enable" }
-    if { [llength $faults] > 0 } { lappend pin_faults "[$inst getName] in $area: [join $faults {, }]" }
+    if { [llength $faults] > 0 } { lappend pin_faults "[$inst getName]: [join $faults {, }]" }
     set data [[$inst findITerm D] getNet]
     if { $data != "NULL" && [string match spare_*_TIE_*_net [$data getName]] } {
       lappend unused_spares [$inst getName]
     }
   }
   result [expr { [llength $spare_registers] > 0 && [llength $pin_faults] == 0 }] "spare register pins" \
-    "[expr { [llength $spare_registers] - [llength $pin_faults] }] of [llength $spare_registers] on their area's\
- clock, reset and scan_en [join [lrange $pin_faults 0 2] {; }]"
+    "[expr { [llength $spare_registers] - [llength $pin_faults] }] of [llength $spare_registers] on one domain's\
+ clock and reset and on scan_en [join [lrange $pin_faults 0 2] {; }]"
 }
 
 # ------------------------------------------------------------------------------

@@ -4,18 +4,21 @@
 
 # Runs at the end of the floorplan, after the power grid and before the
 # design's cells are placed. Each cluster is placed on free sites found by
-# query, fixed (FIRM, FIXED in DEF), and named spare_X_Y_KIND_N, where X and Y are the cluster's
-# anchor in um. Every data input of a spare, the scan data input of a spare
-# register too, is held low by a tie cell of its cluster, at most 8 inputs a
-# tie cell. Outputs stay open. Spare registers are sinks of their area's
-# domain: their clock, reset and scan enable pins join that domain's nets
-# here, so that the tree is built and balanced with them.
+# query, fixed (FIRM, FIXED in DEF), and named spare_X_Y_KIND_N, where X and
+# Y are the cluster's anchor in um. Every data input of a spare, the scan
+# data input of a spare register too, is held low by a tie cell of its
+# cluster, at most 8 inputs a tie cell. Outputs stay open. The clock, reset
+# and scan enable pins of each spare register join the nets of its area's
+# domain here, so that it is clocked from the start. After global placement
+# flow/spare_domains.tcl may move it to another domain's nets.
 #
 # Full clusters stand on a grid of about 200 um over the standard-cell area,
 # one in each grid square that holds standard-cell rows outside the SRAM
-# groups. The SRAM channels, where no full cluster may stand, get gate-only
-# clusters at the quarter points of each SRAM column, between the two rows of
-# read-data registers.
+# groups and that the clusters already chosen do not reach. The SRAM
+# channels, where no full cluster may stand, get gate-only clusters at the
+# quarter points of each SRAM column, between the two rows of read-data
+# registers, with one spare register where no full cluster reaches the
+# read registers.
 
 # The flow sources this file inside a procedure, where a pad hook may
 # already hold names such as block. The script therefore runs as a
@@ -357,18 +360,48 @@ proc spare_cells_main {} {
   }
   utl::info FLW 970 "Grid squares reached by other clusters, left without one: $skipped."
 
+  # Register reach: the read-data registers stand in the strips beside the
+  # channels, up to about 370 um from the registers of the full clusters,
+  # beyond the 300 um rule. A channel cluster nearest a strip point that no
+  # full cluster reaches within 280 um (20 um kept for detailed placement)
+  # gets one spare register.
+  set register_reach [dbu 280]
+  set full_anchors [lsearch -all -inline -index 0 $anchors full]
+  set channel_registers [dict create]
+  foreach box $strip_boxes {
+    lassign $box lx ly ux uy
+    for {set x $lx} {$x <= $ux} {incr x $sample} {
+      foreach y [list $ly $uy] {
+        if { [reached $x $y $full_anchors $register_reach] } { continue }
+        set nearest {}
+        foreach point $channel_points {
+          lassign $point cx cy
+          set distance [expr { abs($x - $cx) + abs($y - $cy) }]
+          if { $nearest == {} || $distance < [lindex $nearest 0] } { set nearest [list $distance $cx $cy] }
+        }
+        dict set channel_registers [lrange $nearest 1 2] 1
+      }
+    }
+  }
+  set anchors [lmap anchor $anchors {
+    lassign $anchor type x y
+    expr { $type == "gate" && [dict exists $channel_registers [list $x $y]] ? [list channel $x $y] : $anchor }
+  }]
+  utl::info FLW 975 "Channel clusters with a spare register: [dict size $channel_registers] of [llength $channel_points]."
+
   # ----------------------------------------------------------------------------
   # Clusters
   # ----------------------------------------------------------------------------
 
   set window [dbu 36]
   set counts [dict create]
-  set cluster_count [dict create full 0 gate 0]
+  set cluster_count [dict create full 0 gate 0 channel 0]
 
   foreach anchor $anchors {
     lassign $anchor type anchor_x anchor_y
     set tag [format "%d_%d" [expr { int(round([um $anchor_x])) }] [expr { int(round([um $anchor_y])) }]]
-    set content [expr { $type == "full" ? $full_content : $gate_content }]
+    set content [dict get [dict create full $full_content gate $gate_content \
+                             channel [concat {SDFF sg13g2_sdfrbpq_1 1} $gate_content]] $type]
 
     # The cells first, then as many tie cells as their data inputs need.
     set cells {}
@@ -456,13 +489,14 @@ proc spare_cells_main {} {
     }
     foreach net $tie_nets { $net setDoNotTouch 1 }
     dict incr cluster_count $type
-    if { $type == "full" } { dict incr counts "SDFF_$domain" 2 }
+    dict incr counts "SDFF_$domain" [expr { $type == "full" ? 2 : $type == "channel" ? 1 : 0 }]
   }
 
   global_connect
 
-  utl::info FLW 960 [format "Spare clusters: %d full, %d gate-only." \
-    [dict get $cluster_count full] [dict get $cluster_count gate]]
+  utl::info FLW 960 [format "Spare clusters: %d full, %d in the channels (%d of them with a register)." \
+    [dict get $cluster_count full] [expr { [dict get $cluster_count gate] + [dict get $cluster_count channel] }] \
+    [dict get $cluster_count channel]]
   foreach kind [lsort [dict keys $counts]] {
     utl::info FLW 969 [format "Spare %-10s %5d" $kind [dict get $counts $kind]]
   }
