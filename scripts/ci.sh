@@ -56,6 +56,11 @@ step ecoequiv  make eqv-eco
 step gradesrc   make grade-synth
 step gradebench signoff run signoff/esc_chip_160.toml --only lock,design,bench --out build/signoff/ci-grade -j 8
 
+# Release 1.3: the spare chip through placement, its floorplan check with the
+# spare rules and their bad cases, and the early sign-off on the placed chip
+step spareearly make spare-early
+step sparecheck make floorplan-check FLOW_VARIANT=spare
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

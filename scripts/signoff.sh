@@ -28,8 +28,7 @@ step() {
   tail -n 30 "$log"
 }
 
-# Releases 1.0 and 1.1 must end SIGNOFF PASS. Only the grade may end OPEN,
-# on pending rows that name it alone.
+# Every release must end SIGNOFF PASS.
 signed_off() {
   local output status
   output=$(signoff run "$1")
@@ -40,7 +39,7 @@ signed_off() {
 
 # Releases to build and sign off, such as RELEASES=1.2 for the grade alone.
 # Release 1.1 starts from release 1.0's routed chip.
-releases=" ${RELEASES:-1.0 1.1 1.2} "
+releases=" ${RELEASES:-1.0 1.1 1.2 1.3} "
 
 selected() {
   [[ $releases == *" $1 "* ]]
@@ -101,7 +100,7 @@ if selected 1.2; then
   step grade_routed    make route-check FLOW_VARIANT=g160
   step grade_rtl       make grade-rtl-check
   step grade_equiv     make eqv-grade
-  step grade_signoff   signoff run signoff/esc_chip_160.toml
+  step grade_signoff   signed_off signoff/esc_chip_160.toml
   step grade_scan      make scan-sim FLOW_VARIANT=g160
   step grade_reset     make reset-sim-grade
   step grade_clocks    make clock-report FLOW_VARIANT=g160
@@ -110,6 +109,30 @@ if selected 1.2; then
   step grade_paths     make path-study FLOW_VARIANT=g160
   step grade_tm2       make tm2-check FLOW_VARIANT=g160 REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/g160/esc_chip.gds
   step grade_outline   make final-check FLOW_VARIANT=g160
+fi
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the grade with spare cells, laid out afresh
+# ------------------------------------------------------------------------------
+
+if selected 1.3; then
+  step spare_final     make spare
+  step spare_release   make release-check-spare
+  step spare_picture   make routed-picture FLOW_VARIANT=spare ROUTED_PICTURE=doc/routed_spare.png
+  step spare_routed    make route-check FLOW_VARIANT=spare
+  step spare_equiv     make eqv-spare
+  step spare_signoff   signed_off signoff/esc_chip_spare.toml
+  step spare_scan      make scan-sim FLOW_VARIANT=spare
+  step spare_reset     make reset-sim-grade
+  step spare_clocks    make clock-report FLOW_VARIANT=spare
+  step spare_crossings make crossing-report FLOW_VARIANT=spare
+  step spare_ports     make port-report FLOW_VARIANT=spare
+  step spare_paths     make path-study FLOW_VARIANT=spare
+  step spare_tm2       make tm2-check FLOW_VARIANT=spare REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/spare/esc_chip.gds
+  step spare_placed    make floorplan-check FLOW_VARIANT=spare
+  step spare_outline   make final-check FLOW_VARIANT=spare
+  step spare_report    make spare-report FLOW_VARIANT=spare
+  step spare_capacity  make spare-rehearsal FLOW_VARIANT=spare
 fi
 
 echo "signoff: ${failures[*]:-no failures}"
