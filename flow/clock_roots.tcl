@@ -235,36 +235,6 @@ foreach link [array names spoke_terms] {
   set spoke_stages [expr { max($spoke_stages, int(ceil($length / $repeater_pitch))) }]
 }
 
-# A CLK4 spare register (flow/spare_cells.tcl) joins the branch of the
-# design register of its domain nearest it: a receiver's spoke, or the
-# generator's local root below.
-set members {}
-foreach link [array names spoke_terms] {
-  foreach term $spoke_terms($link) {
-    lappend members [list {*}[[$term getInst] getLocation] $link]
-  }
-}
-foreach term [$clk4_root getITerms] {
-  set inst [$term getInst]
-  if { [$inst findITerm CLK] == "NULL" || [string match spare_* [$inst getName]] } { continue }
-  if { [regexp {u_(link_rx|unpack)(\d+)} [$inst getName]] } { continue }
-  lappend members [list {*}[$inst getLocation] local]
-}
-foreach term [$clk4_root getITerms] {
-  set inst [$term getInst]
-  if { ![string match spare_* [$inst getName]] } { continue }
-  lassign [$inst getLocation] x y
-  set nearest {}
-  foreach member $members {
-    lassign $member member_x member_y link
-    set distance [expr { abs($x - $member_x) + abs($y - $member_y) }]
-    if { $nearest == {} || $distance < [lindex $nearest 0] } { set nearest [list $distance $link] }
-  }
-  if { [lindex $nearest 1] != "local" } {
-    lappend spoke_terms([lindex $nearest 1]) $term
-  }
-}
-
 set spoke_nets {}
 set spoke_wires {}
 foreach link [lsort -integer [array names spoke_terms]] {

@@ -10,7 +10,11 @@
 # cluster, at most 8 inputs a tie cell. Outputs stay open. The clock, reset
 # and scan enable pins of each spare register join the nets of its area's
 # domain here, so that it is clocked from the start. After global placement
-# flow/spare_domains.tcl may move it to another domain's nets.
+# flow/spare_domains.tcl may move it to another domain's nets. A CLK4 spare
+# register takes the generator's local CLK4 root, as every CLK4 register
+# outside the receivers and unpackers does (flow/clock_roots.tcl). On a
+# receiver's spoke it made that spoke's tree up to four levels deeper, and
+# the balance passes the latest spoke on to every CLK4 register.
 #
 # Full clusters stand on a grid of about 200 um over the standard-cell area,
 # one in each grid square that holds standard-cell rows outside the SRAM
