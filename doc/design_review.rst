@@ -150,3 +150,44 @@ G5   M   A pending row could let release 1.0 or 1.1     Pending rows name only `
          end OPEN                                       items, and ``make signoff`` requires SIGNOFF   ``esc_chip_eco`` in ``make signoff``
                                                         PASS of the other two
 ==== === ============================================== ============================================== =====================================
+
+6. Findings on release 1.3
+==========================
+
+Release 1.3 is release 1.2 laid out afresh with spare-cell clusters, so
+that a later functional change can be made on Metal1 to Metal5 alone. Its
+spare plan was reviewed against the sign-off's checks and the project's
+own before layout. The following table gives the findings and the run or
+check that covers each.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+SP1  S   A spare register with its clock pin on a tie   Spare registers are clock tree sinks from the  ``make spare-early`` on the placed
+         cell is an unclocked register in the           floorplan on, on an ungated branch of a        spare chip (CI); clock and crossing
+         sign-off's timing checks, and the crossing     domain, with data and scan data tied low. No   reports on the routed spare chip in
+         report stops on it                             constraint names a spare                       both modes and at both corners
+SP2  S   The scan-chain item counts every scan          Unused spare registers are counted apart by    ``make floorplan-check`` and ``make
+         flip-flop as a chain member, so unused spares  name; every other scan flip-flop and every     final-check`` on the spare chip; the
+         fail it                                        used spare must be on a chain                  cases ``floorplan_spare_flop_off_chain``
+                                                                                                       and ``floorplan_spare_used_off_chain``
+SP3  S   A spare register joined to the tree in metal   Spare registers join their domain's clock,     clock report and the sign-off's
+         overloads a leaf or a gate-driving branch,     reset and scan enable nets at build; a         clock and fanout checks on the spare
+         and the same holds for reset and scan enable   metal-only ECO freezes the clock tree          chip; the case
+                                                                                                       ``floorplan_spare_clock_open``
+SP4  M   The read registers in the SRAM channels lie    A gate-only cluster at each quarter point of   the reach figures of ``make
+         beyond the 200 um reach of any full cluster    each SRAM column in the channels               spare-report``, by region
+==== === ============================================== ============================================== =====================================
+
+Two points were found in the layout itself. The register reach rule left
+57 read registers in the channels up to 374 um from a spare register of
+CLK, and the CLK2 and CLK4 registers of the clock generator and the
+unpackers up to 1,367 um from one of their own domain, because a spare
+register took the domain of its area. The spare registers are therefore
+given the domains that the registers around them need after global
+placement, ten channel clusters get one spare register each, and the
+registers that no domain needs are taken out (``make floorplan-check``,
+item spare register reach). Second, on a receiver's spoke the CLK4 spare
+registers made the spoke's tree deeper, which the balance passed on to
+every CLK4 register (3.554 ns of insertion against 3.5). They hang on the
+generator's local CLK4 root instead (clock report, CLK4 insertion).

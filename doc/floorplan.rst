@@ -216,3 +216,103 @@ configuration dark green and clock generator blue. The SRAMs are the
 purple blocks. Cells without a unit name (most of the logic) are not
 coloured. The picture ``doc/routed.png`` shows the routed chip's GDS with
 its seal ring, drawn with the kit's layer colours.
+
+9. Spare cells (release 1.3)
+============================
+
+Release 1.3 carries spare cells, so that a later functional change can be
+made on Metal1 to Metal5 alone. ``flow/spare_cells.tcl`` places them at the
+end of the floorplan, after the power grid and before the design's cells,
+on free sites that it finds by query. Each spare is fixed and named
+``spare_X_Y_KIND_N``, where X and Y give its cluster's anchor in um. Every
+data input of a spare, the scan data input of a spare register too, is
+held low by a ``sg13g2_tielo`` of its cluster, and every output is open.
+Gates and ties are kept out of repair, resizing and buffering. Scan
+stitching leaves out every spare register whose data input is still on a
+tie, so an unused spare is on no chain.
+
+9.1 Clusters
+------------
+
+Full clusters stand on a grid of 10 by 10 squares of about 196 um over the
+core. Each square that holds standard-cell rows outside the SRAM groups,
+and whose rows the clusters already placed do not reach, gets one at the
+free point nearest its centre. In the squares that the SRAM groups cut
+into, the cluster moves to the group's edge or into the transmitter
+column. The SRAM channels hold a channel cluster at each quarter point of
+each SRAM column, between the two rows of read-data registers. A cluster
+holds the following cells, each drawn from the kit. A channel cluster
+holds no register unless section 9.2 gives it one.
+
+=========== ============================== ===== =====================================
+Kind        Cell                           Count Use in a change
+=========== ============================== ===== =====================================
+SDFF        ``sg13g2_sdfrbpq_1``           0-2   register, the design's scan flip-flop
+INV1, INV4  ``sg13g2_inv_1``, ``_4``       2, 2  inverters in two drives
+NAND2       ``sg13g2_nand2_1``             3
+NOR2        ``sg13g2_nor2_1``              2
+AND2, OR2   ``sg13g2_and2_1``, ``or2_1``   1, 1
+AOI22       ``sg13g2_a22oi_1``             2
+AOI21       ``sg13g2_a21oi_1``             1
+MUX2, XOR2  ``sg13g2_mux2_1``, ``xor2_1``  1, 1
+BUF2, BUF4  ``sg13g2_buf_2``, ``_4``       1, 1  fanout buffers
+DLY         ``sg13g2_dlygate4sd3_1``       1     hold delay
+DIODE       ``sg13g2_antennanp``           2     antenna repair, unconnected
+TIE         ``sg13g2_tielo``               5-6   at most 8 inputs each
+=========== ============================== ===== =====================================
+
+9.2 Spare registers
+-------------------
+
+A spare register's clock, reset and scan enable pins are joined at build
+to a domain's nets, ahead of every clock gate, so that the tree is built
+and balanced with it and no metal-only change has to join a loaded leaf.
+At the floorplan each takes the domain of its area (CLK4 in the receiver
+regions, CLK2 in the transmitter regions, CLK elsewhere). After global
+placement ``flow/spare_domains.tcl`` gives each spare register the domain
+that the registers around it need, by a greedy cover that puts every
+register within 280 um of a spare register of its own domain, and takes
+out the spare registers that no domain needs with the ties that they
+leave over. A CLK4 spare register hangs on the generator's local CLK4
+root, not on a receiver's spoke. No constraint names a spare.
+
+9.3 Counts and rules
+--------------------
+
+The counts of the routed chip are given in the following table with the
+rule that sets each (Euxenite-ESC release notes, section 4, gives the
+run).
+
+====================== ======= ===========================================================
+Item                   Count   Rule it meets
+====================== ======= ===========================================================
+Full clusters          88      reach: every standard cell within 200 um of spare gates
+                               (farthest 176.8 um)
+Channel clusters       12      reach in the SRAM channels (farthest 138.4 um)
+Spare gates            1,900   cluster content, 19 a cluster
+Antenna diodes         200     two a cluster, since a metal-only change cannot add one
+Spare registers        69      register reach: every register within 300 um of a spare
+                               register of its domain (30 CLK, 3 CLK2, 36 CLK4, farthest
+                               282.7 um); 10 of them in channel clusters
+Tie cells              508     tie fanout: at most 8 inputs each
+All spares             2,677   share: 3.74 % of 71,521 standard cells at placement and
+                               3.53 % of 75,935 routed (at most 4 %), 0.735 % of the
+                               core area (at most 1.5 %)
+====================== ======= ===========================================================
+
+Capacity is held by a dry run on the layout (``make spare-rehearsal``). It
+maps the 88 cells of release 1.1's change onto the nearest free spares of
+each kind, with a written table for the cells that the clusters lack, and
+every kind has enough spares within 300 um of the changed logic.
+
+9.4 Checks
+----------
+
+``make floorplan-check`` and ``make final-check`` hold the spares on the
+spare variant: placed and fixed, names and masters, gate and register
+reach, share, tie fanout, each spare register on one domain's clock and
+reset and on ``scan_en``, and the scan chains with the unused spares
+counted apart by name. The cases ``tests/cases/floorplan_spare_*`` must
+fail it. ``make spare-report`` writes the spares by kind and region, each
+cluster, the reach figures with the farthest cell of each region, the tie
+fanout and the share.

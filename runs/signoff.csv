@@ -56,3 +56,22 @@ esc_chip_eco,synth_cells,53443
 esc_chip_eco,timed_endpoints,124631
 esc_chip_eco,window_drain_fraction,0.904219
 esc_chip_eco,wire_length_um,4.91676e+06
+esc_chip_spare,bench_cycles_per_sample,5
+esc_chip_spare,bench_window_cycles,6400
+esc_chip_spare,bench_window_drain_cycles,5787
+esc_chip_spare,bench_window_latency_cycles,15
+esc_chip_spare,cell_area_um2,1.92946e+06
+esc_chip_spare,core_area_um2,3.83651e+06
+esc_chip_spare,die_area_um2,6.9696e+06
+esc_chip_spare,excepted_endpoints,28
+esc_chip_spare,exceptions,8
+esc_chip_spare,hold_slack_ns,0.070295
+esc_chip_spare,max_delays_ns,12.5
+esc_chip_spare,multicycles,5
+esc_chip_spare,period_ns,6.25
+esc_chip_spare,power_mw,121.349
+esc_chip_spare,setup_slack_ns,0.323456
+esc_chip_spare,synth_cells,53450
+esc_chip_spare,timed_endpoints,124769
+esc_chip_spare,window_drain_fraction,0.904219
+esc_chip_spare,wire_length_um,4.93172e+06
