@@ -386,4 +386,89 @@ Release 1.2 adds the following to the points of sections 1.5 and 2.4.
 4. Release 1.3
 ==============
 
-Release 1.3 is release 1.2 laid out afresh with spare-cell clusters for metal-only changes.
+Release 1.3 is release 1.2 laid out afresh with spare-cell clusters for
+metal-only changes. The RTL, bench, constraints, package, floorplan,
+pinout and limits are release 1.2's, and ``make spare`` lays out the
+grade's synthesized netlist as flow variant ``spare``. The spare cells
+are described in Euxenite-ESC floorplan, section 9, and the runs that
+set them in Run record: release 1.3, spare cells.
+
+4.1 Targets and results
+-----------------------
+
+The figures come from the whole sign-off run recorded at 500dcdd on the
+layout of 190f503 and from the project's own reports on the same routed
+database. ``make signoff`` in a clean clone of 500dcdd builds and signs
+off all four releases (section 4.3).
+
+============================= ============= ===============================
+Target                        Specified     Release 1.3 (160 MHz)
+============================= ============= ===============================
+Cycles per sample             at most 5.0   5.000
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
+Window latency                at most 20    15 cycles
+Bench runs at 6.25 ns         all pass      12 of 12
+Line and branch coverage      90 %          100 % and 99.6 %
+Mutants, all and control      85 %, 70 %    27 of 30, 18 of 20
+Setup, both modes and corners 0 ns          +0.323 ns (func, slow)
+Hold, both modes and corners  0 ns          +0.070 ns (func and shift, fast)
+Clock insertion, slow corner  3.5 ns        3.468 ns (CLK4), 3.465 (CLK)
+Skew within a domain          0.6 ns        0.475 ns (CLK, shift), 0.384 (CLK4)
+Skew at crossing pairs        0.6 ns        -0.210 to 0.218 ns
+Port register skew, CLK       0.5 ns        0.020 ns (slow)
+Die area                      6,969,600 um2 6,969,600 um2 (2,640 um)
+Static IR drop                36 mV         5.67 mV VDD, 7.54 mV VSS
+Power on the workload         none          121.3 mW
+LVS                           no fault      23 of 23 items
+DRC, main and density rules   no marker     no marker
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
+============================= ============= ===============================
+
+4.2 Spare cells
+---------------
+
+The following table gives the spare figures of the routed chip
+(``make spare-report`` and ``make spare-rehearsal``).
+
+================================ ===========================================
+Figure                           Value
+================================ ===========================================
+Clusters                         88 full, 12 in the SRAM channels
+Spare cells                      1,900 gates, 200 diodes, 69 registers (30
+                                 CLK, 3 CLK2, 36 CLK4), 508 ties
+Gate reach                       176.8 um at the farthest cell, limit 200
+Register reach                   282.7 um (CLK4), limit 300
+Share                            3.74 % of standard cells at placement,
+                                 3.53 % routed, 0.735 % of the core area
+Tie fanout                       8 inputs at most
+Capacity for release 1.1's       every kind within 300 um, farthest BUF2 at
+change                           103.4 um
+================================ ===========================================
+
+4.3 Checks
+----------
+
+Every own check of section 6 of the run record passed on the routed
+spare chip: clock, crossing and port reports, path study, scan shift
+through every chain, the four-state reset of the RTL, TopMetal2 spacing,
+the floorplan check on the placed and routed chip with its cases, the
+netlist proof against the grade's RTL and the early sign-off on the
+placed chip. Releases 1.0, 1.1 and 1.2 were rebuilt in the working build
+after the shared flow scripts changed, and their GDS matched their sums.
+
+4.4 Known weaknesses
+--------------------
+
+* Clock insertion keeps 32 ps to its 3.5 ns target, since the balance
+  delays every branch to the latest CLK4 spoke, which the spare clusters'
+  placement made one level deeper.
+* The typical-corner clock-pin slew is 133 ps against the 150 ps limit,
+  at a spare register on the generator's local CLK4 root.
+* The capacity of the spares was rehearsed on the database only. No
+  metal-only change was made, so the rewiring, the Metal1 to Metal5
+  reroute and the antenna repair by the spare diodes are untried.
+* The rehearsal counts distance to the nearest changed instance, not to
+  each new cell's own inputs, and does not match a spare register's
+  domain to the change's.
+* The four-state reset runs on the RTL, which has no spare registers.
+  Their reset is held by the floorplan check.
