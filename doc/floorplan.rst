@@ -316,3 +316,18 @@ counted apart by name. The cases ``tests/cases/floorplan_spare_*`` must
 fail it. ``make spare-report`` writes the spares by kind and region, each
 cluster, the reach figures with the farthest cell of each region, the tie
 fanout and the share.
+
+9.5 Metal-only changes
+----------------------
+
+A later change is made on the routed release 1.3 database. It rewires
+spare inputs from their tie cells to the new logic, joins a used spare
+register's scan data to a chain, and leaves the clock, reset and scan
+enable nets as they are, since a buffer that already drives 8 loads
+cannot take a ninth in metal. A buffer, delay cell or antenna diode that
+the change needs must come from the spares, because the base layers
+cannot change. Its sign-off configuration freezes ``base_layers`` and
+``clock_tree``. A spare register used by the change keeps the domain that
+it has, so the change takes its registers from spares of the domain that
+it needs (``make spare-report`` lists the domain of each cluster's
+registers).
