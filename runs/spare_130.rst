@@ -235,11 +235,22 @@ ended as follows, with every figure in runs/signoff.csv.
   figures: power_mw=121.35 period_ns=6.25 setup_slack_ns=0.32346 hold_slack_ns=0.070295
   SIGNOFF PASS esc_chip_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The duty-cycle study (``make duty-study``, clk 40 to 60 % high) on the
+routed spare chip gave the following. In the functional mode every port
+item passes at every duty cycle and corner. The worst setup is 0.165 ns
+at 40 % high, on the half-cycle path from ``phase_q[0]`` into the
+falling-edge register ``eclk0_q``, and 0.355 ns from 45 % on. Hold keeps
+0.095 ns at the fast corner at every duty cycle, and the engine outputs
+keep 0.147 ns of hold at 60 % high (release 1.2: 0.126 ns). In scan
+shift the ECLK outputs miss setup at the slow corner above 50 % high
+(-1.710 ns at 55 %, -3.710 ns at 60 %), as on release 1.2, so a tester
+must hold clk at 40 to 50 % high in shift (Euxenite-ESC timing
+constraints, section 6.5).
+
 7. Not checked
 ==============
 
 * The kit's extra DRC rules: see section 8.
 * The capacity rehearsal is a dry run (section 4). No metal-only change
   was made on this layout.
-* The shift mode's duty cycle was studied on release 1.2's routed chip,
-  not on release 1.3's.
+* Duty cycles between the studied steps of 5 % were not timed.
