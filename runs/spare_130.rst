@@ -159,6 +159,8 @@ CLK4 skew (ns)                      0.334                0.384
 CLK4 to CLK pair skew (ns)          -0.090 to 0.133      -0.135 to 0.218
 CLK to CLK2 pair skew (ns)          -0.013 to 0.095      0.019 to 0.096
 CLK to CLK4 pair skew (ns)          -0.092 to 0.092      -0.210 to 0.098
+ECLK register insertion (ns)        2.932                3.071
+ECLK output setup, shift, slow (ns) +0.426               +0.290
 Clock-pin slew, slow and fast (ns)  0.171, 0.076         0.187, 0.082
 Clock-pin slew, typical (ps)        110 (sign-off)       133 (sign-off)
 Utilization at placement (%)        60.4                 61.3
@@ -186,6 +188,11 @@ chips.
   1.2 needed none.
 * CLK and CLK2 insertion rise by 0.07 and 0.12 ns, because the balance
   aims CLK 0.1 ns below the CLK4 median and CLK2 at it.
+* The ECLK registers' local root is delayed to 1.2 ns ahead of the CLK
+  median, which moved later, so they clock 0.139 ns later and the
+  shift-mode ECLK outputs, which launch on that falling edge, keep
+  0.290 ns of setup at the slow corner in place of 0.426 ns. They still
+  pass at 50 % high and fail above it, as on release 1.2.
 * The pair skews widen because the CLK4 spread grows (0.384 ns) while
   CLK keeps its aim below the CLK4 median. They stay within 0.22 ns of
   the 0.6 ns limit.
