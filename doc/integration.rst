@@ -603,3 +603,35 @@ LEF without pins and a missing model. The SPEF comes from an extraction
 without the Liberty libraries (Run record: pad-net parasitics at
 hand-off), and slow and fast carry the same wires, since the kit's rules
 hold one RC model.
+
+14. Release 1.3
+===============
+
+Release 1.3 is release 1.2 laid out afresh with spare-cell clusters
+(Euxenite-ESC floorplan, section 9). Its package, pinout, clocks, pin
+timing and constraints are release 1.2's, so sections 12.1 and 12.2 hold
+for it unchanged, the duty cycle of ``clk`` included. A board built for
+release 1.2 takes release 1.3 as it is.
+
+The chip's own margins move a little. The following table gives the
+figures of the routed spare chip that differ from section 12.3.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+ECLK output slack in shift        setup 0.290 ns (slow), clk 50 %    port report, shift mode
+                                  high
+Engine output slack               setup 2.550 ns, hold 0.772 ns      port report
+                                  (both slow)
+``bsync`` slack                   setup 3.021 ns (slow)              port report
+Engine hold, ``clk`` 60 % high    0.147 ns (slow)                    duty-cycle study
+CLK insertion from ``clk``, slow  2.990 to 3.465 ns, limit 3.5 ns    clock report
+Power on the workload             121.3 mW                           sign-off, typical corner
+Static IR drop                    5.67 mV VDD, 7.54 mV VSS           sign-off
+================================= ================================== =====================================
+
+The spare cells add unconnected outputs and tied inputs. The hand-off
+netlist and SPEF carry them, and the read-back lists their outputs as
+drivers without a load. ``make handoff FLOW_VARIANT=spare`` builds the
+views into build/handoff/spare/, and in the build of commit 096c06c all
+26 of its items read back.
