@@ -736,7 +736,18 @@ $(SPARE_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,spare_source)
 spare: spare-source
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(SPARE_VARIANT) final
 
-.PHONY: spare-early release-check-spare
+.PHONY: spare-early release-check-spare spare-picture
+
+# The placed spare chip with its spare cells marked
+SPARE_PICTURE ?= $(PROJECT_DIR)/doc/placed_spare.png
+
+$(eval $(call stamp_rule,picture_spares,flow/picture_spares.tcl))
+
+spare-picture: FLOW_VARIANT = $(SPARE_VARIANT)
+spare-picture: $(call stamp,picture_spares)
+	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_CONFIG=$(FLOW_CONFIG) DEF_FILE=$(PLACED_DEF) \
+	  IMAGE_FILE=$(SPARE_PICTURE) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/picture_spares.tcl
 
 # The early sign-off on the placed spare chip, where a spare register whose
 # clock pin no clock reached would be an unclocked register.

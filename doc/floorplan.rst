@@ -234,6 +234,9 @@ tie, so an unused spare is on no chain.
 9.1 Clusters
 ------------
 
+The picture ``doc/placed_spare.png`` (``make spare-picture``) shows the
+placed release 1.3 chip with its spare clusters in green.
+
 Full clusters stand on a grid of 10 by 10 squares of about 196 um over the
 core. Each square that holds standard-cell rows outside the SRAM groups,
 and whose rows the clusters already placed do not reach, gets one at the
