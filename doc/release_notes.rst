@@ -398,8 +398,13 @@ set them in Run record: release 1.3, spare cells.
 
 The figures come from the whole sign-off run recorded at 500dcdd on the
 layout of 190f503 and from the project's own reports on the same routed
-database. ``make signoff`` in a clean clone of 500dcdd builds and signs
-off all four releases (section 4.3).
+database. ``make signoff`` in a clean clone of 500dcdd passed all 60 of
+its steps in 155 minutes. It rebuilt release 1.3's GDS equal to its
+recorded content sum (a28da9b0..., runs/release_1.3_gds.sum), and its
+sign-off of release 1.3 ended SIGNOFF PASS with 30 checks, the record
+check holding every figure to the recorded run. Releases 1.0, 1.1 and
+1.2 ended SIGNOFF PASS in the same run (30, 31 and 30 checks), each GDS
+equal to its sum.
 
 ============================= ============= ===============================
 Target                        Specified     Release 1.3 (160 MHz)
@@ -421,7 +426,7 @@ Static IR drop                36 mV         5.67 mV VDD, 7.54 mV VSS
 Power on the workload         none          121.3 mW
 LVS                           no fault      23 of 23 items
 DRC, main and density rules   no marker     no marker
-Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 30 checks
 ============================= ============= ===============================
 
 4.2 Spare cells

@@ -254,6 +254,22 @@ shift the ECLK outputs miss setup at the slow corner above 50 % high
 must hold clk at 40 to 50 % high in shift (Euxenite-ESC timing
 constraints, section 6.5).
 
+``make signoff`` from a clean clone of 500dcdd passed all 60 steps in
+155 minutes: releases 1.0 to 1.3, each built from its sources, signed off
+(SIGNOFF PASS with 30, 31, 30 and 30 checks) and held to its GDS content
+sum, with every own check. Release 1.3's GDS there was equal to this
+build's (a28da9b0...), and its record check found every figure equal to
+the run above.
+
+::
+
+  PASS spare_final (300 s)
+  PASS spare_release (6 s)
+  PASS spare_equiv (12 s)
+  PASS spare_signoff (1602 s)
+  signoff: no failures
+  60 passed, 0 failed
+
 7. Not checked
 ==============
 
