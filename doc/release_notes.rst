@@ -152,7 +152,7 @@ they are.
 * The kit's extra DRC rules ran once to an end on the release 1.0 GDS
   (``make drc-extra``, 210 minutes, every deck ended) and found no marker
   beyond the Pad.fR ones (Run record: extra DRC rules on the release 1.0
-  chip). They were not run on the release 1.1 GDS, and the sign-off's own
+  and 1.3 chips). They were not run on the release 1.1 GDS, and the sign-off's own
   DRC still leaves them out.
 
 2. Release 1.1
@@ -460,6 +460,12 @@ the floorplan check on the placed and routed chip with its cases, the
 netlist proof against the grade's RTL and the early sign-off on the
 placed chip. Releases 1.0, 1.1 and 1.2 were rebuilt in the working build
 after the shared flow scripts changed, and their GDS matched their sums.
+
+The kit's extra DRC rules ran once on release 1.3's GDS (``make
+drc-extra FLOW_VARIANT=spare``). The drc check passed in 190 minutes with
+863 rules and no marker beyond the 1,158 Pad.fR markers that it does not
+count (Run record: extra DRC rules on the release 1.0 and 1.3 chips,
+section 4).
 
 4.4 Known weaknesses
 --------------------

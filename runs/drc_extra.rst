@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   drc_extra.rst    The kit's extra DRC rules on the release 1.0 GDS
+   drc_extra.rst    The kit's extra DRC rules on released GDS
    ==========================================================================
 
-====================================================
-Run record: extra DRC rules on the release 1.0 chip
-====================================================
+============================================================
+Run record: extra DRC rules on the release 1.0 and 1.3 chips
+============================================================
 
 1. Run
 ======
@@ -66,3 +66,43 @@ The longest deck, extra0, took 12,248 s, so the earlier run that was
 stopped after two hours had not been close to its end. Nothing in the
 project changed on account of this run. The release 1.1 GDS was not run
 with the extra rules.
+
+4. Release 1.3
+==============
+
+``make drc-extra FLOW_VARIANT=spare`` ran the same deck set once on
+release 1.3's GDS, the layout that later metal-only changes start from.
+The GDS was the working build of 190f503 (raw SHA-256 801483058b32...,
+content sum a28da9b0..., equal to runs/release_1.3_gds.sum). It started
+at 15:39 beside the sign-off and clean-clone runs on the same machine.
+The following table gives each deck's own run time and result from its
+log.
+
+========== ============================ ========== =====================================
+Deck       Rules                        Time       Result
+========== ============================ ========== =====================================
+front      main, front end              9 min      ended, no marker
+back       main, back end               11 min     ended, 1,158 Pad.fR markers
+wells      main, wells                  7 min      ended, no marker
+density    density                      20 min     ended, no marker
+extra1     LU.a                         14 min     ended, no marker
+extra2     LU.d                         22 min     ended, no marker
+extra3     LU.d1                        19 min     ended, no marker
+extra4     LU.c, LU.c1                  85 min     ended, no marker
+extra5     88 rules (M1.c, fill, ...)   13 min     ended, no marker
+extra0     179 rules (AFil, Act, ...)   185 min    ended, no marker
+========== ============================ ========== =====================================
+
+The drc check passed its three items in 190 minutes (11,421 s), having
+run 863 KLayout rules with the density deck, and found no marker beyond
+the 1,158 Pad.fR markers that it notes and does not count:
+
+::
+
+   PASS  drc          3 of 3 items passed, 11421 s
+           pass deck: ran 863 KLayout rules, density
+           note: not counted: 1158 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: drc_violations=0
+
+The spare clusters, their ties and their unconnected diodes added no
+marker. The release 1.2 GDS was not run with the extra rules.

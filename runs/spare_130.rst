@@ -270,10 +270,18 @@ the run above.
   signoff: no failures
   60 passed, 0 failed
 
-7. Not checked
+7. Extra DRC rules
+==================
+
+``make drc-extra FLOW_VARIANT=spare`` ran the kit's extra rules once on
+this GDS, outside ``make signoff``. The drc check passed its three items
+in 190 minutes with 863 rules and no marker beyond the 1,158 Pad.fR
+markers that it notes (Run record: extra DRC rules on the release 1.0
+and 1.3 chips, section 4).
+
+8. Not checked
 ==============
 
-* The kit's extra DRC rules: see section 8.
 * The capacity rehearsal is a dry run (section 4). No metal-only change
   was made on this layout.
 * Duty cycles between the studied steps of 5 % were not timed.
