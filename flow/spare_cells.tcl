@@ -26,7 +26,7 @@
 
 # The flow sources this file inside a procedure, where a pad hook may
 # already hold names such as block. The script therefore runs as a
-# procedure of its own, and the names that its helpers share are global.
+# procedure of its own, and the names that its procedures share are global.
 proc spare_cells_main {} {
   global block db rows taken site_width receiver_boxes sender_boxes \
          group_boxes footprint_x footprint_y core
