@@ -128,6 +128,25 @@ transmit reset while a window drains               the flag is unchanged, and ea
                                                    reset carries its own window's flag
 ================================================== ==========================================================
 
+In release 1.4, the map-change flag of section 5 adds the following
+cases. D is the cycle in which a drain ends (the specification, section
+6.6).
+
+================================================== ==========================================================
+Requests                                           Outcome (release 1.4)
+================================================== ==========================================================
+map write queued during a drain, or in D + 1       lands in D + 2 or later and marks the next window
+map write landing and a drain end in one cycle     cannot meet, since the queue is read from D + 1 on
+map write landing and a window close               cannot meet, since the window waits for the write; a
+                                                   close in the next cycle carries flags bit 2
+map write of the value an entry already holds      lands and sets the flag
+datapath reset and a drain end in one cycle        the reset wins, and the next window carries flags bit 2
+map write landing while the datapath is held       the flag is set by the reset in any case
+receive or transmit reset at any of these          the flag is unchanged
+transmit reset that suppresses a whole window      the next window carries only the changes since the
+                                                   suppressed one; the engines see the window number skip
+================================================== ==========================================================
+
 5. Packet header flags
 ======================
 
@@ -137,11 +156,14 @@ following table gives for each release.
 ===== ============ =======================================================================
 Bit   Release      Meaning
 ===== ============ =======================================================================
-0     1.0 and 1.1  the window closed at its deadline
-1     1.1          the crossbar saw a link lost, by a loss of alignment or a receive
+0     1.0 to 1.4   the window closed at its deadline
+1     1.1 to 1.4   the crossbar saw a link lost, by a loss of alignment or a receive
                    reset, in a cycle of the window (the specification, section 6.5)
 1     1.0          always 0
-7:2   1.0 and 1.1  always 0
+2     1.4          since the previous drain ended, a line-map or tone-map write has
+                   landed or the datapath has been reset (the specification, section 6.6)
+2     1.0 to 1.3   always 0
+7:3   1.0 to 1.4   always 0
 ===== ============ =======================================================================
 
 All four headers of a window carry the same flags.

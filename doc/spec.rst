@@ -371,6 +371,7 @@ is
 * a 4-byte header: engine tone, window number, common exponent (in bits
   3:0), flags (bit 0 set when the window closed at its deadline, bit 1 in
   release 1.1 set when a link was lost during the window (section 6.5),
+  bit 2 in release 1.4 set when the maps may have changed (section 6.6),
   other bits 0),
 * N samples of 4 bytes, logical lines 0 to N - 1: I[15:8], I[7:0],
   Q[15:8], Q[7:0],
@@ -483,6 +484,55 @@ Resets act on the flag as follows.
 * A transmit reset leaves the flag unchanged. Each packet sent after it
   carries its own window's flag.
 * A chip reset (``rst_n``) clears the copy and the flag.
+
+6.6 Map-change flag
+-------------------
+
+This section applies to release 1.4. In earlier releases, flags bit 2 is
+always 0.
+
+Flags bit 2 is set in all four headers of a window when, since the
+previous drain ended, a line-map or tone-map write has landed or the
+datapath has been reset, and is clear otherwise. It tells an engine that
+the line map or the tone-to-engine map may differ from those of the
+previous window, so that it reads its own copy of them again before it
+uses the bitmap and the engine tone. A write lands in the cycle after the
+configuration takes it from the queue (section 7.2), whether or not its
+value differs from the entry's. A datapath reset is a soft reset with bit 2
+set or a chip reset. The following do not set the flag: an exponent write,
+a soft reset write without bit 2, a write to an ignored address, a
+packet with a bad CRC, a receive reset and a transmit reset.
+
+The sequencer keeps one register, cleared by the datapath reset, which is
+set in the cycle in which a drain ends and cleared in the cycle in which a
+write lands. Bit 2 of a header is its inverse when the header is formed.
+Writes land only while no half is draining, and a window does not close
+while a write is pending, so the register holds one value from a window's
+close to its last word, and every header of the window carries that value.
+The first window after a datapath reset carries the flag.
+
+Events that meet in one cycle act as follows. D is the cycle in which a
+drain ends.
+
+* A write cannot land in cycle D or D + 1, because the queue is read only
+  from D + 1 on. A write taken then lands in D + 2, and a write queued
+  during the drain or in D + 1 marks the next window.
+* A write cannot land in the close cycle, since the window waits for it.
+  A window that closes in the cycle after a landing carries the flag.
+* A datapath reset in cycle D, or while a write lands, clears the
+  register and wins. A write that lands while the datapath is held in
+  reset is covered by the reset's own setting of the flag.
+* A receive reset or a transmit reset in any of these cycles changes
+  nothing, and a packet sent after a transmit reset carries its own
+  window's flag.
+
+The flag compares each window with the previous one, whether or not the
+previous window's packets reached the engines. A transmit reset that
+commits near a packet boundary can cut one packet and suppress the next
+(section 2.2), so that no packet of a window is delivered. The engines
+then see the window number skip, and the next window's flag tells them
+only of changes since the suppressed window. An engine that sees the
+window number skip, or a cut packet, must treat the maps as changed.
 
 7. Configuration
 ================
