@@ -67,6 +67,13 @@ VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk post_pdn_spare.tc
                   post_gp_spare.tcl spare_domains.tcl)
 endif
 
+# Release 1.4 adds the map-change flag to release 1.3's routed chip in metal
+# only, from a patched copy of the grade's sources (see its section below).
+METAL_VARIANT = metal
+METAL_DIR     = $(BUILD_DIR)/$(METAL_VARIANT)
+METAL_SRC     = $(METAL_DIR)/src
+METAL_SYNTH   = $(METAL_DIR)/synth/esc_chip.v
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -800,3 +807,33 @@ spare-report:
 	@if [ -f $(FLOW_RESULTS)/6_final.def ]; then \
 	  DEF_FILE=$(FLOW_RESULTS)/6_final.def REPORT_FILE=$(FLOW_REPORTS)/spares_routed.rpt $(SPARE_REPORT); \
 	else echo "no routed DEF of $(FLOW_VARIANT) at $(FLOW_RESULTS)/6_final.def"; fi
+
+# ------------------------------------------------------------------------------
+# Release 1.4: the map-change flag, metal-only on release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.3's sources with the map-change patches applied after the grade's,
+# the bench's among them once it is in eco/. The design file points into the
+# copy, at the grade's period and constraints, with the metal variant's flow
+# configuration.
+METAL_PATCHES = $(GRADE_PATCHES) eco/map_changed.patch $(wildcard eco/map_changed_tb.patch)
+METAL_SOURCES = $(GRADE_SOURCES) eco/map_changed.patch $(wildcard eco/map_changed_tb.patch) \
+                flow/config_spare.mk flow/config_metal.mk
+
+.PHONY: metal-source
+
+$(eval $(call stamp_rule,metal_source,$(METAL_SOURCES)))
+
+metal-source: $(METAL_DIR)/design.json
+
+$(METAL_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,metal_source)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)/tests/cases
+	cp -r rtl tb design.json $(METAL_SRC)/
+	cp tests/cases/bench_runs.txt $(METAL_SRC)/tests/cases/
+	for patch in $(METAL_PATCHES); do \
+	  patch -p1 --batch -d $(METAL_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/grade_design.py $(METAL_SRC)/design.json \
+	  --source $(patsubst $(PROJECT_DIR)/%,%,$(METAL_SRC)) --period $(GRADE_PERIOD) \
+	  --config flow/config_metal.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
