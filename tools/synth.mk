@@ -34,7 +34,8 @@ define synthesize
 	cat $(1)/esc_chip.area.txt
 endef
 
-.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade eqv-spare
+.PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade eqv-spare \
+        metal-synth eqv-metal-synth eqv-metal
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -61,6 +62,18 @@ grade-synth: $(GRADE_SYNTH)
 $(GRADE_SYNTH): $(GRADE_DIR)/design.json $(call stamp,synth)
 	mkdir -p $(@D)
 	cd $(GRADE_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
+	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
+	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	cat $(@D)/esc_chip.area.txt
+
+# Release 1.4's patched copy, synthesized by the same script at the grade's
+# period
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_SYNTH): $(METAL_DIR)/design.json $(call stamp,synth)
+	mkdir -p $(@D)
+	cd $(METAL_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
 	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
 	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
@@ -138,6 +151,21 @@ eqv-grade:
 eqv-spare:
 	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(SPARE_VARIANT)/6_final.v \
 	  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_spare
+
+# Release 1.4's synthesized netlist against its own RTL
+eqv-metal-synth: $(METAL_SYNTH)
+	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(METAL_SYNTH) \
+	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_metal_synth
+
+# Release 1.4's final netlist, spares used and unused, against its own RTL.
+# The metal variant's layout stage writes it, so it is looked for here and
+# never built.
+METAL_FINAL_NETLIST = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(METAL_VARIANT)/6_final.v
+
+eqv-metal: $(METAL_DIR)/design.json
+	@test -f $(METAL_FINAL_NETLIST) || { echo "no final netlist of release 1.4 at $(METAL_FINAL_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(METAL_FINAL_NETLIST) \
+	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_metal
 
 # The ECO's final netlist against the released RTL must differ, at the flag
 # bit of an engine port.
