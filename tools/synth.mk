@@ -152,9 +152,11 @@ eqv-spare:
 	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(SPARE_VARIANT)/6_final.v \
 	  RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_spare
 
-# Release 1.4's synthesized netlist against its own RTL
+# Release 1.4's synthesized netlist against its own RTL. The inner make sees
+# the copy's RTL list, which would rewrite the source and synthesis stamps and
+# rebuild the grade, so it must take the netlist as it stands (-o).
 eqv-metal-synth: $(METAL_SYNTH)
-	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(METAL_SYNTH) \
+	$(MAKE) --no-print-directory -o $(METAL_SYNTH) eqv EQV_NETLIST=$(METAL_SYNTH) \
 	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_metal_synth
 
 # Release 1.4's final netlist, spares used and unused, against its own RTL.
@@ -164,7 +166,7 @@ METAL_FINAL_NETLIST = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(METAL_VARIANT)
 
 eqv-metal: $(METAL_DIR)/design.json
 	@test -f $(METAL_FINAL_NETLIST) || { echo "no final netlist of release 1.4 at $(METAL_FINAL_NETLIST)"; exit 1; }
-	$(MAKE) --no-print-directory eqv EQV_NETLIST=$(METAL_FINAL_NETLIST) \
+	$(MAKE) --no-print-directory -o $(METAL_FINAL_NETLIST) eqv EQV_NETLIST=$(METAL_FINAL_NETLIST) \
 	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_metal
 
 # The ECO's final netlist against the released RTL must differ, at the flag
