@@ -234,12 +234,34 @@ class Structure:
         return value
 
 
-def cone(netlist, structure, net, gates):
-    """Gates of the patched netlist in the fan-in cone of net."""
+class BiasedStructure(Structure):
+    """Random simulation with each input at one with probability 1/2, 1/8
+    and 7/8 in three parts of the word, so that conditions on many inputs
+    at once, such as a count at zero, are reached too."""
+
+    PART = 512
+    WIDTH = 3 * PART
+
+    def stimulus(self, key):
+        if key not in self.stimuli:
+            digest = hashlib.sha256(repr(key).encode()).digest()
+            generator = random.Random(digest)
+            words = [generator.getrandbits(self.PART) for _ in range(7)]
+            rare = words[1] & words[2] & words[3]
+            common = words[4] | words[5] | words[6]
+            self.stimuli[key] = words[0] | (rare << self.PART) | (common << (2 * self.PART))
+        return self.stimuli[key]
+
+
+def cone(netlist, structure, net, gates, reused=None):
+    """Gates of the patched netlist in the fan-in cone of net, stopping at
+    nets that the layout already carries (reused)."""
     stack = [net]
     while stack:
         current = stack.pop()
         if current not in netlist.driver:
+            continue
+        if reused is not None and current in reused:
             continue
         instance, _ = netlist.driver[current]
         master = netlist.cells[instance]
@@ -269,6 +291,9 @@ def main():
     parser.add_argument("--report", required=True, help="summary to write")
     parser.add_argument("--scan-master", action="append", default=[],
                         help="FLOP=SCANFLOP, the scan twin that the layout uses")
+    parser.add_argument("--reuse", help="file of the layout's net names: take values that they carry")
+    parser.add_argument("--reuse-margin", type=int, default=32,
+                        help="fewest ones and zeros of a value's random signature for it to be taken")
     parser.add_argument("--changed", required=True,
                         help="file of INSTANCE/PIN names whose function the patch changes, * as wildcard")
     arguments = parser.parse_args()
@@ -323,10 +348,56 @@ def main():
                      if structure.boundary(master, instance) and not structure.constant(master)
                      and instance not in patched.cells)
 
+    # With --reuse, a net of the patched cones whose value a gate net of the
+    # released netlist already carries in the layout is taken from there, and
+    # its cone is not copied. Values seen as nearly constant in the random
+    # runs are never matched, since a rare condition could pass for another.
+    reused = None
+    if arguments.reuse:
+        layout_nets = set(line.strip() for line in open(arguments.reuse) if line.strip())
+        biased = BiasedStructure(directions, functions, sequential)
+        biased_released = {}
+        biased_patched = {}
+        carriers = {}
+        for net in sorted(released.driver):
+            instance, _ = released.driver[net]
+            master = released.cells[instance]
+            if structure.boundary(master, instance) or structure.constant(master) or net not in layout_nets:
+                continue
+            carriers.setdefault(biased.signature(released, net, biased_released), net)
+        reused = {}
+        # The changed pins' own nets differ by definition and are always built.
+        roots = set(patched.pins[instance][pin] for instance, pin in changed)
+        stack = list(roots)
+        for instance in added:
+            for pin, net in patched.pins[instance].items():
+                direction = directions[patched.cells[instance]].get(pin.split("[")[0])
+                if direction != "output" and pin not in tree_pins[patched.cells[instance]]:
+                    stack.append(net)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in patched.driver:
+                continue
+            seen.add(net)
+            instance, _ = patched.driver[net]
+            master = patched.cells[instance]
+            if structure.boundary(master, instance):
+                continue
+            signature = biased.signature(patched, net, biased_patched)
+            parts = [(signature >> (part * biased.PART)) & ((1 << biased.PART) - 1) for part in range(3)]
+            spread = min(min(bin(part).count("1"), biased.PART - bin(part).count("1")) for part in parts[:1])
+            if net not in roots and signature in carriers and spread >= arguments.reuse_margin:
+                reused[net] = carriers[signature]
+                continue
+            for input_pin, input_net in patched.pins[instance].items():
+                if directions[master].get(input_pin) != "output":
+                    stack.append(input_net)
+
     # Gates to copy: the cones of changed pins and of every input of an added cell
     gates = set()
     for instance, pin in changed:
-        cone(patched, structure, patched.pins[instance][pin], gates)
+        cone(patched, structure, patched.pins[instance][pin], gates, reused)
     # The clock and reset pins of an added register join the layout's trees at
     # their roots' nearest leaves, so only the root is looked up.
     def tree_root(net):
@@ -346,7 +417,7 @@ def main():
             if pin in tree_pins[master]:
                 attached.append((instance, pin) + tree_root(net))
             else:
-                cone(patched, structure, net, gates)
+                cone(patched, structure, net, gates, reused)
 
     # New names: gates and nets of the copy carry an eco_ prefix
     gate_names = {gate: f"eco_cell_{index}" for index, gate in enumerate(sorted(gates))}
@@ -367,6 +438,8 @@ def main():
             return "C 1"
         if net in net_names:
             return f"N {net_names[net]}"
+        if reused and net in reused:
+            return f"R {tcl(reused[net])}"
         if net not in patched.driver:
             return f"P {tcl(net)}"
         instance, pin = patched.driver[net]
@@ -425,6 +498,11 @@ def main():
         f"copied gates      {len(gates)}",
         "",
     ]
+    if reused is not None:
+        report.insert(-1, f"reused nets       {len(set(reused.values()))}")
+        report += [f"reused   {net} for {patched_net}" for patched_net, net in sorted(reused.items())
+                   if any(patched_net in patched.pins[gate].values() for gate in gates)
+                   or any(patched.pins[instance][pin] == patched_net for instance, pin in changed)]
     report += [f"changed  {instance}/{pin}" for instance, pin in changed]
     report += [f"added    {instance} {patched.cells[instance]}" for instance in added]
     report += [f"attached {instance}/{pin} to the tree of {root}/{root_pin}" for instance, pin, root, root_pin in attached]
