@@ -92,8 +92,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,$(FLOW_VARIA
 # The repair stage of flow/eco.tcl runs between the detailed route and the
 # fill cells. The stock fill step reads 5_2_route.odb, so the router's own
 # database is renamed 5_2_drt.odb and the repair stage writes 5_2_route.odb.
-# The functional ECO variant has a route stage of its own in the Makefile.
-ifneq ($(FLOW_VARIANT),$(ECO_VARIANT))
+# The functional ECO variants have a route stage of their own in the Makefile.
+ifeq ($(filter $(FLOW_VARIANT),$(ECO_VARIANT) $(METAL_VARIANT)),)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(call stamp,$(FLOW_VARIANT)_route_hooks)
 	$(FLOW_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
