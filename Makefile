@@ -617,9 +617,10 @@ reset-sim-eco:
 ECO_MUTANTS = $(BUILD_DIR)/eco_mutants
 
 # A failing run counts only if the bench reached its own verdict, so that a
-# mutant the simulator cannot build is not taken as found.
+# mutant the simulator cannot build is not taken as found. Takes the sources,
+# then the folder of the copies.
 ECO_MUTANT_CHECK = \
-  copy=$(ECO_MUTANTS)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC) $$copy/src; \
+  copy=$(2)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(1) $$copy/src; \
   if ! patch -p1 --batch -d $$copy/src < $$patch > $$copy/patch.log 2>&1; then \
     echo "$$name: the patch does not apply, see $$copy/patch.log"; false; \
   elif BENCH_SOURCES=$$copy/src BENCH_BUILD=$$copy/bench BENCH_STOP=1 \
@@ -639,11 +640,11 @@ eco-mutants: $(ECO_DIR)/design.json
 	@mkdir -p $(ECO_MUTANTS)
 	@failed=0; for patch in $(PROJECT_DIR)/eco/mutants/*.patch; do \
 	  name=$$(basename $$patch .patch); \
-	  ( $(ECO_MUTANT_CHECK) ) || failed=1; \
+	  ( $(call ECO_MUTANT_CHECK,$(ECO_SRC),$(ECO_MUTANTS)) ) || failed=1; \
 	done; exit $$failed
 	@for case in $(PROJECT_DIR)/tests/cases/eco_mutant_*; do \
 	  name=$$(basename $$case); patch=$$case/mutant.patch; \
-	  if ( $(ECO_MUTANT_CHECK) ) > $(ECO_MUTANTS)/$$name.log 2>&1; then \
+	  if ( $(call ECO_MUTANT_CHECK,$(ECO_SRC),$(ECO_MUTANTS)) ) > $(ECO_MUTANTS)/$$name.log 2>&1; then \
 	    echo "$$name: the check passed an equivalent change, $$(cat $(ECO_MUTANTS)/$$name.log)"; exit 1; \
 	  fi; \
 	  grep -q -f $$case/expected.txt $(ECO_MUTANTS)/$$name.log || \
@@ -837,3 +838,43 @@ $(METAL_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,metal_source)
 	$(PYTHON_EXE) scripts/grade_design.py $(METAL_SRC)/design.json \
 	  --source $(patsubst $(PROJECT_DIR)/%,%,$(METAL_SRC)) --period $(GRADE_PERIOD) \
 	  --config flow/config_metal.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
+
+.PHONY: reset-sim-metal metal-mutants
+
+# Four-state run of release 1.4's RTL. The run script takes one patch of
+# rtl/, so the RTL patches are joined in order, and the copy that it ran on
+# must then equal the release's own.
+METAL_RTL_PATCHES = eco/link_lost.patch $(sort $(wildcard grade/*.patch)) eco/map_changed.patch
+
+reset-sim-metal: $(METAL_DIR)/design.json
+	cat $(METAL_RTL_PATCHES) > $(METAL_DIR)/rtl.patch
+	tools/reset_sim.sh $(METAL_DIR)/rtl.patch reset_metal
+	@diff -r $(SIM_BUILD)/reset_metal/rtl $(METAL_SRC)/rtl > /dev/null || \
+	  { echo "FAIL the reset run's RTL differs from $(METAL_SRC)/rtl"; exit 1; }
+	@echo "PASS the reset run's RTL is release 1.4's"
+
+# Each patch under eco/map_mutants/ is a fault of the map-change logic, and
+# each case under tests/cases/map_mutant_* an equivalent change, checked on a
+# copy of release 1.4's sources as release 1.1's are. An empty list of either
+# fails.
+METAL_MUTANTS        = $(BUILD_DIR)/metal_mutants
+METAL_MUTANT_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/map_mutants/*.patch))
+METAL_MUTANT_CASES   = $(sort $(wildcard $(PROJECT_DIR)/tests/cases/map_mutant_*))
+
+metal-mutants: $(METAL_DIR)/design.json
+	@test -n "$(METAL_MUTANT_PATCHES)" || { echo "no mutants under eco/map_mutants"; exit 1; }
+	@test -n "$(METAL_MUTANT_CASES)" || { echo "no equivalent changes under tests/cases/map_mutant_*"; exit 1; }
+	@mkdir -p $(METAL_MUTANTS)
+	@failed=0; for patch in $(METAL_MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); \
+	  ( $(call ECO_MUTANT_CHECK,$(METAL_SRC),$(METAL_MUTANTS)) ) || failed=1; \
+	done; exit $$failed
+	@for case in $(METAL_MUTANT_CASES); do \
+	  name=$$(basename $$case); patch=$$case/mutant.patch; \
+	  if ( $(call ECO_MUTANT_CHECK,$(METAL_SRC),$(METAL_MUTANTS)) ) > $(METAL_MUTANTS)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed an equivalent change, $$(cat $(METAL_MUTANTS)/$$name.log)"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(METAL_MUTANTS)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item, $$(cat $(METAL_MUTANTS)/$$name.log)"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(sed 's/^[^:]*: //' $(METAL_MUTANTS)/$$name.log)"; \
+	done
