@@ -61,6 +61,14 @@ step gradebench signoff run signoff/esc_chip_160.toml --only lock,design,bench -
 step spareearly make spare-early
 step sparecheck make floorplan-check FLOW_VARIANT=spare
 
+# Release 1.4: the map-change flag's sources and synthesis, their proof, the
+# bench on the patched sources and the flag's mutants. The metal-only change
+# on release 1.3's routed chip runs in make signoff, not here.
+step metalsrc     make metal-synth
+step metalproof   make eqv-metal-synth
+step metalbench   signoff run signoff/esc_chip_metal.toml --only lock,design,bench --out build/signoff/ci-metal -j 8
+step metalmutants make metal-mutants
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
