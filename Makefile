@@ -809,6 +809,42 @@ spare-report:
 	  DEF_FILE=$(FLOW_RESULTS)/6_final.def REPORT_FILE=$(FLOW_REPORTS)/spares_routed.rpt $(SPARE_REPORT); \
 	else echo "no routed DEF of $(FLOW_VARIANT) at $(FLOW_RESULTS)/6_final.def"; fi
 
+# A metal-only change on release 1.3 may change Metal1 to Metal5 and Via1 to
+# Via4 alone, every datatype of those layers included. The layer check holds
+# a GDS, release 1.4's unless LAYER_GDS names another, to release 1.3's layer
+# by layer. Each case under tests/cases/gds_layers_* makes a bad copy of
+# release 1.3's GDS, which must fail.
+.PHONY: layer-check layer-cases
+
+LAYER_BASE     = $(SPARE_RESULTS)/esc_chip.gds
+LAYER_GDS     ?= $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(METAL_VARIANT)/esc_chip.gds
+LAYER_ALLOWED  = Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+LAYER_THREADS ?= 4
+LAYER_BUILD    = $(BUILD_DIR)/layers
+LAYER_CHECK    = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/gds_layers.py --top esc_chip \
+                   --threads $(LAYER_THREADS) --allowed $(LAYER_ALLOWED)
+
+layer-check:
+	@test -f $(LAYER_BASE) || { echo "$(LAYER_BASE) is missing"; exit 1; }
+	@test -f $(LAYER_GDS) || { echo "$(LAYER_GDS) is missing"; exit 1; }
+	@mkdir -p $(LAYER_BUILD)
+	$(LAYER_CHECK) $(LAYER_BASE) $(LAYER_GDS) --report $(LAYER_BUILD)/layer_check.rpt
+
+layer-cases:
+	@test -f $(LAYER_BASE) || { echo "$(LAYER_BASE) is missing"; exit 1; }
+	@mkdir -p $(LAYER_BUILD)
+	@for case in $(PROJECT_DIR)/tests/cases/gds_layers_*; do \
+	  name=$$(basename $$case); gds=$(LAYER_BUILD)/$$name.gds; \
+	  $(PYTHON_EXE) $$case/bad_copy.py $(LAYER_BASE) $$gds || exit 1; \
+	  if $(LAYER_CHECK) $(LAYER_BASE) $$gds > $(LAYER_BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  rm -f $$gds; \
+	  grep -q -f $$case/expected.txt $(LAYER_BUILD)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $(LAYER_BUILD)/$$name.log)"; \
+	done
+
 # ------------------------------------------------------------------------------
 # Release 1.4: the map-change flag, metal-only on release 1.3
 # ------------------------------------------------------------------------------
