@@ -793,18 +793,25 @@ spare-rehearsal:
 	done
 
 # Spare cells of the spare variant by kind, region, reach, tie fanout and
-# share, on its placed DEF and on its routed DEF when there is one. Only
-# saved DEFs are read, so no layout stage runs here.
+# share, used and free, on its placed DEF and on its routed DEF when there is
+# one. Only saved DEFs are read, so no layout stage runs here.
+# SPARE_REPORT_VARIANT points the report at another variant (metal for
+# release 1.4). A metal-only change has no placed DEF of its own, so such a
+# variant needs its routed DEF only, while the spare variant still needs both.
 .PHONY: spare-report
 
 SPARE_REPORT = $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/report_spares.tcl
+SPARE_REPORT_VARIANT ?= $(SPARE_VARIANT)
 
-spare-report: FLOW_VARIANT = $(SPARE_VARIANT)
+spare-report: FLOW_VARIANT = $(SPARE_REPORT_VARIANT)
 spare-report:
-	@test -f $(PLACED_DEF) || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@test -f $(PLACED_DEF) -o "$(FLOW_VARIANT)" != "$(SPARE_VARIANT)" || { echo "$(PLACED_DEF) is missing"; exit 1; }
+	@test -f $(PLACED_DEF) -o -f $(FLOW_RESULTS)/6_final.def || \
+	  { echo "no placed DEF at $(PLACED_DEF) and no routed DEF at $(FLOW_RESULTS)/6_final.def"; exit 1; }
 	@mkdir -p $(FLOW_REPORTS)
-	@rm -f $(FLOW_REPORTS)/spares_routed.rpt
-	DEF_FILE=$(PLACED_DEF) REPORT_FILE=$(FLOW_REPORTS)/spares_placed.rpt $(SPARE_REPORT)
+	@rm -f $(FLOW_REPORTS)/spares_placed.rpt $(FLOW_REPORTS)/spares_routed.rpt
+	$(if $(wildcard $(PLACED_DEF)),DEF_FILE=$(PLACED_DEF) REPORT_FILE=$(FLOW_REPORTS)/spares_placed.rpt $(SPARE_REPORT), \
+	  @echo "no placed DEF of $(FLOW_VARIANT) at $(PLACED_DEF)")
 	@if [ -f $(FLOW_RESULTS)/6_final.def ]; then \
 	  DEF_FILE=$(FLOW_RESULTS)/6_final.def REPORT_FILE=$(FLOW_REPORTS)/spares_routed.rpt $(SPARE_REPORT); \
 	else echo "no routed DEF of $(FLOW_VARIANT) at $(FLOW_RESULTS)/6_final.def"; fi

@@ -179,10 +179,6 @@ proc is_register { inst } {
   return [expr { [$inst findITerm CLK] != "NULL" && [$inst findITerm GCLK] == "NULL" }]
 }
 
-proc is_tie_net { net } {
-  return [expr { $net != "NULL" && [string match spare_*_TIE_*_net [$net getName]] }]
-}
-
 # ------------------------------------------------------------------------------
 # Spares, clusters and cells
 # ------------------------------------------------------------------------------
@@ -198,9 +194,7 @@ set gate_points {}
 set register_points [dict create]
 set design_registers {}
 set cells {}
-set used_gates 0
-set used_registers {}
-set unused_registers {}
+set spares {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -220,23 +214,91 @@ foreach inst [$block getInsts] {
     continue
   }
   dict lappend clusters "${x}_$y" $inst
+  lappend spares [list $inst $kind "${x}_$y"]
   lassign [centre $inst] cx cy
   dict incr by_region "$kind [region_of $cx $cy]"
   if { $kind in $gate_kinds } {
     lappend gate_points [list $cx $cy $name]
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && ![is_tie_net [$iterm getNet]] } { incr used_gates; break }
-      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } { incr used_gates; break }
-    }
   } elseif { $kind == "SDFF" } {
     dict lappend register_points [domain_of $inst] [list $cx $cy $name]
-    if { [is_tie_net [[$inst findITerm D] getNet]] } {
-      lappend unused_registers $name
-    } else {
-      lappend used_registers $name
-    }
   }
 }
+
+# ------------------------------------------------------------------------------
+# Used and free spares
+# ------------------------------------------------------------------------------
+
+proc loads_of { net skip } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match $skip [[$iterm getInst] getName]] } { incr loads }
+  }
+  return $loads
+}
+
+# A spare is used when an input has left its cluster's tie nets, an open
+# input included, or when its output drives a load. A spare register's clock,
+# reset and scan enable pins are on domain nets from the start and are left
+# out. Its scan data input counts. A diode is free while its pin is open, and
+# a tie while it holds inputs of its own cluster's spares only. Returns the
+# pins that make the spare used.
+proc used_pins { inst kind tag } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] } {
+      if { $kind == "SDFF" && $pin in {CLK RESET_B SCE} } { continue }
+      if { $kind == "DIODE" } {
+        if { $net != "NULL" } { lappend pins $pin }
+      } elseif { $net == "NULL" || ![string match "spare_${tag}_TIE_*_net" [$net getName]] } {
+        lappend pins $pin
+      }
+    } elseif { [$iterm isOutputSignal] && $net != "NULL" } {
+      set skip [expr { $kind == "TIE" ? "spare_${tag}_*" : "" }]
+      if { [loads_of $net $skip] > 0 } { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+proc pin_nets { inst } {
+  set listed {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } { continue }
+    set net [$iterm getNet]
+    lappend listed "[[$iterm getMTerm] getName]=[expr { $net == "NULL" ? "open" : [$net getName] }]"
+  }
+  return [join [lsort $listed] " "]
+}
+
+set used_spares {}
+set use_count [dict create]
+set free_gate_points {}
+set free_register_points [dict create]
+set used_registers {}
+foreach spare $spares {
+  lassign $spare inst kind tag
+  dict incr use_count "$kind total"
+  set pins [used_pins $inst $kind $tag]
+  if { $pins != {} } {
+    dict incr use_count "$kind used"
+    lappend used_spares [list $inst $kind $pins]
+    if { $kind == "SDFF" } { lappend used_registers $inst }
+    continue
+  }
+  lassign [centre $inst] cx cy
+  if { $kind in $gate_kinds } {
+    lappend free_gate_points [list $cx $cy [$inst getName]]
+  } elseif { $kind == "SDFF" } {
+    dict lappend free_register_points [domain_of $inst] [list $cx $cy [$inst getName]]
+  }
+}
+
+proc use_figure { kind which } {
+  return [expr { [dict exists $::use_count "$kind $which"] ? [dict get $::use_count "$kind $which"] : 0 }]
+}
+set used_gate_count [tcl::mathop::+ 0 {*}[lmap kind $gate_kinds { use_figure $kind used }]]
 
 # ------------------------------------------------------------------------------
 # Nearest spare by binning
@@ -281,49 +343,71 @@ proc nearest { bins x y } {
 # Reach
 # ------------------------------------------------------------------------------
 
-set gate_bins [make_bins $gate_points]
-set farthest [dict create]
-foreach inst $cells {
-  lassign [centre $inst] x y
-  set region [region_of $x $y]
-  lassign [nearest $gate_bins $x $y] distance spare
-  if { $distance == "" } { continue }
-  if { ![dict exists $farthest $region] || $distance > [lindex [dict get $farthest $region] 0] } {
-    dict set farthest $region [list $distance [$inst getName] $spare]
+set cell_points [lmap inst $cells { list {*}[centre $inst] [$inst getName] }]
+
+# Farthest cell of each region from the nearest of the given spare gates
+proc gate_reach { points } {
+  set bins [make_bins $points]
+  set farthest [dict create]
+  foreach point $::cell_points {
+    lassign $point x y name
+    set region [region_of $x $y]
+    lassign [nearest $bins $x $y] distance spare
+    if { $distance == "" } { continue }
+    if { ![dict exists $farthest $region] || $distance > [lindex [dict get $farthest $region] 0] } {
+      dict set farthest $region [list $distance $name $spare]
+    }
   }
+  return $farthest
 }
 
-set register_bins [dict create]
-foreach domain $domains {
-  set points [expr { [dict exists $register_points $domain] ? [dict get $register_points $domain] : {} }]
-  dict set register_bins $domain [make_bins $points]
+# Farthest register of each domain from the nearest given spare register of
+# that domain, with the registers counted, those of a domain without a spare
+# register, and those beyond the limit by unit.
+proc register_reach { points registers limit } {
+  set reach [dict create farthest {} count {} unreached {} beyond {} units {}]
+  set bins [dict create]
+  foreach domain $::domains {
+    dict set bins $domain [make_bins [expr { [dict exists $points $domain] ? [dict get $points $domain] : {} }]]
+  }
+  foreach inst $registers {
+    set domain [domain_of $inst]
+    dict update reach count count { dict incr count $domain }
+    if { $domain ni $::domains } { continue }
+    lassign [centre $inst] x y
+    set found [nearest [dict get $bins $domain] $x $y]
+    if { $found == {} } {
+      dict update reach unreached unreached { dict incr unreached $domain }
+      continue
+    }
+    lassign $found distance spare
+    if { $distance > $limit } {
+      set unit [lrange [split [string map [list "\\/" "\x01"] [$inst getName]] "\x01"] 0 end-1]
+      dict update reach beyond beyond units units {
+        dict incr beyond $domain
+        dict incr units "$domain [expr { $unit == {} ? {top} : [join $unit /] }]"
+      }
+    }
+    if { ![dict exists $reach farthest $domain] || $distance > [lindex [dict get $reach farthest $domain] 0] } {
+      dict set reach farthest $domain [list $distance [$inst getName] $spare]
+    }
+  }
+  return $reach
 }
-set register_farthest [dict create]
-set register_count [dict create]
-set unreached [dict create]
-set beyond [dict create]
-set beyond_units [dict create]
+
+set farthest [gate_reach $gate_points]
 set register_limit [ord::microns_to_dbu $register_reach]
-foreach inst $design_registers {
-  set domain [domain_of $inst]
-  dict incr register_count $domain
-  if { $domain ni $domains } { continue }
-  lassign [centre $inst] x y
-  set found [nearest [dict get $register_bins $domain] $x $y]
-  if { $found == {} } {
-    dict incr unreached $domain
-    continue
-  }
-  lassign $found distance spare
-  if { $distance > $register_limit } {
-    set unit [lrange [split [string map [list "\\/" "\x01"] [$inst getName]] "\x01"] 0 end-1]
-    dict incr beyond $domain
-    dict incr beyond_units "$domain [expr { $unit == {} ? {top} : [join $unit /] }]"
-  }
-  if { ![dict exists $register_farthest $domain] || $distance > [lindex [dict get $register_farthest $domain] 0] } {
-    dict set register_farthest $domain [list $distance [$inst getName] $spare]
-  }
-}
+set reach [register_reach $register_points $design_registers $register_limit]
+set register_farthest [dict get $reach farthest]
+set register_count    [dict get $reach count]
+set unreached         [dict get $reach unreached]
+set beyond            [dict get $reach beyond]
+set beyond_units      [dict get $reach units]
+
+# A used spare register is part of the design now, so it is measured with
+# the design's registers against the free ones.
+set free_farthest [gate_reach $free_gate_points]
+set free_reach [register_reach $free_register_points [concat $design_registers $used_registers] $register_limit]
 
 # ------------------------------------------------------------------------------
 # Ties, pins and share
@@ -401,9 +485,9 @@ set line [format "%-6s" all]
 foreach {region title} $regions { append line [format " %13d" [dict get $totals $region]] }
 puts $output [format "%s %7d" $line [expr { $spare_count - [llength $malformed] }]]
 puts $output ""
-puts $output [format "%d spare registers unused (D on a tie net), %d used; %d of %d spare gates used;\
+puts $output [format "%d of %d spare registers used, %d of %d spare gates used (section 7);\
  %d names not of the form spare_X_Y_KIND_N %s" \
-  [llength $unused_registers] [llength $used_registers] $used_gates [llength $gate_points] \
+  [use_figure SDFF used] [use_figure SDFF total] $used_gate_count [llength $gate_points] \
   [llength $malformed] [join [lrange $malformed 0 4]]]
 puts $output ""
 
@@ -501,6 +585,64 @@ puts $output [format "%-24s %12d %12d %7.2f%% %7.1f%%" "standard cells" $spare_c
                 [expr { 100 * $count_share }] [expr { 100 * $cell_share }]]
 puts $output [format "%-24s %12.1f %12.1f %7.3f%% %7.1f%%" "core area (um2)" $spare_area $core_area \
                 [expr { 100 * $core_share }] [expr { 100 * $area_share }]]
+puts $output ""
+
+puts $output "7. Used and free spares"
+puts $output ""
+puts $output "A spare is used when an input has left its cluster's tie nets or its output drives a load."
+puts $output "The clock, reset and scan enable pins of a spare register are left out, its scan data input"
+puts $output "counts. A diode is used once its pin is on a net, a tie once it holds an input outside its"
+puts $output "own cluster's spares."
+puts $output ""
+puts $output [format "%-6s %7s %7s %7s" Kind Total Used Free]
+foreach kind $kinds {
+  set total [use_figure $kind total]
+  set used [use_figure $kind used]
+  puts $output [format "%-6s %7d %7d %7d" $kind $total $used [expr { $total - $used }]]
+}
+puts $output [format "%-6s %7d %7d %7d" all [llength $spares] [llength $used_spares] \
+                [expr { [llength $spares] - [llength $used_spares] }]]
+puts $output ""
+if { $used_spares == {} } {
+  puts $output "Used spares: none"
+} else {
+  puts $output "Used spares, placed at (um), with the pins that make each used and the nets on its pins:"
+  puts $output ""
+  puts $output [format "%-28s %-6s %9s %9s  %-12s %s" Spare Kind X Y "Used by" Nets]
+  foreach used [lsort -index 0 -dictionary [lmap spare $used_spares { list [[lindex $spare 0] getName] {*}$spare }]] {
+    lassign $used name inst kind pins
+    lassign [$inst getLocation] x y
+    puts $output [format "%-28s %-6s %9.2f %9.2f  %-12s %s" $name $kind [um $x] [um $y] [join $pins ,] [pin_nets $inst]]
+  }
+}
+puts $output ""
+
+puts $output "Reach of the free spares, as figures. Release 1.3's limits are not held on the free set,"
+puts $output "since the used spares have left it by design."
+puts $output ""
+puts $output [format "%-20s %10s  %-50s %s" Region Distance "Farthest cell" "Nearest free spare gate"]
+set free_gate_worst {0 none none}
+foreach {region title} $regions {
+  if { ![dict exists $free_farthest $region] } {
+    puts $output [format "%-20s %10s" $title [expr { [dict exists $farthest $region] ? "no free gate" : "no cells" }]]
+    continue
+  }
+  lassign [dict get $free_farthest $region] distance cell spare
+  if { $distance > [lindex $free_gate_worst 0] } { set free_gate_worst [dict get $free_farthest $region] }
+  puts $output [format "%-20s %10s  %-50s %s" $title [distance_text $distance] $cell $spare]
+}
+puts $output ""
+puts $output [format "%-7s %9s %10s  %-50s %s" Domain Registers Distance "Farthest register" "Nearest free spare register"]
+foreach domain $domains {
+  set count [expr { [dict exists $free_reach count $domain] ? [dict get $free_reach count $domain] : 0 }]
+  if { [dict exists $free_reach unreached $domain] } {
+    puts $output [format "%-7s %9d %10s  no free spare register of the domain" $domain $count -]
+  } elseif { [dict exists $free_reach farthest $domain] } {
+    lassign [dict get $free_reach farthest $domain] distance cell spare
+    puts $output [format "%-7s %9d %10s  %-50s %s" $domain $count [distance_text $distance] $cell $spare]
+  }
+}
+puts $output "Free spare registers by domain: [join [lmap domain [lsort [dict keys $free_register_points]] { string cat $domain " " [llength [dict get $free_register_points $domain]] }] {, }]"
 close $output
 
 # ------------------------------------------------------------------------------
@@ -509,8 +651,8 @@ close $output
 
 lassign $gate_worst distance cell spare
 puts [format "Spares: %d cells in %d full and %d gate-only clusters, %d registers (%d unused)" \
-        $spare_count $full_count $gate_count [expr { [llength $used_registers] + [llength $unused_registers] }] \
-        [llength $unused_registers]]
+        $spare_count $full_count $gate_count [use_figure SDFF total] \
+        [expr { [use_figure SDFF total] - [use_figure SDFF used] }]]
 puts [format "Gate reach: %s at %s (nearest %s), limit %.0f um" [distance_text $distance] $cell $spare $gate_reach]
 foreach domain $domains {
   if { ![dict exists $register_farthest $domain] } { continue }
@@ -521,5 +663,21 @@ foreach domain $domains {
 }
 puts [format "Share: %.2f %% of %d standard cells, %.3f %% of the core area" \
         [expr { 100 * $count_share }] $cell_count [expr { 100 * $core_share }]]
+set used_kinds {}
+foreach kind $kinds {
+  if { [use_figure $kind used] > 0 } { lappend used_kinds "$kind [use_figure $kind used]" }
+}
+puts "Used spares: [llength $used_spares] of [llength $spares][expr { $used_kinds == {} ? "" : " ([join $used_kinds {, }])" }]"
+lassign $free_gate_worst distance cell spare
+puts [format "Free gate reach: %s at %s (nearest %s)" [distance_text $distance] $cell $spare]
+foreach domain $domains {
+  if { [dict exists $free_reach unreached $domain] } {
+    puts "Free register reach $domain: no free spare register of the domain"
+    continue
+  }
+  if { ![dict exists $free_reach farthest $domain] } { continue }
+  lassign [dict get $free_reach farthest $domain] distance cell spare
+  puts [format "Free register reach %s: %s at %s (nearest %s)" $domain [distance_text $distance] $cell $spare]
+}
 puts "Tie fanout: at most [lindex $tie_worst 0] inputs ([join [lmap loads [lsort -integer [dict keys $tie_histogram]] { string cat $loads ":" [dict get $tie_histogram $loads] }] { }])"
 puts "Spare report written to $::env(REPORT_FILE)"
