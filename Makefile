@@ -74,6 +74,12 @@ METAL_DIR     = $(BUILD_DIR)/$(METAL_VARIANT)
 METAL_SRC     = $(METAL_DIR)/src
 METAL_SYNTH   = $(METAL_DIR)/synth/esc_chip.v
 
+ifeq ($(FLOW_VARIANT),$(METAL_VARIANT))
+FLOW_NETLIST  = $(METAL_SYNTH)
+FLOW_SDC      = $(GRADE_SDC)
+FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_metal.mk
+endif
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -736,7 +742,7 @@ spare-source: $(SPARE_DIR)/design.json
 
 $(SPARE_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,spare_source)
 	mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/grade_design.py design.json \
+	$(PYTHON_EXE) scripts/grade_design.py $(GRADE_SRC)/design.json \
 	  --source $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SRC)) --period $(GRADE_PERIOD) \
 	  --config flow/config_spare.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
 
@@ -921,3 +927,62 @@ metal-mutants: $(METAL_DIR)/design.json
 	    { echo "$$name: failed, but not on the expected item, $$(cat $(METAL_MUTANTS)/$$name.log)"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(sed 's/^[^:]*: //' $(METAL_MUTANTS)/$$name.log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Release 1.4 layout: metal only, on release 1.3's routed chip
+# ------------------------------------------------------------------------------
+
+# The gate list comes from the two netlists at build time: eco_cones.py copies
+# the patched cones, taking values that release 1.3's layout already carries
+# from its nets, and metal_gates.py maps the copy onto the spare kinds.
+METAL_ECO       = $(METAL_DIR)/eco
+METAL_START_DEF = $(SPARE_RESULTS)/6_final.def
+METAL_CONES     = eco/map_changed.cones
+
+$(eval $(call stamp_rule,metal_gates,scripts/eco_cones.py scripts/metal_gates.py $(METAL_CONES)))
+$(eval $(call stamp_rule,metal_stage,flow/metal_eco.tcl flow/metal_route.tcl flow/metal_check.tcl \
+                                     flow/read_layout.tcl flow/route_layers.tcl flow/config_metal.mk \
+                                     scripts/splice_def.py))
+
+.PHONY: metal-gates metal
+
+metal-gates: $(METAL_ECO)/gates.tcl
+
+$(METAL_ECO)/layout_nets.txt: $(METAL_START_DEF)
+	mkdir -p $(@D)
+	awk '/^NETS /{n=1; next} /^END NETS/{n=0} n && /^ *- /{print $$2}' $< | sed 's/\\//g' > $@
+
+$(METAL_ECO)/gates.tcl: $(GRADE_SYNTH) $(METAL_SYNTH) $(METAL_ECO)/layout_nets.txt $(call stamp,metal_gates)
+	$(PYTHON_EXE) scripts/eco_cones.py $(GRADE_SYNTH) $(METAL_SYNTH) \
+	  $(addprefix --lib ,$(KIT_LIBS)) --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 \
+	  --changed $(METAL_CONES) --reuse $(METAL_ECO)/layout_nets.txt \
+	  --edit $(METAL_ECO)/edit.tcl --report $(METAL_ECO)/cones.txt
+	$(PYTHON_EXE) scripts/metal_gates.py $(METAL_ECO)/edit.tcl $(addprefix --lib ,$(KIT_LIBS)) \
+	  --gates $@ --report $(METAL_ECO)/gates.txt
+
+# The change and its own checks on release 1.3's chip, then the stock final
+# steps and the GDS rules as for every variant.
+metal: metal-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(METAL_VARIANT) final
+
+ifeq ($(FLOW_VARIANT),$(METAL_VARIANT))
+METAL_RUN = $(call LAYOUT_RUN,$(PROJECT_DIR)/flow/$(1)) > $(METAL_ECO)/$(basename $(1)).log 2>&1 || \
+            { tail -20 $(METAL_ECO)/$(basename $(1)).log; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(METAL_START_DEF) $(METAL_ECO)/gates.tcl $(call stamp,metal_stage)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	DEF_FILE=$(METAL_START_DEF) METAL_START_SPEF=$(SPARE_RESULTS)/6_final.spef METAL_LIBS="$(KIT_LIBS)" \
+	  METAL_GATES=$(METAL_ECO)/gates.tcl METAL_REPORT=$(FLOW_REPORTS)/metal_eco.rpt \
+	  METAL_NETS=$(METAL_ECO)/nets.txt METAL_USED=$(METAL_ECO)/used.txt \
+	  METAL_PATCHED_DEF=$(METAL_ECO)/patched.def $(call METAL_RUN,metal_eco.tcl)
+	DEF_FILE=$(METAL_ECO)/patched.def NETS_FILE=$(METAL_ECO)/nets.txt ROUTED_DEF=$(METAL_ECO)/routed.def \
+	  REPORT_FILE=$(FLOW_REPORTS)/metal_route.rpt $(call METAL_RUN,metal_route.tcl)
+	$(PYTHON_EXE) scripts/splice_def.py $(METAL_ECO)/patched.def $(METAL_ECO)/routed.def \
+	  $(METAL_ECO)/nets.txt -o $(METAL_ECO)/spliced.def
+	METAL_CHECK_DEF=$(METAL_ECO)/spliced.def METAL_SDC=$(SPARE_RESULTS)/6_final.sdc \
+	  METAL_USED=$(METAL_ECO)/used.txt METAL_CHECK_REPORT=$(FLOW_REPORTS)/metal_check.rpt \
+	  METAL_ODB=$@ $(call METAL_RUN,metal_check.tcl)
+	cp $(SPARE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	sed -n '/^  Spare cells used/,/^PASS/p' $(FLOW_REPORTS)/metal_eco.rpt
+	cat $(FLOW_REPORTS)/metal_check.rpt
+endif
