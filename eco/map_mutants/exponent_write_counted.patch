@@ -1,0 +1,15 @@
+==============================================================================
+exponent_write_counted.patch    Exponent writes counted as map changes
+==============================================================================
+
+--- a/rtl/esc_config.v
++++ b/rtl/esc_config.v
+@@ -200,7 +200,7 @@
+   // A write taken from the queue lands one cycle later, and counts as
+   // pending until then so that no window closes in between.
+   assign cfg_pending = (queue_count_q != 3'd0) | apply_valid_q;
+-  assign map_write   = apply_valid_q;
++  assign map_write   = apply_valid_q | (commit & exponent_target);
+ 
+   // --------------------------------------------------------------------------
+   // Line map
