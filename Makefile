@@ -971,12 +971,22 @@ METAL_RUN = $(call LAYOUT_RUN,$(PROJECT_DIR)/flow/$(1)) > $(METAL_ECO)/$(basenam
 
 $(FLOW_RESULTS)/5_route.odb: $(METAL_START_DEF) $(METAL_ECO)/gates.tcl $(call stamp,metal_stage)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
-	DEF_FILE=$(METAL_START_DEF) METAL_START_SPEF=$(SPARE_RESULTS)/6_final.spef METAL_LIBS="$(KIT_LIBS)" \
-	  METAL_GATES=$(METAL_ECO)/gates.tcl METAL_REPORT=$(FLOW_REPORTS)/metal_eco.rpt \
-	  METAL_NETS=$(METAL_ECO)/nets.txt METAL_USED=$(METAL_ECO)/used.txt \
-	  METAL_PATCHED_DEF=$(METAL_ECO)/patched.def $(call METAL_RUN,metal_eco.tcl)
-	DEF_FILE=$(METAL_ECO)/patched.def NETS_FILE=$(METAL_ECO)/nets.txt ROUTED_DEF=$(METAL_ECO)/routed.def \
-	  REPORT_FILE=$(FLOW_REPORTS)/metal_route.rpt $(call METAL_RUN,metal_route.tcl)
+	rm -f $(METAL_ECO)/exclude.txt
+	@for round in 1 2 3 4 5 6; do \
+	  DEF_FILE=$(METAL_START_DEF) METAL_START_SPEF=$(SPARE_RESULTS)/6_final.spef METAL_LIBS="$(KIT_LIBS)" \
+	    METAL_GATES=$(METAL_ECO)/gates.tcl METAL_REPORT=$(FLOW_REPORTS)/metal_eco.rpt \
+	    METAL_NETS=$(METAL_ECO)/nets.txt METAL_USED=$(METAL_ECO)/used.txt METAL_EXCLUDE=$(METAL_ECO)/exclude.txt \
+	    METAL_PATCHED_DEF=$(METAL_ECO)/patched.def $(call METAL_RUN,metal_eco.tcl); \
+	  if DEF_FILE=$(METAL_ECO)/patched.def NETS_FILE=$(METAL_ECO)/nets.txt ROUTED_DEF=$(METAL_ECO)/routed.def \
+	       REPORT_FILE=$(FLOW_REPORTS)/metal_route.rpt \
+	       $(call LAYOUT_RUN,$(PROJECT_DIR)/flow/metal_route.tcl) > $(METAL_ECO)/metal_route.log 2>&1; then \
+	    echo "Round $$round routed"; exit 0; \
+	  fi; \
+	  blocked=$$(grep -o 'No access point for [^ /]*' $(METAL_ECO)/metal_route.log | awk '{print $$5}' | sort -u); \
+	  if [ -z "$$blocked" ]; then tail -20 $(METAL_ECO)/metal_route.log; exit 1; fi; \
+	  echo "Round $$round: no pin access on $$blocked"; \
+	  echo "$$blocked" >> $(METAL_ECO)/exclude.txt; \
+	done; echo "no route after 6 rounds"; exit 1
 	$(PYTHON_EXE) scripts/splice_def.py $(METAL_ECO)/patched.def $(METAL_ECO)/routed.def \
 	  $(METAL_ECO)/nets.txt -o $(METAL_ECO)/spliced.def
 	METAL_CHECK_DEF=$(METAL_ECO)/spliced.def METAL_SDC=$(SPARE_RESULTS)/6_final.sdc \

@@ -71,7 +71,7 @@ proc path_slack { args } {
     report_checks {*}$args -format end -digits 3
   }
   foreach line [split $text "\n"] {
-    if { [regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s*\(?[A-Z]*} $line -> slack] } {
+    if { [regexp {\s([-0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack] } {
       return $slack
     }
   }

@@ -133,12 +133,25 @@ proc spare_free { inst } {
   return 1
 }
 
+# Spares that an earlier round of this stage could not route to, because
+# released wires cover a pin, are passed over.
+set excluded {}
+if { [info exists ::env(METAL_EXCLUDE)] && [file exists $::env(METAL_EXCLUDE)] } {
+  set stream [open $::env(METAL_EXCLUDE)]
+  set excluded [lsort -unique [regexp -all -inline {\S+} [read $stream]]]
+  close $stream
+}
+
 set free {}
 foreach inst [$block getInsts] {
   if { ![regexp {^spare_\d+_\d+_([A-Z0-9]+)_\d+$} [$inst getName] -> kind] } { continue }
+  if { [$inst getName] in $excluded } { continue }
   if { [spare_free $inst] } {
     dict lappend free $kind $inst
   }
+}
+if { [llength $excluded] > 0 } {
+  note "Spares passed over for pins that released wires cover: [join $excluded { }]"
 }
 set line "Free spares of release 1.3:"
 foreach kind [lsort [dict keys $free]] {
@@ -741,6 +754,7 @@ write_def $::env(METAL_PATCHED_DEF)
 # Used spares and the released pins that changed, for the timing check
 set output [open $::env(METAL_USED) w]
 foreach inst [$block getInsts] {
+  if { [regexp {^spare_\d+_\d+_(TIE|DIODE)_} [$inst getName]] } { continue }
   if { [string match spare_* [$inst getName]] && ![spare_free $inst] } {
     puts $output "[$inst getName] [[$inst getMaster] getName]"
   }

@@ -74,56 +74,22 @@ foreach name $changed {
 # ------------------------------------------------------------------------------
 
 # Shapes of a wire, each a segment or patch with its rectangle, or a via with
-# its origin. Segments are taken as the database computes them (getShape), so
-# their ends are extended as in the wire. Points with extension values and
-# colinear points are refused rather than copied approximately, because the
-# database treats them by other rules. The Tcl API has no wire shape iterator
-# and no patch accessor, so patches are read from the wire's data.
-set decoder [odb::dbWireDecoder]
-
+# its origin, as the database's shape iterator gives them, so that segment
+# ends keep the wire's own extensions.
 proc wire_shapes { wire } {
   set shapes {}
-  set first 1
-  $::decoder begin $wire
-  while { 1 } {
-    set opcode [$::decoder next]
-    if { $opcode == $::odb::dbWireDecoder_END_DECODE } { break }
-    set id [$::decoder getJunctionId]
-    switch -- $opcode \
-      $::odb::dbWireDecoder_PATH - \
-      $::odb::dbWireDecoder_JUNCTION - \
-      $::odb::dbWireDecoder_SHORT - \
-      $::odb::dbWireDecoder_VWIRE {
-        set first 1
-      } \
-      $::odb::dbWireDecoder_POINT {
-        set point [$::decoder getPoint]
-        if { $first } {
-          set first 0
-        } elseif { $point == $previous } {
-          error "[[$wire getNet] getName] has a colinear point at $point"
-        } else {
-          set shape [$wire getShape $id]
-          lappend shapes [list segment [$shape getTechLayer] \
-                            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        set previous $point
-      } \
-      $::odb::dbWireDecoder_POINT_EXT {
-        error "[[$wire getNet] getName] has a point with an extension value"
-      } \
-      $::odb::dbWireDecoder_VIA - \
-      $::odb::dbWireDecoder_TECH_VIA {
-        set shape [$wire getShape $id]
-        set via [expr { $opcode == $::odb::dbWireDecoder_VIA ? [$shape getVia] : [$shape getTechVia] }]
-        lappend shapes [list via $via {*}[$shape getViaXY]]
-      } \
-      $::odb::dbWireDecoder_RECT {
-        lassign $previous x y
-        set xs [lsort -integer [list [expr { $x + [$wire getData $id] }] [expr { $x + [$wire getData [expr { $id + 2 }]] }]]]
-        set ys [lsort -integer [list [expr { $y + [$wire getData [expr { $id + 1 }]] }] [expr { $y + [$wire getData [expr { $id + 3 }]] }]]]
-        lappend shapes [list rect [$::decoder getLayer] [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]]
-      }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while { [$iterator next $shape] } {
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via == "NULL" } { set via [$shape getVia] }
+      lappend shapes [list via $via {*}[$shape getViaXY]]
+    } else {
+      set kind [expr { [$iterator isPatch] ? "rect" : "segment" }]
+      lappend shapes [list $kind [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
   }
   return $shapes
 }
