@@ -17,15 +17,42 @@ variant = "metal"
 synth = "build/metal/synth/esc_chip.v"
 def   = "build/flow/results/ihp-sg13g2/esc_chip/$variant/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/esc_chip/$variant/esc_chip.gds"
-odb   = "build/flow/results/ihp-sg13g2/esc_chip/$variant/6_final.odb"
 
 # ------------------------------------------------------------------------------
 # Frozen from release 1.3
 # ------------------------------------------------------------------------------
 
-# PENDING: the [frozen] table, with release 1.3's routed DEF as its start,
-# and the [[goal]] entries for cells added, cells moved and nets rerouted
-# are written here once the metal-only edit is sized.
+# Every cell, the clock tree and the pins stay as release 1.3 built them.
+# Wires may change on Metal1 to Metal5 and Via1 to Via4 only, so the layers
+# above them are held.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/esc_chip/spare/6_final.def"
+keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 is a metal-only change on release 1.3's masks, built from its spare cells"
+
+# ECO size. No cell comes, goes, moves or changes size. The stage changed
+# the pins of 106 nets (58 of release 1.3 and 48 new ones), and every other
+# net keeps its wires.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 106
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad library beside the standard cells
