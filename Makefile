@@ -193,7 +193,9 @@ floorplan-check: $(PLACED_DEF)
 SIM_BUILD   = $(BUILD_DIR)/simchk
 SCAN_ODB   ?= $(FLOW_RESULTS)/6_final.odb
 STITCH_LOG ?= $(if $(filter $(ECO_VARIANT),$(FLOW_VARIANT)),$(ECO_LOG), \
-                $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)/3_3_place_gp.log)
+                $(if $(filter $(METAL_VARIANT),$(FLOW_VARIANT)), \
+                  $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(METAL_VARIANT)/metal_eco.log, \
+                  $(FLOW_BUILD)/logs/ihp-sg13g2/esc_chip/$(FLOW_VARIANT)/3_3_place_gp.log))
 
 WRITE_NETLIST = ODB_FILE=$(abspath $(SCAN_ODB)) $(call LAYOUT_RUN,$(FLOW_SCRIPTS)write_netlist.tcl)
 
@@ -944,7 +946,9 @@ $(eval $(call stamp_rule,metal_stage,flow/metal_eco.tcl flow/metal_route.tcl flo
                                      flow/read_layout.tcl flow/route_layers.tcl flow/config_metal.mk \
                                      scripts/splice_def.py))
 
-.PHONY: metal-gates metal
+.PHONY: metal-gates metal release-check-metal splice-cases
+
+METAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(METAL_VARIANT)
 
 metal-gates: $(METAL_ECO)/gates.tcl
 
@@ -959,6 +963,25 @@ $(METAL_ECO)/gates.tcl: $(GRADE_SYNTH) $(METAL_SYNTH) $(METAL_ECO)/layout_nets.t
 	  --edit $(METAL_ECO)/edit.tcl --report $(METAL_ECO)/cones.txt
 	$(PYTHON_EXE) scripts/metal_gates.py $(METAL_ECO)/edit.tcl $(addprefix --lib ,$(KIT_LIBS)) \
 	  --gates $@ --report $(METAL_ECO)/gates.txt
+
+# Every case under tests/cases/splice_* must make the splice fail on the
+# line that its expected.txt names.
+splice-cases:
+	@mkdir -p $(METAL_ECO)
+	@for case in $(PROJECT_DIR)/tests/cases/splice_*; do \
+	  name=$$(basename $$case); \
+	  if $(PYTHON_EXE) scripts/splice_def.py $$case/patched.def $$case/routed.def $$case/nets.txt \
+	       -o $(METAL_ECO)/$$name.def > $(METAL_ECO)/$$name.log 2>&1; then \
+	    echo "$$name: the splice passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(METAL_ECO)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 FAIL $(METAL_ECO)/$$name.log)"; \
+	done
+
+# Release 1.4's GDS held to its recorded content sum
+release-check-metal: $(METAL_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.4,runs/release_1.4_gds.sum,$(METAL_RESULTS)/esc_chip.gds)
 
 # The change and its own checks on release 1.3's chip, then the stock final
 # steps and the GDS rules as for every variant.

@@ -191,3 +191,44 @@ item spare register reach). Second, on a receiver's spoke the CLK4 spare
 registers made the spoke's tree deeper, which the balance passed on to
 every CLK4 register (3.554 ns of insertion against 3.5). They hang on the
 generator's local CLK4 root instead (clock report, CLK4 insertion).
+
+7. Findings on release 1.4
+==========================
+
+Release 1.4 adds flags bit 2, the map-change flag, to release 1.3 as a
+metal-only change built from its spare cells. The plan of the change was
+reviewed against the requirements, the sequencer, configuration and
+transmitter RTL, the spare-cell scripts and the sign-off's documentation.
+The following table gives the findings and the run or check that covers
+each.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+MO1  S   A transmit reset near a packet boundary cuts   The flag compares each window with the         bench run ``softreset``: window 2 is
+         packet 0 of a window and suppresses packet 1,  previous one whether or not its packets        suppressed on both ports, the bench
+         so the window that carried bit 2 never         arrived. The engines see the window number     checks that whole packets go from
+         arrives and the next one goes out clear        skip and must then treat the maps as changed   window 1 to window 3 and that window
+                                                        (specification, section 6.6)                   3 carries bit 2 clear
+MO2  S   The incremental router moves neighbour nets    Every net whose pins the stage did not change  the sign-off's frozen check
+         and clock wires, which the frozen clock tree   is held as special wiring while the changed    (nets_rerouted 106, the nets whose
+         could not mend                                 nets are routed in a scratch session, and      pins changed); every other net's DEF
+                                                        their wiring is spliced into the patched DEF   entry equal to release 1.3's; the
+                                                                                                       clock report beside release 1.3's
+MO3  S   New loads on tapped nets break the fanout      Before a tap the stage reads the net's loads   the sign-off's slew, capacitance and
+         limit of 8, and long legs break slew and       and capacitance, taps a buffer branch with     fanout checks; the tapped-net table
+         capacitance, with no cell to add               room or moves a load to a spare buffer, and    of the stage's report
+                                                        buffers every leg over 300 um from spares
+==== === ============================================== ============================================== =====================================
+
+Three points were found while the change was built. Matching only by
+random runs with every input at one half of the time took the header
+register's old data net for its new one, because the difference shows
+only when the slot count is zero, so the cone copy now matches values
+with inputs also biased to one eighth and seven eighths and never reuses a
+changed pin's own net. The proof of the final netlist against the release
+1.4 RTL covers what matching leaves open. Second, two spare inverters had
+their output pins shut in by released wires, since release 1.3 routed
+over open outputs, so the stage passes such spares over and runs again.
+Third, the global router does not see the held special wiring, and only
+the detailed router keeps the new wires clear of it.

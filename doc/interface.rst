@@ -135,7 +135,7 @@ cases. D is the cycle in which a drain ends (the specification, section
 ================================================== ==========================================================
 Requests                                           Outcome (release 1.4)
 ================================================== ==========================================================
-map write queued during a drain, or in D + 1       lands in D + 2 or later and marks the next window
+map write that commits during a drain or after D  lands in D + 2 or later and marks the next window
 map write landing and a drain end in one cycle     cannot meet, since the queue is read from D + 1 on
 map write landing and a window close               cannot meet, since the window waits for the write; a
                                                    close in the next cycle carries flags bit 2

@@ -515,8 +515,8 @@ Events that meet in one cycle act as follows. D is the cycle in which a
 drain ends.
 
 * A write cannot land in cycle D or D + 1, because the queue is read only
-  from D + 1 on. A write taken then lands in D + 2, and a write queued
-  during the drain or in D + 1 marks the next window.
+  from D + 1 on. A write taken then lands in D + 2, and every write that
+  commits during the drain or after it marks the next window.
 * A write cannot land in the close cycle, since the window waits for it.
   A window that closes in the cycle after a landing carries the flag.
 * A datapath reset in cycle D, or while a write lands, clears the

@@ -724,6 +724,9 @@ note [format "Scan: %s between %s and %s, %.1f um longer" [$spare_register getNa
         [$before getName] [$after getName] [um $best_detour]]
 set chains_after [chains]
 note "Scan chains after: [lmap members $chains_after {llength $members}]"
+for {set chain 0} {$chain < 4} {incr chain} {
+  utl::info FLW 933 "Scan chain $chain: [llength [lindex $chains_after $chain]] flops."
+}
 
 
 # ------------------------------------------------------------------------------

@@ -68,6 +68,7 @@ step metalsrc     make metal-synth
 step metalproof   make eqv-metal-synth
 step metalbench   signoff run signoff/esc_chip_metal.toml --only lock,design,bench --out build/signoff/ci-metal -j 8
 step metalmutants make metal-mutants
+step metalsplice  make splice-cases
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -38,8 +38,9 @@ signed_off() {
 }
 
 # Releases to build and sign off, such as RELEASES=1.2 for the grade alone.
-# Release 1.1 starts from release 1.0's routed chip.
-releases=" ${RELEASES:-1.0 1.1 1.2 1.3} "
+# Release 1.1 starts from release 1.0's routed chip, and release 1.4 from
+# release 1.3's.
+releases=" ${RELEASES:-1.0 1.1 1.2 1.3 1.4} "
 
 selected() {
   [[ $releases == *" $1 "* ]]
@@ -133,6 +134,31 @@ if selected 1.3; then
   step spare_outline   make final-check FLOW_VARIANT=spare
   step spare_report    make spare-report FLOW_VARIANT=spare
   step spare_capacity  make spare-rehearsal FLOW_VARIANT=spare
+fi
+
+# ------------------------------------------------------------------------------
+# Release 1.4: the map-change flag, metal only on release 1.3
+# ------------------------------------------------------------------------------
+
+if selected 1.4; then
+  step metal_final     make metal
+  step metal_release   make release-check-metal
+  step metal_layers    make layer-check
+  step metal_layerbad  make layer-cases
+  step metal_splicebad make splice-cases
+  step metal_routed    make route-check FLOW_VARIANT=metal
+  step metal_equiv     make eqv-metal
+  step metal_signoff   signed_off signoff/esc_chip_metal.toml
+  step metal_scan      make scan-sim FLOW_VARIANT=metal
+  step metal_reset     make reset-sim-metal
+  step metal_mutants   make metal-mutants
+  step metal_clocks    make clock-report FLOW_VARIANT=metal
+  step metal_crossings make crossing-report FLOW_VARIANT=metal
+  step metal_ports     make port-report FLOW_VARIANT=metal
+  step metal_paths     make path-study FLOW_VARIANT=metal
+  step metal_tm2       make tm2-check FLOW_VARIANT=metal REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/metal/esc_chip.gds
+  step metal_outline   make final-check FLOW_VARIANT=metal
+  step metal_report    make spare-report SPARE_REPORT_VARIANT=metal
 fi
 
 echo "signoff: ${failures[*]:-no failures}"
