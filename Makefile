@@ -1016,6 +1016,7 @@ $(FLOW_RESULTS)/5_route.odb: $(METAL_START_DEF) $(METAL_ECO)/gates.tcl $(call st
 	  METAL_USED=$(METAL_ECO)/used.txt METAL_CHECK_REPORT=$(FLOW_REPORTS)/metal_check.rpt \
 	  METAL_ODB=$@ $(call METAL_RUN,metal_check.tcl)
 	cp $(SPARE_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_REPORTS)/metal_route_drc.rpt $(FLOW_REPORTS)/5_route_drc.rpt
 	sed -n '/^  Spare cells used/,/^PASS/p' $(FLOW_REPORTS)/metal_eco.rpt
 	cat $(FLOW_REPORTS)/metal_check.rpt
 endif

@@ -56,6 +56,25 @@ esc_chip_eco,synth_cells,53443
 esc_chip_eco,timed_endpoints,124631
 esc_chip_eco,window_drain_fraction,0.904219
 esc_chip_eco,wire_length_um,4.91676e+06
+esc_chip_metal,bench_cycles_per_sample,5
+esc_chip_metal,bench_window_cycles,6400
+esc_chip_metal,bench_window_drain_cycles,5787
+esc_chip_metal,bench_window_latency_cycles,15
+esc_chip_metal,cell_area_um2,1.92946e+06
+esc_chip_metal,core_area_um2,3.83651e+06
+esc_chip_metal,die_area_um2,6.9696e+06
+esc_chip_metal,excepted_endpoints,28
+esc_chip_metal,exceptions,8
+esc_chip_metal,hold_slack_ns,0.070295
+esc_chip_metal,max_delays_ns,12.5
+esc_chip_metal,multicycles,5
+esc_chip_metal,period_ns,6.25
+esc_chip_metal,power_mw,121.366
+esc_chip_metal,setup_slack_ns,0.131064
+esc_chip_metal,synth_cells,53440
+esc_chip_metal,timed_endpoints,124773
+esc_chip_metal,window_drain_fraction,0.904219
+esc_chip_metal,wire_length_um,4.9438e+06
 esc_chip_spare,bench_cycles_per_sample,5
 esc_chip_spare,bench_window_cycles,6400
 esc_chip_spare,bench_window_drain_cycles,5787
