@@ -946,7 +946,7 @@ $(eval $(call stamp_rule,metal_stage,flow/metal_eco.tcl flow/metal_route.tcl flo
                                      flow/read_layout.tcl flow/route_layers.tcl flow/config_metal.mk \
                                      scripts/splice_def.py))
 
-.PHONY: metal-gates metal release-check-metal splice-cases
+.PHONY: metal-gates metal release-check-metal splice-cases metal-picture
 
 METAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(METAL_VARIANT)
 
@@ -978,6 +978,16 @@ splice-cases:
 	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -m 1 FAIL $(METAL_ECO)/$$name.log)"; \
 	done
+
+# The change area of release 1.4, its used spares and new nets marked
+METAL_PICTURE ?= $(PROJECT_DIR)/doc/metal_change.png
+
+$(eval $(call stamp_rule,picture_metal,flow/picture_metal.tcl))
+
+metal-picture: $(call stamp,picture_metal)
+	@test -f $(FLOW_BUILD)/def/$(METAL_VARIANT)/6_final.def || { echo "no routed DEF of $(METAL_VARIANT)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_BUILD)/def/$(METAL_VARIANT)/6_final.def USED_FILE=$(METAL_ECO)/used.txt \
+	  IMAGE_FILE=$(METAL_PICTURE) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/picture_metal.tcl
 
 # Release 1.4's GDS held to its recorded content sum
 release-check-metal: $(METAL_RESULTS)/esc_chip.gds

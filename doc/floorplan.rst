@@ -318,7 +318,10 @@ reset and on ``scan_en``, and the scan chains with the unused spares
 counted apart by name. The cases ``tests/cases/floorplan_spare_*`` must
 fail it. ``make spare-report`` writes the spares by kind and region, each
 cluster, the reach figures with the farthest cell of each region, the tie
-fanout and the share.
+fanout and the share. On a changed chip it also counts used and free
+spares by kind, lists each used spare with its place and nets, and gives
+the reach of the free spares as figures. A spare is used when an input
+has left its cluster's tie nets or its output drives a load.
 
 9.5 Metal-only changes
 ----------------------
@@ -334,3 +337,8 @@ cannot change. Its sign-off configuration freezes ``base_layers`` and
 it has, so the change takes its registers from spares of the domain that
 it needs (``make spare-report`` lists the domain of each cluster's
 registers).
+
+Release 1.4 is the first such change. It used 48 spares in ten clusters
+east of the centre. Two spare inverters could not be reached,
+because release 1.3 routed over their open outputs, and the change took
+others (Run record: release 1.4, the map-change flag in metal only).

@@ -635,3 +635,34 @@ netlist and SPEF carry them, and the read-back lists their outputs as
 drivers without a load. ``make handoff FLOW_VARIANT=spare`` builds the
 views into build/handoff/spare/, and in the build of commit 096c06c all
 26 of its items read back.
+
+15. Release 1.4
+===============
+
+Release 1.4 is release 1.3 with the map-change flag in bit 2 of the
+header's flags byte (Euxenite-ESC error-sample concentrator, section
+6.6), changed on Metal1 to Metal5 and Via1 to Via4 only. Its package,
+pinout, clocks, pin timing and constraints are release 1.3's, so a board
+built for release 1.2 or 1.3 takes it as it is.
+
+An engine that reads bit 2 must read its own copy of the line map and the
+tone-to-engine map again before it uses the window's bitmap and engine
+tone. The flag compares each window with the previous one whether or not
+that window's packets arrived, so an engine must also treat the maps as
+changed when the window number skips or a packet is cut. A transmit
+reset near a packet boundary can suppress every packet of a window.
+
+The following table gives the figures of the routed release 1.4 chip
+that differ from section 14.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+ECLK output slack in shift        setup 0.287 ns (slow), clk 50 %    port report, shift mode
+                                  high
+Engine output slack               setup 2.553 ns, hold 0.769 ns      port report
+                                  (both slow)
+Power on the workload             121.4 mW                           sign-off, typical corner
+================================= ================================== =====================================
+
+The hand-off views were not built for release 1.4.

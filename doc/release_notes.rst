@@ -483,3 +483,105 @@ section 4).
   domain to the change's.
 * The four-state reset runs on the RTL, which has no spare registers.
   Their reset is held by the floorplan check.
+
+5. Release 1.4
+==============
+
+Release 1.4 adds flags bit 2 of the packet header, the map-change flag,
+to release 1.3 as a metal-only change. The flag is set in all four
+headers of a window when, since the previous drain ended, a line-map or
+tone-map write has landed or the datapath has been reset
+(Euxenite-ESC error-sample concentrator, section 6.6). An engine must
+also treat the maps as changed after a skipped window number or a cut
+packet. The change is made on release 1.3's routed chip from its spare
+cells (``make metal``), and every mask below Metal1 and from TopVia1 up
+is release 1.3's. Run record: release 1.4, the map-change flag in metal
+only, gives the gate list, the spares used, the nets rerouted and the
+runs that decided the stage.
+
+The following picture shows the change area of the routed chip, about
+700 um square east of the centre, with the used spares in green and the
+new nets in yellow (``make metal-picture``).
+
+.. image:: metal_change.png
+   :width: 400px
+
+5.1 Targets and results
+-----------------------
+
+The figures come from the whole sign-off run recorded at 39516f3 on the
+layout of a59ed89 and from the project's own reports on the same routed
+database.
+
+============================= ============= ===============================
+Target                        Specified     Release 1.4 (160 MHz)
+============================= ============= ===============================
+Cycles per sample             at most 5.0   5.000
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
+Window latency                at most 20    15 cycles
+Bench runs at 6.25 ns         all pass      12 of 12
+Line and branch coverage      90 %          100 % and 99.6 %
+Mutants, all and control      85 %, 70 %    27 of 30, 18 of 20
+Mutants of the flag logic     all caught    10 of 10, equivalent change survives
+Setup, both modes and corners 0 ns          +0.131 ns (func, slow, new cone)
+Hold, both modes and corners  0 ns          +0.070 ns (fast)
+Clock insertion, slow corner  3.5 ns        3.468 ns (CLK4), 3.465 (CLK, shift)
+Skew within a domain          0.6 ns        0.475 ns (CLK, shift), 0.384 (CLK4)
+Skew at crossing pairs        0.6 ns        -0.210 to 0.218 ns
+Port register skew, CLK       0.5 ns        0.020 ns (slow)
+Static IR drop                36 mV         5.67 mV VDD, 7.54 mV VSS
+Power on the workload         none          121.4 mW
+Cells added, removed, moved   0             0, 0, 0, and 0 resized
+Nets rerouted                 106           106, the nets whose pins changed
+LVS                           no fault      23 of 23 items
+DRC, main and density rules   no marker     no marker
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 30 checks
+============================= ============= ===============================
+
+5.2 Masks
+---------
+
+``make layer-check`` compared release 1.4's GDS with release 1.3's layer
+by layer. The following table gives the result. Every mask not listed as
+changed is release 1.3's.
+
+=================== ==========================================================
+Masks               Layers
+=================== ==========================================================
+Changed (cut again) Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5,
+                    with the fill of Metal2 to Metal5
+Unchanged           Activ, GatPoly, Cont, the wells, implants and other base
+                    layers, Metal1 and its fill, TopVia1, TopMetal1, TopVia2,
+                    TopMetal2 and their fill, and the seal ring
+=================== ==========================================================
+
+Metal1 did not change, since the router reached every new pin from
+Metal2, so 8 masks are cut again.
+
+5.3 Checks
+----------
+
+Every own check passed on the routed chip: clock, crossing and port
+reports, path study, scan shift through the four chains (5,094, 5,094,
+5,093 and 5,093 bits), the four-state reset of the release 1.4 RTL,
+TopMetal2 spacing, the floorplan check on the routed chip, the route
+check, the proof of the final netlist against the release 1.4 RTL and
+the spare report. 48 spares are used and 2,629 are free. The free
+spares' gate reach is 176.8 um and their register reach 282.7 um
+(CLK4), equal to release 1.3's.
+
+5.4 Known weaknesses
+--------------------
+
+* Setup margin fell from 0.323 to 0.131 ns. The new cone runs through 14
+  spares over about 1 mm, and the sign-off's derates weigh on its late
+  arrival.
+* The bench has no case for a datapath reset in the cycle a drain ends,
+  nor for a write that lands while the datapath is held in reset. The
+  bench writer also measured the drain end 3 cycles after section 6.1's
+  144L + 32 in the RTL, which no flag shows.
+* Reuse of released nets rests on random runs, and only the proof of the
+  final netlist settles it.
+* The global router does not see the held wiring, and a spare whose
+  output release 1.3 routed over is found only by a failed route.
+* No four-state run was made of the release 1.4 netlist.

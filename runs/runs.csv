@@ -33,3 +33,4 @@ base,fb4245b,signoff,0.571,0,0.048,,0,1899931,65.0
 eco,c05278e,signoff,0.471,0,0.047,,0,1900780,65.0
 g160,9f9158f,signoff,0.293,0,0.074,,0,1899902,65.0
 spare,190f503,signoff,0.323,0,0.070,,0,1929500,65.8
+metal,a59ed89,signoff,0.131,0,0.070,,0,1929460,65.8

@@ -158,6 +158,7 @@ if selected 1.4; then
   step metal_paths     make path-study FLOW_VARIANT=metal
   step metal_tm2       make tm2-check FLOW_VARIANT=metal REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/metal/esc_chip.gds
   step metal_outline   make final-check FLOW_VARIANT=metal
+  step metal_picture   make metal-picture
   step metal_report    make spare-report SPARE_REPORT_VARIANT=metal
 fi
 
