@@ -665,4 +665,9 @@ Engine output slack               setup 2.553 ns, hold 0.769 ns      port report
 Power on the workload             121.4 mW                           sign-off, typical corner
 ================================= ================================== =====================================
 
-The hand-off views were not built for release 1.4.
+The two gates that drove the old header bit 2 now drive nothing, and the
+used spares' ties hold fewer inputs. ``make handoff FLOW_VARIANT=metal``
+builds the views into build/handoff/metal/, and in the build of commit
+996352b all 26 of its items read back. The read-back lists the two old
+header gates (``_055178_``, ``_060442_``) among the drivers without a
+load.
