@@ -464,7 +464,7 @@ after the shared flow scripts changed, and their GDS matched their sums.
 The kit's extra DRC rules ran once on release 1.3's GDS (``make
 drc-extra FLOW_VARIANT=spare``). The drc check passed in 190 minutes with
 863 rules and no marker beyond the 1,158 Pad.fR markers that it does not
-count (Run record: extra DRC rules on the release 1.0 and 1.3 chips,
+count (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips,
 section 4).
 
 4.4 Known weaknesses
@@ -560,6 +560,12 @@ Metal2, so 8 masks are cut again.
 
 5.3 Checks
 ----------
+
+The kit's extra DRC rules ran once on release 1.4's GDS (``make
+drc-extra FLOW_VARIANT=metal``). The drc check passed in 167 minutes with
+863 rules and no marker beyond the 1,158 Pad.fR markers that it does not
+count (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4
+chips, section 5).
 
 Every own check passed on the routed chip: clock, crossing and port
 reports, path study, scan shift through the four chains (5,094, 5,094,

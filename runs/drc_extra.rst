@@ -3,9 +3,9 @@
    drc_extra.rst    The kit's extra DRC rules on released GDS
    ==========================================================================
 
-============================================================
-Run record: extra DRC rules on the release 1.0 and 1.3 chips
-============================================================
+=================================================================
+Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips
+=================================================================
 
 1. Run
 ======
@@ -106,3 +106,43 @@ the 1,158 Pad.fR markers that it notes and does not count:
 
 The spare clusters, their ties and their unconnected diodes added no
 marker. The release 1.2 GDS was not run with the extra rules.
+
+5. Release 1.4
+==============
+
+``make drc-extra FLOW_VARIANT=metal`` ran the same deck set once on
+release 1.4's GDS, the metal-only change on release 1.3. The GDS was the
+working build of 996352b (raw SHA-256 fee7f9625bdf..., content sum
+f50892d1..., equal to runs/release_1.4_gds.sum). It ran beside the
+clean-clone ``make signoff`` of 39516f3 on the same machine. The
+following table gives each deck's run time, from its log's start and end,
+and its result.
+
+========== ============================ ========== =====================================
+Deck       Rules                        Time       Result
+========== ============================ ========== =====================================
+front      main, front end              8 min      ended, no marker
+back       main, back end               10 min     ended, 1,158 Pad.fR markers
+wells      main, wells                  6 min      ended, no marker
+density    density                      17 min     ended, no marker
+extra1     LU.a                         12 min     ended, no marker
+extra2     LU.d                         19 min     ended, no marker
+extra3     LU.d1                        18 min     ended, no marker
+extra4     LU.c, LU.c1                  72 min     ended, no marker
+extra5     88 rules (M1.c, fill, ...)   12 min     ended, no marker
+extra0     179 rules (AFil, Act, ...)   162 min    ended, no marker
+========== ============================ ========== =====================================
+
+The drc check passed its three items in 167 minutes (10,031 s), having
+run 863 KLayout rules with the density deck, and found no marker beyond
+the 1,158 Pad.fR markers that it notes and does not count:
+
+::
+
+   PASS  drc          3 of 3 items passed, 10031 s
+           pass deck: ran 863 KLayout rules, density
+           note: not counted: 1158 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: drc_violations=0
+
+The new wires on Metal2 to Metal5, their vias and the refilled Metal2 to
+Metal5 added no marker.

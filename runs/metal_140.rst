@@ -311,6 +311,9 @@ Every check below passed on the routed release 1.4 chip.
 * ``make metal-mutants``: each of 10 faults of the flag logic is caught
   by a bench run with the bench's own verdict, and the equivalent change
   survives all 12 runs.
+* ``make drc-extra FLOW_VARIANT=metal``: the kit's extra DRC rules passed
+  in 167 minutes, 863 rules, no marker beyond the 1,158 Pad.fR markers
+  (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips).
 * Clock, crossing and port reports in both modes and at both corners,
   the path study, the TopMetal2 check, the route check, the floorplan
   check on the routed chip (used spare register on a chain, 68 unused
@@ -319,8 +322,6 @@ Every check below passed on the routed release 1.4 chip.
 8. Not checked
 ==============
 
-* The kit's extra DRC rules on the release 1.4 GDS are recorded in Run
-  record: extra DRC rules, once their run ends.
 * No four-state run was made of the release 1.4 netlist. The spare
   register's reset is held by the floorplan check and the proof.
 * The bench has no case for a datapath reset in the cycle a drain ends,
