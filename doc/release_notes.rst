@@ -511,7 +511,13 @@ new nets in yellow (``make metal-picture``).
 
 The figures come from the whole sign-off run recorded at 39516f3 on the
 layout of a59ed89 and from the project's own reports on the same routed
-database.
+database. ``make signoff`` in a clean clone of 39516f3 passed all 78 of
+its steps in 180 minutes. It rebuilt release 1.4's GDS equal to its
+recorded content sum (f50892d1..., runs/release_1.4_gds.sum), and its
+sign-off of release 1.4 ended SIGNOFF PASS with 31 checks, the record
+check holding every figure to the recorded run. Releases 1.0 to 1.3
+ended SIGNOFF PASS in the same run (30, 31, 30 and 30 checks), each GDS
+equal to its sum.
 
 ============================= ============= ===============================
 Target                        Specified     Release 1.4 (160 MHz)

@@ -24,7 +24,10 @@ unedited, with a frozen table that starts at release 1.3's routed DEF.
 The figures below come from the layout of a59ed89 (``make metal``) and
 the whole sign-off run recorded at 39516f3 on it. The GDS content sum is
 f50892d1... (runs/release_1.4_gds.sum). The stage was run again after
-its chain lines were added to its log, and the GDS was equal.
+its chain lines were added to its log, and the GDS was equal. ``make
+signoff`` in a clean clone of 39516f3 passed all 78 steps of releases
+1.0 to 1.4 in 180 minutes, rebuilt this GDS equal to its sum and ended
+SIGNOFF PASS for release 1.4 with 31 checks (record 21 of 21).
 
 2. The stage
 ============
