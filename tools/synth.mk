@@ -35,7 +35,7 @@ define synthesize
 endef
 
 .PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade eqv-spare \
-        metal-synth eqv-metal-synth eqv-metal
+        metal-synth eqv-metal-synth eqv-metal lowpower-synth eqv-lowpower-synth eqv-lowpower eqv-lowpower-metal
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -74,6 +74,18 @@ metal-synth: $(METAL_SYNTH)
 $(METAL_SYNTH): $(METAL_DIR)/design.json $(call stamp,synth)
 	mkdir -p $(@D)
 	cd $(METAL_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
+	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
+	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	cat $(@D)/esc_chip.area.txt
+
+# Release 1.5's patched copy, synthesized by the same script at the grade's
+# period. The clock gates are the RTL's own wrapper instances.
+lowpower-synth: $(LOWPOWER_SYNTH)
+
+$(LOWPOWER_SYNTH): $(LOWPOWER_DIR)/design.json $(call stamp,synth)
+	mkdir -p $(@D)
+	cd $(LOWPOWER_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
 	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
 	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
@@ -168,6 +180,25 @@ eqv-metal: $(METAL_DIR)/design.json
 	@test -f $(METAL_FINAL_NETLIST) || { echo "no final netlist of release 1.4 at $(METAL_FINAL_NETLIST)"; exit 1; }
 	$(MAKE) --no-print-directory -o $(METAL_FINAL_NETLIST) eqv EQV_NETLIST=$(METAL_FINAL_NETLIST) \
 	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_metal
+
+# Release 1.5's synthesized netlist against its own RTL, taken as it stands
+eqv-lowpower-synth: $(LOWPOWER_SYNTH)
+	$(MAKE) --no-print-directory -o $(LOWPOWER_SYNTH) eqv EQV_NETLIST=$(LOWPOWER_SYNTH) \
+	  RTL_FILES="$(addprefix $(LOWPOWER_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower_synth
+
+# Release 1.5's final netlist, spares included, against its own RTL
+LOWPOWER_FINAL_NETLIST = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(LOWPOWER_VARIANT)/6_final.v
+
+eqv-lowpower: $(LOWPOWER_DIR)/design.json
+	@test -f $(LOWPOWER_FINAL_NETLIST) || { echo "no final netlist of release 1.5 at $(LOWPOWER_FINAL_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory -o $(LOWPOWER_FINAL_NETLIST) eqv EQV_NETLIST=$(LOWPOWER_FINAL_NETLIST) \
+	  RTL_FILES="$(addprefix $(LOWPOWER_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower
+
+# Release 1.5's synthesized netlist against release 1.4's RTL, where the
+# proof must match each gated register with its ungated one
+eqv-lowpower-metal: $(LOWPOWER_SYNTH) $(METAL_DIR)/design.json
+	$(MAKE) --no-print-directory -o $(LOWPOWER_SYNTH) eqv EQV_NETLIST=$(LOWPOWER_SYNTH) \
+	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower_metal
 
 # The ECO's final netlist against the released RTL must differ, at the flag
 # bit of an engine port.
