@@ -80,6 +80,21 @@ FLOW_SDC      = $(GRADE_SDC)
 FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_metal.mk
 endif
 
+# Release 1.5 is release 1.4's function with clock gates for power, laid out
+# afresh with release 1.3's floorplan and spares (see its section below).
+LOWPOWER_VARIANT = lowpower
+LOWPOWER_DIR     = $(BUILD_DIR)/$(LOWPOWER_VARIANT)
+LOWPOWER_SRC     = $(LOWPOWER_DIR)/src
+LOWPOWER_SYNTH   = $(LOWPOWER_DIR)/synth/esc_chip.v
+
+ifeq ($(FLOW_VARIANT),$(LOWPOWER_VARIANT))
+FLOW_NETLIST  = $(LOWPOWER_SYNTH)
+FLOW_SDC      = $(GRADE_SDC)
+FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_lowpower.mk
+VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk post_pdn_spare.tcl spare_cells.tcl \
+                  post_gp_spare.tcl spare_domains.tcl)
+endif
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -1030,3 +1045,57 @@ $(FLOW_RESULTS)/5_route.odb: $(METAL_START_DEF) $(METAL_ECO)/gates.tcl $(call st
 	sed -n '/^  Spare cells used/,/^PASS/p' $(FLOW_REPORTS)/metal_eco.rpt
 	cat $(FLOW_REPORTS)/metal_check.rpt
 endif
+
+# ------------------------------------------------------------------------------
+# Release 1.5: power recovery on release 1.4's function
+# ------------------------------------------------------------------------------
+
+# Release 1.4's sources with the power patch applied after its patches. The
+# design file points into the copy, at the grade's period and constraints,
+# with the low-power variant's flow configuration.
+LOWPOWER_PATCHES = $(METAL_PATCHES) eco/low_power.patch
+LOWPOWER_SOURCES = $(METAL_SOURCES) eco/low_power.patch flow/config_lowpower.mk
+LOWPOWER_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(LOWPOWER_VARIANT)
+
+.PHONY: lowpower-source lowpower reset-sim-lowpower release-check-lowpower lowpower-early
+
+$(eval $(call stamp_rule,lowpower_source,$(LOWPOWER_SOURCES)))
+
+lowpower-source: $(LOWPOWER_DIR)/design.json
+
+$(LOWPOWER_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,lowpower_source)
+	rm -rf $(LOWPOWER_SRC)
+	mkdir -p $(LOWPOWER_SRC)/tests/cases
+	cp -r rtl tb design.json $(LOWPOWER_SRC)/
+	cp tests/cases/bench_runs.txt $(LOWPOWER_SRC)/tests/cases/
+	for patch in $(LOWPOWER_PATCHES); do \
+	  patch -p1 --batch -d $(LOWPOWER_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/grade_design.py $(LOWPOWER_SRC)/design.json \
+	  --source $(patsubst $(PROJECT_DIR)/%,%,$(LOWPOWER_SRC)) --period $(GRADE_PERIOD) \
+	  --config flow/config_lowpower.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(GRADE_SDC)) --output $@
+
+# Four-state run of release 1.5's RTL, from the joined RTL patches as for
+# release 1.4
+LOWPOWER_RTL_PATCHES = $(METAL_RTL_PATCHES) eco/low_power.patch
+
+reset-sim-lowpower: $(LOWPOWER_DIR)/design.json
+	cat $(LOWPOWER_RTL_PATCHES) > $(LOWPOWER_DIR)/rtl.patch
+	tools/reset_sim.sh $(LOWPOWER_DIR)/rtl.patch reset_lowpower
+	@diff -r $(SIM_BUILD)/reset_lowpower/rtl $(LOWPOWER_SRC)/rtl > /dev/null || \
+	  { echo "FAIL the reset run's RTL differs from $(LOWPOWER_SRC)/rtl"; exit 1; }
+	@echo "PASS the reset run's RTL is release 1.5's"
+
+# Release 1.5 from its synthesis to the chip GDS
+lowpower: lowpower-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LOWPOWER_VARIANT) final
+
+# The early sign-off on the placed chip
+lowpower-early: lowpower-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LOWPOWER_VARIANT) place
+	signoff run signoff/esc_chip_lowpower.toml --early $(FLOW_BUILD)/def/$(LOWPOWER_VARIANT)/3_place.def
+
+# Release 1.5's GDS held to its recorded content sum
+release-check-lowpower: $(LOWPOWER_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.5,runs/release_1.5_gds.sum,$(LOWPOWER_RESULTS)/esc_chip.gds)
+
