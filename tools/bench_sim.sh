@@ -12,6 +12,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 jobs=${JOBS:-3}
 build_threads=${BUILD_THREADS:-4}
 stop=${BENCH_STOP:-0}
+period=${BENCH_PERIOD:-6.6667}
 cd "$sources"
 
 # ------------------------------------------------------------------------------
@@ -53,7 +54,7 @@ run_one() {
   began=$(date +%s.%N)
   # shellcheck disable=SC2086
   poppy sim -f "$build/files.f" --top esc_tb -nospecify --threads 1 --build-threads "$build_threads" \
-    --cache "$build/cache" "${start[@]}" $line +period_ns=6.6667 > "$log" 2>&1
+    --cache "$build/cache" "${start[@]}" $line +period_ns="$period" > "$log" 2>&1
   status=$?
   ended=$(date +%s.%N)
   if [ "$status" = 0 ] && [ "$(grep -v '^\s*$' "$log" | tail -n 1)" = "BENCH PASS" ]; then
