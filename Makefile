@@ -1099,3 +1099,46 @@ lowpower-early: lowpower-source
 release-check-lowpower: $(LOWPOWER_RESULTS)/esc_chip.gds
 	$(call RELEASE_GDS_CHECK,1.5,runs/release_1.5_gds.sum,$(LOWPOWER_RESULTS)/esc_chip.gds)
 
+# ------------------------------------------------------------------------------
+# Port comparison of two releases
+# ------------------------------------------------------------------------------
+
+# Release 1.5 must show release 1.4's value on every port in every cycle of
+# every bench run. Both copies run under one top that drives the pins from
+# the reference and compares the outputs of the two. Each run takes one
+# thread, and the pair runs at about half the pace of one chip.
+PORT_REF    ?= $(METAL_SRC)
+PORT_NEW    ?= $(LOWPOWER_SRC)
+PORT_PERIOD ?= $(GRADE_PERIOD)
+PORT_JOBS   ?= 4
+PORT_BUILD   = $(BUILD_DIR)/port_compare
+PORT_CASES   = $(sort $(wildcard $(PROJECT_DIR)/tests/cases/port_compare_*))
+PORT_RUN     = PORT_PERIOD=$(PORT_PERIOD) JOBS=$(PORT_JOBS) BUILD_THREADS=1 PYTHON_EXE=$(PYTHON_EXE) \
+               tests/port_compare/compare.sh
+
+.PHONY: port-compare port-compare-cases
+
+port-compare: $(METAL_DIR)/design.json $(LOWPOWER_DIR)/design.json
+	@mkdir -p $(PORT_BUILD)
+	@$(PORT_RUN) $(PORT_REF) $(PORT_NEW) $(PORT_BUILD)/pair > $(PORT_BUILD)/pair.log 2>&1; \
+	status=$$?; \
+	grep '^first mismatch\|^FAIL\|^PASS' $(PORT_BUILD)/pair.log || tail -n 5 $(PORT_BUILD)/pair.log; \
+	exit $$status
+
+# Every case under tests/cases/port_compare_* patches the new side of a
+# comparison of release 1.4 with itself, which must then fail on the item
+# that its expected.txt names.
+port-compare-cases: $(METAL_DIR)/design.json
+	@test -n "$(PORT_CASES)" || { echo "no cases under tests/cases/port_compare_*"; exit 1; }
+	@mkdir -p $(PORT_BUILD)
+	@for case in $(PORT_CASES); do \
+	  name=$$(basename $$case); log=$(PORT_BUILD)/$$name.log; \
+	  if BENCH_STOP=1 $(PORT_RUN) $(METAL_SRC) $(METAL_SRC) $(PORT_BUILD)/$$name $$case/new.patch \
+	       > $$log 2>&1; then \
+	    echo "$$name: the comparison passed a bad copy"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$log || \
+	    { echo "$$name: failed, but not on the expected item, see $$log"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 -f $$case/expected.txt $$log)"; \
+	done
+
