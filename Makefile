@@ -1142,3 +1142,45 @@ port-compare-cases: $(METAL_DIR)/design.json
 	  echo "$$name: failed as expected, $$(grep -m 1 -f $$case/expected.txt $$log)"; \
 	done
 
+# ------------------------------------------------------------------------------
+# Power breakdown
+# ------------------------------------------------------------------------------
+
+# Splits the sign-off power run's own per-instance result by class, clock
+# domain, unit and register group. Each case under tests/cases/power_breakdown_*
+# edits a copy of the run's inputs with the sed scripts it holds, named after
+# the input they edit, and must fail on the line its expected.txt names.
+.PHONY: power-breakdown power-breakdown-cases
+
+POWER_RUN    ?= build/signoff_power
+POWER_INPUTS  = power/instances.tsv activity/activity.tcl layout/final.v report.json
+POWER_CASES   = $(BUILD_DIR)/power_breakdown_cases
+
+define POWER_INPUTS_CHECK
+	@for input in $(POWER_INPUTS); do \
+	  test -f $(POWER_RUN)/$$input || { echo "$(POWER_RUN)/$$input is missing"; exit 1; }; \
+	done
+endef
+
+power-breakdown:
+	$(POWER_INPUTS_CHECK)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/power_breakdown.py $(POWER_RUN)
+
+power-breakdown-cases:
+	$(POWER_INPUTS_CHECK)
+	@for case in $(PROJECT_DIR)/tests/cases/power_breakdown_*; do \
+	  name=$$(basename $$case); copy=$(POWER_CASES)/$$name; \
+	  rm -rf $$copy; \
+	  for input in $(POWER_INPUTS); do \
+	    mkdir -p $$copy/$$(dirname $$input); \
+	    edit=$$case/$$(basename $$input).sed; \
+	    if [ -f $$edit ]; then sed -f $$edit $(POWER_RUN)/$$input > $$copy/$$input || exit 1; \
+	    else ln -s $(abspath $(POWER_RUN))/$$input $$copy/$$input; fi; \
+	  done; \
+	  if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/power_breakdown.py $$copy > $$copy.log 2>&1; then \
+	    echo "$$name: the breakdown passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$copy.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $$copy.log)"; \
+	done
