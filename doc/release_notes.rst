@@ -589,9 +589,10 @@ spares' gate reach is 176.8 um and their register reach 282.7 um
   spares over about 1 mm, and the sign-off's derates weigh on its late
   arrival.
 * The bench has no case for a datapath reset in the cycle a drain ends,
-  nor for a write that lands while the datapath is held in reset. The
-  bench writer also measured the drain end 3 cycles after section 6.1's
-  144L + 32 in the RTL, which no flag shows.
+  nor for a write that lands while the datapath is held in reset. It also
+  has no case that checks the drain end, which the RTL places 3 or 4
+  cycles after 144L + 32 (Euxenite-ESC error-sample concentrator,
+  section 6.1, gives it exactly).
 * Reuse of released nets rests on random runs, and only the proof of the
   final netlist settles it.
 * The global router does not see the held wiring, and a spare whose

@@ -350,16 +350,45 @@ Close
   and close the window empty.
 
 End
-  A draining half becomes idle when its last packet word has been handed
-  to the transmitters.
+  The drain ends in cycle D, the last cycle of the final slot of the
+  second packets, and the half is idle from D + 1. The last packet word
+  (the last bitmap byte of the second packets) is handed to the
+  transmitters two slots, 16 CLK cycles, before that. The first of these
+  slots is the empty slot that follows every packet. The second keeps the
+  next window's header from starting before the gap between packets has
+  run out (section 6.3).
 
 Rate
-  A drain of 2 x (9L + 2) slots of 8 CLK cycles takes 144L + 32 CLK cycles
-  (5,792 at L = 40), against W = 160L. A window closes at the latest at its
-  deadline, frame 29, so its drain ends before frame 29 + 29 of the chip,
-  before the same half opens again at frame 64. A close that waits for the
-  previous drain therefore always comes before its deadline plus one
-  drain, and windows never queue.
+  The close starts a short header slot, so that the header and every
+  later word are handed to the transmitters in a phase 0 or 2 cycle, where
+  CLK2 falls. The header is handed over in C + 3 after a close in a phase
+  1 or 3 cycle C, and in C + 4 after a close in a phase 0 or 2 cycle.
+  2 x (9L + 2) slots of 8 CLK cycles follow: 9L + 1 slots that end the
+  first packets and 9L + 3 slots for the second packets, which carry the
+  extra empty slot. The drain therefore ends in the cycle given in the
+  following table. The 3 or 4 cycles beyond the 144L + 32 cycles of the
+  full slots are the header slot.
+
+  ============== ============= ==========
+  Close cycle C  Drain end D   At L = 40
+  ============== ============= ==========
+  phase 1 or 3   C + 144L + 35 C + 5,795
+  phase 0 or 2   C + 144L + 36 C + 5,796
+  ============== ============= ==========
+
+  A close on completion falls in a phase 1 cycle, and a close at the
+  deadline or at the frame-2 condition in a phase 0 cycle. A close that
+  waited for a drain falls in D + 1 of that drain, a phase 1 or 3 cycle,
+  and one that waited for a map write can fall in any phase.
+
+  A drain thus lasts at most 144L + 36 cycles, against W = 160L. A window
+  closes at the latest at its deadline, the first cycle of frame 29, which
+  is 145L cycles after its open, unless a pending map write holds it for a
+  few cycles more (section 7.2). Its drain ends by 289L + 36 cycles after
+  the open (11,596 at L = 40), plus any such hold. That is before the
+  next window's deadline at 305L (frame 61) and before the same half opens
+  again at 320L (frame 64). A close that waits for the previous drain
+  therefore never waits past its own deadline, and windows never queue.
 
 6.2 Packets
 -----------
@@ -398,7 +427,8 @@ is high. The sequencer hands each transmitter one word per slot of 8 CLK
 cycles: the header, then one sample per slot, then one bitmap byte per
 slot. A 4-byte word goes out on four consecutive CLK2 cycles, a bitmap byte
 in one followed by three idle cycles. The two CRC bytes follow the last
-bitmap byte directly. One empty slot follows each packet.
+bitmap byte directly. One empty slot follows the first packet of a window
+and two follow the second (section 6.1).
 
 Packets have no start signal. Inside a packet ``engK_valid`` is never low
 for more than 3 consecutive CLK2 cycles, and between packets it is low

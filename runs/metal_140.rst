@@ -334,3 +334,30 @@ Every check below passed on the routed release 1.4 chip.
   was not crowded, and the detailed route ended with no marker.
 * Spares whose outputs release 1.3 routed over are found only by a failed
   route. The stage's second round served here.
+
+9. Setup margin of a next change
+================================
+
+Release 1.4's new cone kept 0.131 ns of setup at sign-off, against 0.323
+ns on release 1.3's worst path. The stage places each gate at the mean
+place of the cells it reads and drives and takes the free spare of its
+kind nearest that place, so the cone from ``slot[3]`` to ``tx1_data[2]``
+ran through 14 spares over about 1 mm. Its late arrival of 8.97 ns is
+what the sign-off's derates weigh on, and the stage's own timing without
+derates passed the same path with 0.543 ns. A next metal-only change
+should keep more margin on its new cones as follows.
+
+* Take a cone's spares near its capturing register rather than the
+  nearest free ones to each source, so that the distance is covered once
+  on a buffered input leg instead of between the gates of the cone.
+* Place the last gates of the cone next to the capture flop, so that the
+  legs that carry the latest edges are the shortest.
+* Keep every leg short. A leg that must stay long should be driven by a
+  BUF4 spare or split over two buffers. On this path ``slot[3]`` fed a
+  BUF2 leg buffer, and ``spare_2202_1026_NOR2_0`` drove 61 fF with a
+  0.80 ns slew.
+* Check each new cone's setup slack with the sign-off's derates before
+  the route, and move its spares while the slack is short. The stage's
+  own path table does not show the derated slack.
+
+The change-area picture of section 4 shows where this cone's spares lie.

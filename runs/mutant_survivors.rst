@@ -120,8 +120,8 @@ completion or at its deadline (section 6.1).
 
 **A sample of window w + 2 while w still drains.** The half of w + 2 would
 then not be idle at its superframe start, and the window would be lost.
-A drain takes 144L + 32 CLK cycles (5,792 at L = 40) against a
-superframe of 160L (6,400). A close waits for a map write at most until
+A drain takes at most 144L + 36 CLK cycles (5,796 at L = 40,
+specification section 6.1) against a superframe of 160L (6,400). A close waits for a map write at most until
 the queue empties, one write a cycle once the other drain ends (section
 7.2), so no window is lost.
 
