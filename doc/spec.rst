@@ -714,3 +714,89 @@ over the limit, but placements on the floorplan measured 60.5% of the core
 at 40 and 64.4% at 44. The chip is therefore built with ``LINES`` = 40, at
 53,374 cells from synthesis and 2.32 mm2 as placed. The size datasheet
 gives every value, the estimate and the placements.
+
+12. Power
+=========
+
+12.1 Release 1.4
+----------------
+
+Power is the sign-off's figure for the testbench's sustained workload on
+the final netlist, with extracted parasitics, at the typical corner and
+160 MHz. Release 1.4 draws 121.37 mW, of which 71.70 mW is in the output
+pads driving the board's 10 pF and 49.67 mW in the core. The pad part
+follows the engine data, ECLK and BCLK, which the function fixes. The
+following table gives the core's part by class, from the sign-off's
+power per instance.
+
+================================ ======= =================================
+Class                            mW      Largest part
+================================ ======= =================================
+Clock buffers and inverters      11.98   CLK tree, 9.05
+Clock gates                      1.02    line-map entries, line contexts
+Registers behind a gate          6.51    line contexts, 0.81 per receiver
+Registers clocked every cycle    22.74   validity and drop bits, 7.63
+SRAMs                            2.43    0.20 per macro
+Logic                            4.99
+================================ ======= =================================
+
+The registers clocked in every cycle are the largest part, and most of
+them hold their value in most cycles. Each of the crossbar's 1,280
+validity and drop bits changes in fewer than one cycle in 10,000, its 432
+capture registers
+load in one CLK cycle in four, and each bank reloads its 40 data and
+address registers in every cycle while the macro is accessed in about 3%
+of cycles.
+
+12.2 Release 1.5 measures
+-------------------------
+
+Release 1.5 must draw at most 113.9 mW on the same workload, 15% of the
+core's power less than release 1.4. The following table gives each
+measure with its expected saving, estimated from the release 1.4 figures
+above, including the clock-tree leaves that the gated registers no
+longer load.
+
+==== ========================================================= ======== ==========
+No.  Measure                                                   Gates    Saving, mW
+==== ========================================================= ======== ==========
+M1   validity and drop bits gated by half and link             16       9.5
+M2   crossbar capture registers gated by link, enable capture  8        2.4
+M3   bank data registers gated by the write, address registers 24       5.0
+     by the access
+M4   group data and address bus driven only with a write       0        0.3
+==== ========================================================= ======== ==========
+
+Every gate is an ``esc_clock_gate`` with ``scan_en`` on its test enable.
+Its enable is the group's existing update condition, and each gated
+register keeps its hold in its own next state, so a gate held open
+changes no register value. Registers that update together share one
+gate. No gate is placed at an SRAM, because the macro draws no clock
+power while its enables are low, and it must stay on the clock leaf of
+its read registers for the read path (section 10). The release 1.4
+breakdown supports no other measure of this size. The receivers' line
+contexts and the line-map entries are gated already. The next largest
+ungated group, the configuration queue (80 registers, 0.54 mW), is left
+as it is, because the four measures are expected to pass the goal by
+about 9 mW and every new gate adds draws to the mutant check that the
+unchanged testbench must answer.
+
+No measure changes the value of any port in any cycle. The crossings
+stay one-period paths, the scan chains stay four and balanced, and every
+new gate is open in scan shift.
+
+The budget by class for release 1.5 follows from the measures.
+
+================================ ======= =======
+Class                            1.4, mW 1.5, mW
+================================ ======= =======
+Clock buffers and inverters      11.98   8.0
+Clock gates                      1.02    1.2
+Registers behind a gate          6.51    7.5
+Registers clocked every cycle    22.74   9.5
+SRAMs                            2.43    2.0
+Logic                            4.99    4.8
+Core                             49.67   33.0
+Pads                             71.70   71.70
+Total                            121.37  104.7
+================================ ======= =======
