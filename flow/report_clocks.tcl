@@ -192,6 +192,61 @@ if { $crossings == 0 } {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM leaves
+# ------------------------------------------------------------------------------
+
+# The SRAM read leaves about 0.65 ns of setup, so no clock gate may stand
+# ahead of a macro or of the 32 read registers of its bank. The widest gap
+# between their clock arrivals is given as a figure, since the SRAM read's
+# own slack judges it.
+proc gate_ahead { pin } {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } { return 0 }
+    set cell [get_cells -of_objects $driver]
+    if { [string match sg13g2_slgcp* [get_property $cell ref_name]] } { return 1 }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $inputs] != 1 } { return 0 }
+    set pin $inputs
+  }
+  return 0
+}
+
+set apart {}
+set gated {}
+set banks 0
+set widest 0.0
+foreach macro [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  incr banks
+  set bank [file dirname [file dirname [get_full_name $macro]]]
+  set macro_pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+  set macro_time [latency $macro_pin rise]
+  set readers [get_cells -hierarchical -filter "is_sequential == true && full_name =~ $bank/rd_data*"]
+  set pins [list $macro_pin]
+  set worst 0.0
+  foreach reader $readers {
+    set clock_pin [get_pins -of_objects $reader -filter "is_clock == true"]
+    lappend pins $clock_pin
+    set time [latency $clock_pin rise]
+    if { $time == "" || $macro_time == "" } { set worst 99.0; continue }
+    set worst [expr { max($worst, abs($time - $macro_time)) }]
+  }
+  foreach pin $pins {
+    if { [gate_ahead $pin] } {
+      lappend gated $bank
+      break
+    }
+  }
+  set widest [expr { max($widest, $worst) }]
+  if { [llength $readers] != 32 || $worst >= 99.0 } {
+    lappend apart [format "%s (%d read registers, %.3f ns)" $bank [llength $readers] $worst]
+  }
+}
+result [expr { $banks == 12 && [llength $apart] == 0 && [llength $gated] == 0 }] "SRAM leaves" \
+  [format "%d macros, %d with a gate ahead, read registers within %.3f ns of their macro %s" \
+     $banks [llength $gated] $widest [lrange $apart 0 2]]
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
