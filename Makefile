@@ -17,7 +17,8 @@ all: place
 # A stage depends on the stamp of its source files, not on the files. The
 # stamp is rewritten only when their content changes, so a fresh checkout of
 # the same sources rebuilds nothing in an existing build folder. Stamps are
-# brought up to date under make -n too.
+# brought up to date under make -n too. Each make writes its own temporary
+# file, so that two makes in one build folder never share one.
 STAMP_DIR = $(BUILD_DIR)/stamps
 
 stamp = $(STAMP_DIR)/$(1).sha256
@@ -25,8 +26,8 @@ stamp = $(STAMP_DIR)/$(1).sha256
 define stamp_rule
 $(STAMP_DIR)/$(1).sha256: FORCE
 	+@mkdir -p $$(@D)
-	+@cd $(PROJECT_DIR) && sha256sum $(2) > $$@.new
-	+@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	+@new=$$@.$$$$$$$$.new; cd $(PROJECT_DIR) && sha256sum $(2) > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
@@ -184,9 +185,9 @@ FLOORPLAN_CHECK = FLOW_CONFIG=$(FLOW_CONFIG) $(OPENROAD) -exit -no_init \
 
 # The check runs on the placed chip, and then on every bad case under
 # tests/cases, each of which must fail. The spare cases apply to the spare
-# variant only.
+# and low-power variants only.
 FLOORPLAN_CASES = $(wildcard $(PROJECT_DIR)/tests/cases/floorplan_*)
-ifneq ($(FLOW_VARIANT),$(SPARE_VARIANT))
+ifeq ($(filter $(FLOW_VARIANT),$(SPARE_VARIANT) $(LOWPOWER_VARIANT)),)
 FLOORPLAN_CASES := $(filter-out $(wildcard $(PROJECT_DIR)/tests/cases/floorplan_spare_*),$(FLOORPLAN_CASES))
 endif
 
