@@ -39,8 +39,8 @@ signed_off() {
 
 # Releases to build and sign off, such as RELEASES=1.2 for the grade alone.
 # Release 1.1 starts from release 1.0's routed chip, and release 1.4 from
-# release 1.3's.
-releases=" ${RELEASES:-1.0 1.1 1.2 1.3 1.4} "
+# release 1.3's. Release 1.5's port comparison reads release 1.4's sources.
+releases=" ${RELEASES:-1.0 1.1 1.2 1.3 1.4 1.5} "
 
 selected() {
   [[ $releases == *" $1 "* ]]
@@ -160,6 +160,35 @@ if selected 1.4; then
   step metal_outline   make final-check FLOW_VARIANT=metal
   step metal_picture   make metal-picture
   step metal_report    make spare-report SPARE_REPORT_VARIANT=metal
+  step metal_power     make power-breakdown POWER_RUN=build/signoff/esc_chip_metal
+fi
+
+# ------------------------------------------------------------------------------
+# Release 1.5: release 1.4's function with clock gates, laid out afresh
+# ------------------------------------------------------------------------------
+
+if selected 1.5; then
+  step lowpower_final      make lowpower
+  step lowpower_release    make release-check-lowpower
+  step lowpower_picture    make routed-picture FLOW_VARIANT=lowpower ROUTED_PICTURE=doc/routed_lowpower.png
+  step lowpower_routed     make route-check FLOW_VARIANT=lowpower
+  step lowpower_synthproof make eqv-lowpower-synth
+  step lowpower_equiv      make eqv-lowpower
+  step lowpower_compare    make port-compare
+  step lowpower_comparebad make port-compare-cases
+  step lowpower_signoff    signed_off signoff/esc_chip_lowpower.toml
+  step lowpower_power      make power-breakdown POWER_RUN=build/signoff/esc_chip_lowpower
+  step lowpower_powerbad   make power-breakdown-cases POWER_RUN=build/signoff/esc_chip_lowpower
+  step lowpower_scan       make scan-sim FLOW_VARIANT=lowpower
+  step lowpower_reset      make reset-sim-lowpower
+  step lowpower_clocks     make clock-report FLOW_VARIANT=lowpower
+  step lowpower_crossings  make crossing-report FLOW_VARIANT=lowpower
+  step lowpower_ports      make port-report FLOW_VARIANT=lowpower
+  step lowpower_paths      make path-study FLOW_VARIANT=lowpower
+  step lowpower_tm2        make tm2-check FLOW_VARIANT=lowpower REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/lowpower/esc_chip.gds
+  step lowpower_placed     make floorplan-check FLOW_VARIANT=lowpower
+  step lowpower_outline    make final-check FLOW_VARIANT=lowpower
+  step lowpower_report     make spare-report SPARE_REPORT_VARIANT=lowpower
 fi
 
 echo "signoff: ${failures[*]:-no failures}"
