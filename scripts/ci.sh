@@ -27,6 +27,27 @@ step() {
   tail -n 25 "$log"
 }
 
+# Release 1.5 runs beside the rest as a track of its own, with its own
+# counts, which are added in at the end.
+lowpower_track() {
+  passed=0
+  failed=0
+  failures=()
+  step lpsrc      make lowpower-synth
+  step lpproof    make eqv-lowpower-synth
+  step lpfunction signoff run signoff/esc_chip_lowpower.toml --only lock,design,bench,mutants \
+                    --out build/signoff/ci-lowpower -j 4
+  step lpcompare  make port-compare
+  step lpcases    make port-compare-cases
+  step lpearly    make lowpower-early FLOW_THREADS=4
+  step lpcheck    make floorplan-check FLOW_VARIANT=lowpower FLOW_THREADS=4
+  echo "$passed $failed ${failures[*]:-}" > build/ci/lowpower.counts
+}
+
+rm -f build/ci/lowpower.counts
+lowpower_track > build/ci/lowpower.out 2>&1 &
+lowpower_pid=$!
+
 # Sign-off of the sources, the testbench, its mutants and its coverage
 step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 
@@ -69,6 +90,19 @@ step metalproof   make eqv-metal-synth
 step metalbench   signoff run signoff/esc_chip_metal.toml --only lock,design,bench --out build/signoff/ci-metal -j 8
 step metalmutants make metal-mutants
 step metalsplice  make splice-cases
+
+# Release 1.5's track
+wait $lowpower_pid
+cat build/ci/lowpower.out
+if [ -f build/ci/lowpower.counts ]; then
+  read -r track_passed track_failed track_failures < build/ci/lowpower.counts
+  passed=$((passed + track_passed))
+  failed=$((failed + track_failed))
+  [ -n "${track_failures:-}" ] && failures+=($track_failures)
+else
+  failed=$((failed + 1))
+  failures+=("lowpower-track")
+fi
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
