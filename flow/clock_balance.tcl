@@ -112,9 +112,35 @@ foreach inst [$block getInsts] {
   set loads  [lsort -integer -index 0 $loads]
   set groups [expr { int(ceil([llength $loads] / 8.0)) }]
   set size   [expr { int(ceil(double([llength $loads]) / $groups)) }]
+  set partitions {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend partitions [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+  }
+
+  # Loads spread over the whole die, such as the spare registers on the
+  # local CLK4 root, would leave each group a wire across the die in y. With
+  # CLOCK_SPLIT_GRID set, the loads are cut into columns by x and each column
+  # into groups by y.
+  if { [env_var_equals CLOCK_SPLIT_GRID 1] } {
+    set columns    [expr { int(ceil(sqrt($groups))) }]
+    set column_size [expr { int(ceil(double([llength $loads]) / $columns)) }]
+    set partitions {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set slice [lrange $loads [expr { $column * $column_size }] [expr { ($column + 1) * $column_size - 1 }]]
+      if { [llength $slice] == 0 } { continue }
+      set slice [lsort -integer -index 1 $slice]
+      set slice_groups [expr { int(ceil([llength $slice] / 8.0)) }]
+      set slice_size   [expr { int(ceil(double([llength $slice]) / $slice_groups)) }]
+      for {set group 0} {$group < $slice_groups} {incr group} {
+        lappend partitions [lrange $slice [expr { $group * $slice_size }] [expr { ($group + 1) * $slice_size - 1 }]]
+      }
+    }
+    set groups [llength $partitions]
+  }
+
   $net setDoNotTouch 0
   for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set members [lindex $partitions $group]
     set name    [$inst getName]_split_$group
     set buffer  [odb::dbInst_create $block $split_master $name]
     set wire    [odb::dbNet_create $block ${name}_net]
