@@ -194,8 +194,11 @@ eqv-lowpower: $(LOWPOWER_DIR)/design.json
 	$(MAKE) --no-print-directory -o $(LOWPOWER_FINAL_NETLIST) eqv EQV_NETLIST=$(LOWPOWER_FINAL_NETLIST) \
 	  RTL_FILES="$(addprefix $(LOWPOWER_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower
 
-# Release 1.5's synthesized netlist against release 1.4's RTL, where the
-# proof must match each gated register with its ungated one
+# Release 1.5's synthesized netlist against release 1.4's RTL. The banks'
+# data and address registers hold where release 1.4 reloads them, so the
+# SRAM pins differ while a macro is idle, and the proof, which compares the
+# macros at their pins, ends NOT-EQUIVALENT there. The port comparison
+# (make port-compare) stands in for it.
 eqv-lowpower-metal: $(LOWPOWER_SYNTH) $(METAL_DIR)/design.json
 	$(MAKE) --no-print-directory -o $(LOWPOWER_SYNTH) eqv EQV_NETLIST=$(LOWPOWER_SYNTH) \
 	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower_metal
