@@ -93,7 +93,7 @@ FLOW_NETLIST  = $(LOWPOWER_SYNTH)
 FLOW_SDC      = $(GRADE_SDC)
 FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_lowpower.mk
 VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk post_pdn_spare.tcl spare_cells.tcl \
-                  post_gp_spare.tcl spare_domains.tcl)
+                  post_gp_spare.tcl spare_domains.tcl eco_lowpower.tcl)
 endif
 
 -include $(PROJECT_DIR)/tools/synth.mk
