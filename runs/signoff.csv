@@ -56,6 +56,26 @@ esc_chip_eco,synth_cells,53443
 esc_chip_eco,timed_endpoints,124631
 esc_chip_eco,window_drain_fraction,0.904219
 esc_chip_eco,wire_length_um,4.91676e+06
+esc_chip_lowpower,bench_cycles_per_sample,5
+esc_chip_lowpower,bench_window_cycles,6400
+esc_chip_lowpower,bench_window_drain_cycles,5787
+esc_chip_lowpower,bench_window_latency_cycles,15
+esc_chip_lowpower,cell_area_um2,1.96404e+06
+esc_chip_lowpower,core_area_um2,3.83651e+06
+esc_chip_lowpower,core_power_mw,29.662
+esc_chip_lowpower,die_area_um2,6.9696e+06
+esc_chip_lowpower,excepted_endpoints,28
+esc_chip_lowpower,exceptions,8
+esc_chip_lowpower,hold_slack_ns,0.06311
+esc_chip_lowpower,max_delays_ns,12.5
+esc_chip_lowpower,multicycles,5
+esc_chip_lowpower,period_ns,6.25
+esc_chip_lowpower,power_mw,101.347
+esc_chip_lowpower,setup_slack_ns,0.321904
+esc_chip_lowpower,synth_cells,54475
+esc_chip_lowpower,timed_endpoints,124877
+esc_chip_lowpower,window_drain_fraction,0.904219
+esc_chip_lowpower,wire_length_um,4.99383e+06
 esc_chip_metal,bench_cycles_per_sample,5
 esc_chip_metal,bench_window_cycles,6400
 esc_chip_metal,bench_window_drain_cycles,5787
