@@ -232,3 +232,46 @@ their output pins shut in by released wires, since release 1.3 routed
 over open outputs, so the stage passes such spares over and runs again.
 Third, the global router does not see the held special wiring, and only
 the detailed router keeps the new wires clear of it.
+
+8. Findings on release 1.5
+==========================
+
+Release 1.5 is release 1.4's function laid out afresh with clock gates
+for power (specification, section 12). The plan was reviewed against the
+requirements, the bank, crossbar, unpacker and clock-gate RTL, the kit's
+SRAM and cell Liberty, the surviving mutants and the sign-off's
+documentation of power and mutants. The following table gives the
+findings and the run or check that covers each.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+PR1  S   A new gate forced open gives back release      Each gate's enable is its group's existing     the sign-off's mutant check on the
+         1.4's RTL, which no test can tell apart, and   update condition, each gated register keeps    patched RTL before the first layout
+         a gate of its own on the drop bits forced      its hold in its own next state, and registers  and in the recorded run (26 of 30,
+         shut behaves like an existing survivor, so     that update together share a gate (validity    19 of 20); the run record lists each
+         two draws could take the mutant bar below 26   and drop bits by half and link)                draw on the new and gated logic
+         of 30 with the bench locked
+PR2  S   A clock gate at an SRAM saves about 0.9 uW a   No gate at the macros. The bank loads its      the power breakdown beside release
+         macro, costs more, and takes the macro off     data only with a write and its address only    1.4's (SRAMs, banks, crossbar); the
+         the leaf of its read registers, which the      with an access, and the crossbar drives a      clock report's SRAM leaves item; the
+         SRAM read path needs                           group's bus only with a write                  SRAM read path in the path study
+PR3  S   Synthesis would insert bare kit gates with     Every gate is an ``esc_clock_gate`` instance   the floorplan check's scan items, the
+         the test enable tied, absent from the RTL      in the patch with ``scan_en`` on its test      scan shift through all four chains,
+         that the reset run and the mutants read        enable                                         the four-state reset run on the RTL
+PR4  M   The power goal stood only in the release's     The locked limits file bounds power_mw at      the recorded sign-off run with the
+         own configuration, where the lock cannot see   113.9 mW and records core power                goal met; the run record gives the
+         an edit                                                                                       measured pad and core power
+==== === ============================================== ============================================== =====================================
+
+Two points were found while the release was built. The gates on the
+validity bits hide one mutant that release 1.4's bench caught: with the
+half-parity term of a result write stuck at 1, the other half's bits would
+be written, but their gate opens only for that half's own updates, so the
+change shows only when a drop on the same link meets the write. The bench
+never drops a sample at 40 lines, so the mutant survives, and the README
+lists it. Second, the local CLK4 root's split buffers took their loads
+by x alone, which left one group of spare registers a wire of about
+1.4 mm and a clock-pin slew of 153 ps at the typical corner, over the
+sign-off's 150 ps. The low-power variant now splits that root by columns
+and rows.

@@ -671,3 +671,27 @@ builds the views into build/handoff/metal/, and in the build of commit
 996352b all 26 of its items read back. The read-back lists the two old
 header gates (``_055178_``, ``_060442_``) among the drivers without a
 load.
+
+16. Release 1.5
+===============
+
+Release 1.5 is release 1.4's function laid out afresh with clock gates
+for power (Euxenite-ESC error-sample concentrator, section 12). Its
+package, pinout, clocks, pin timing, constraints and every port value in
+every cycle are release 1.4's, so a board built for release 1.2 to 1.4
+takes it as it is. The following table gives the board's power figures
+on the sign-off workload at the typical corner.
+
+================================= ================================== =====================================
+Figure                            Release 1.5                        Release 1.4
+================================= ================================== =====================================
+Total power                       101.35 mW                          121.37 mW
+Power in the pads, 10 pF loads    71.68 mW                           71.70 mW
+Core power                        29.66 mW                           49.67 mW
+Static IR drop, VDD and VSS       3.30 mV and 4.48 mV                5.67 mV and 7.54 mV
+================================= ================================== =====================================
+
+The pad power follows the engine data, ECLK and BCLK, which the function
+fixes, so a board's supply for the pad ring is sized as for release 1.4.
+``make handoff FLOW_VARIANT=lowpower`` builds the views into
+build/handoff/lowpower/, and all 26 of its items read back.

@@ -598,3 +598,85 @@ spares' gate reach is 176.8 um and their register reach 282.7 um
 * The global router does not see the held wiring, and a spare whose
   output release 1.3 routed over is found only by a failed route.
 * No four-state run was made of the release 1.4 netlist.
+
+6. Release 1.5
+==============
+
+Release 1.5 is release 1.4's function at 160 MHz with 48 more clock gates
+and the crossbar's group bus held between writes, laid out afresh on
+release 1.3's die, pinout, floorplan, power grid, clock roots and spare
+clusters (``make lowpower``). Every port shows release 1.4's value in
+every cycle. The measures and the budget stand in Euxenite-ESC
+error-sample concentrator, section 12. Run record: release 1.5, power
+recovery by gating, gives the breakdown before and after, the mutants and
+the runs that decided the layout.
+
+6.1 Targets and results
+-----------------------
+
+The figures come from the whole sign-off run recorded at 5401637 on the
+layout built from 3ba7132 and from the project's own reports on the same
+routed database. The GDS content sum is fd3e9d00...
+(runs/release_1.5_gds.sum).
+
+============================= ============= ===============================
+Target                        Specified     Release 1.5 (160 MHz)
+============================= ============= ===============================
+Power on the workload         113.9 mW      101.35 mW (release 1.4 121.37)
+Core power                    recorded      29.66 mW (release 1.4 49.67)
+Port values against 1.4       every cycle   12 of 12 runs, no mismatch
+Cycles per sample             at most 5.0   5.000
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
+Window latency                at most 20    15 cycles
+Bench runs at 6.25 ns         all pass      12 of 12
+Line and branch coverage      90 %          100 % and 98.5 %
+Mutants, all and control      26, 14        26 of 30, 19 of 20
+Setup, both modes and corners 0 ns          +0.322 ns (func, slow, SRAM read)
+Hold, both modes and corners  0 ns          +0.063 ns (shift, fast)
+Clock insertion, slow corner  3.5 ns        3.386 ns (CLK2), 3.379 (CLK4)
+Skew within a domain          0.6 ns        0.349 ns (CLK, shift), 0.239 (CLK4)
+Skew at crossing pairs        0.6 ns        -0.175 to 0.224 ns
+Clock-pin slew, typical       150 ps        110 ps
+Static IR drop                36 mV         3.30 mV VDD, 4.48 mV VSS
+LVS                           no fault      23 of 23 items
+DRC, main and density rules   no marker     no marker
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
+============================= ============= ===============================
+
+6.2 Checks
+----------
+
+Every own check passed on the routed chip: clock report (with the SRAM
+leaves item, no gate ahead of any macro or its read registers), crossing
+and port reports at both corners and in both modes, path study, scan
+shift through the four chains (5,094, 5,094, 5,093 and 5,093 bits), the
+four-state reset run of the release 1.5 RTL, TopMetal2 spacing, the
+floorplan check on the placed chip with its 11 bad cases and on the
+routed chip, the route check, and the spare report (all 2,681 spares
+free, gate reach 176.6 um, register reach 279.8 um in CLK4). The proofs
+of the synthesized and the final netlist against the release 1.5 RTL are
+equivalent. ``make port-compare`` passed all 12 bench runs with no
+mismatch, and its cases (a flipped header flag, a wider ``scan_out``)
+fail as expected. ``make handoff FLOW_VARIANT=lowpower`` read back all
+26 items. The kit's extra DRC rules had not ended on the release 1.5 GDS
+when these notes were written.
+
+6.3 Known weaknesses
+--------------------
+
+* Mutant 28 (a result written to both halves) survives. Release 1.4's
+  bench caught it, but the validity gates now hide it unless a drop on
+  the same link meets the write, and the locked bench drops no sample at
+  40 lines. Mutants 4, 15, 22 and 108 survive as in release 1.4.
+* The proof of release 1.5's RTL against release 1.4's ends
+  NOT-EQUIVALENT at the SRAM pins, which the held bank registers change
+  while a macro is idle. The port comparison stands in, from the first
+  reset release on and without scan shift.
+* The measures were judged on the routed chip with the sign-off's power
+  check, since a layout took 5.5 minutes, and not at placement or after
+  the clock tree with the flow's power report.
+* The flow's extraction gives about 10 % less wire capacitance than the
+  sign-off's, which slow edges on long nets turn into up to 0.5 ns. The
+  tighter slew limit after routing brought both to the same worst path,
+  the SRAM read (flow +0.325 ns, sign-off +0.322 ns), but the gap is
+  still there on any net that the limit leaves slow.

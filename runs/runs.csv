@@ -34,3 +34,6 @@ eco,c05278e,signoff,0.471,0,0.047,,0,1900780,65.0
 g160,9f9158f,signoff,0.293,0,0.074,,0,1899902,65.0
 spare,190f503,signoff,0.323,0,0.070,,0,1929500,65.8
 metal,a59ed89,signoff,0.131,0,0.070,,0,1929460,65.8
+lowpower_1,4e97300,signoff,0.083,0,0.077,0,0,1960240,66.6
+lowpower_2,ef13f59,signoff,-0.135,-0.259,0.063,0,0,,
+lowpower,3ba7132,signoff,0.322,0,0.063,0,0,1964040,66.7
