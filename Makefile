@@ -1185,3 +1185,41 @@ power-breakdown-cases:
 	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $$copy.log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Stage power on the workload
+# ------------------------------------------------------------------------------
+
+# The flow's own power report of a stage's database (after the clock tree by
+# default), with each pin's activity taken from a sign-off power run's
+# workload. Each case under tests/cases/power_report_* holds an activity
+# file that must make the report fail on the line its expected.txt names.
+.PHONY: power-report power-report-cases
+
+POWER_STAGE    ?= 4_cts
+POWER_ACTIVITY ?= $(BUILD_DIR)/signoff/esc_chip_$(FLOW_VARIANT)/activity/activity.tcl
+POWER_REPORT    = ODB_FILE=$(FLOW_RESULTS)/$(POWER_STAGE).odb MODE_SDC=$(abspath $(FLOW_SDC)) \
+                  $(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_power.tcl)
+
+power-report:
+	@test -f $(FLOW_RESULTS)/$(POWER_STAGE).odb || { echo "$(FLOW_RESULTS)/$(POWER_STAGE).odb is missing"; exit 1; }
+	@test -f $(POWER_ACTIVITY) || { echo "$(POWER_ACTIVITY) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	ACTIVITY_FILE=$(POWER_ACTIVITY) REPORT_FILE=$(FLOW_REPORTS)/power_$(POWER_STAGE).rpt \
+	  $(POWER_REPORT) > $(FLOW_REPORTS)/power_$(POWER_STAGE).log 2>&1 || \
+	  { grep -h 'FAIL\|Error' $(FLOW_REPORTS)/power_$(POWER_STAGE).log; exit 1; }
+	cat $(FLOW_REPORTS)/power_$(POWER_STAGE).rpt
+
+power-report-cases:
+	@test -f $(FLOW_RESULTS)/$(POWER_STAGE).odb || { echo "$(FLOW_RESULTS)/$(POWER_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	@for case in $(PROJECT_DIR)/tests/cases/power_report_*; do \
+	  name=$$(basename $$case); \
+	  if ACTIVITY_FILE=$$case/activity.tcl REPORT_FILE=$(FLOW_REPORTS)/$$name.rpt \
+	       $(POWER_REPORT) > $(FLOW_REPORTS)/$$name.log 2>&1; then \
+	    echo "$$name: the report passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $(FLOW_REPORTS)/$$name.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 FAIL $(FLOW_REPORTS)/$$name.log)"; \
+	done
