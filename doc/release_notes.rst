@@ -673,8 +673,9 @@ when these notes were written.
   while a macro is idle. The port comparison stands in, from the first
   reset release on and without scan shift.
 * The measures were judged on the routed chip with the sign-off's power
-  check, since a layout took 5.5 minutes, and not at placement or after
-  the clock tree with the flow's power report.
+  check, since a layout took 5.5 minutes. The flow's power report after
+  the clock tree (``make power-report``) was written afterwards, and
+  shows 15.6 of the 20.0 mW there.
 * The flow's extraction gives about 10 % less wire capacitance than the
   sign-off's, which slow edges on long nets turn into up to 0.5 ns. The
   tighter slew limit after routing brought both to the same worst path,

@@ -130,8 +130,7 @@ README lists them.
 
 Three layouts were made. Each took about 5.5 minutes from floorplan to
 GDS at 6 threads, so every measure was judged on the routed chip with the
-sign-off's own power check, not on the flow's power report at placement
-or after the clock tree (section 8).
+sign-off's own power check.
 
 First layout (8 threads, not kept). ``signoff run --only power`` gave
 101.33 mW, 29.65 mW in the core. The whole sign-off failed only its
@@ -169,6 +168,41 @@ limit fell from 2,159 to 154.
 Third layout. ``signoff run --only slack,clocks,electrical`` passed:
 setup +0.322 ns on the SRAM read (release 1.3's floor), hold +0.075 ns,
 clock-pin slew 110 ps. The whole sign-off follows in section 5.
+
+Flow power report after the clock tree. flow/report_power.tcl (``make
+power-report``) times a stage's database at the typical corner with each
+pin's activity from a sign-off power run's workload, and was written
+after the layouts above, so it did not decide them. The following table
+gives it after the clock tree, with placement parasitics, beside the
+sign-off on the routed chip (mW). Release 1.4's tree is release 1.3's
+(``FLOW_VARIANT=spare``), taken with release 1.4's workload activity.
+
+=================== ============ ============ ============ ============
+Group               1.4 at CTS   1.5 at CTS   1.4 sign-off 1.5 sign-off
+=================== ============ ============ ============ ============
+Registers           17.5         8.86         29.25        15.44
+Logic               5.28         3.10         4.99         2.96
+Clock               13.7         11.6         13.00        11.13
+SRAMs               2.43         0.131        2.43         0.131
+Pads                71.7         71.7         71.70        71.68
+Total               111          95.3         121.37       101.35
+=================== ============ ============ ============ ============
+
+After the clock tree the flow's report already shows 15.6 mW of the 20.0
+mW that the sign-off measured on the routed chip. The two split the
+registers and the clock differently, so only totals and changes are
+compared. On release 1.5's routed chip with its own extraction the flow's
+report gives 102 mW against the sign-off's 101.35.
+
+Gate placement, read on the routed chip. The placer puts each gate at the
+edge of its registers' area, on the side of its enable, and the tree is
+built from the gate's output. The distance from a new gate to the centre
+of its registers is 111 um on average (all 704 gates 72 um, release 1.4's
+656 gates 68 um). The capture gates are the farthest, 295 to 392 um,
+because each link's 54 capture registers spread over up to 0.35 by
+0.47 mm between the receivers' and the banks' sides. No step moves a gate
+to the centre of its registers in this release, and the clock and
+crossing reports pass with the gates where they are.
 
 5. Sign-off
 ===========
@@ -282,11 +316,10 @@ insertion, 3.379 against 3.5 ns).
 8. Not checked
 ==============
 
-* The measures were not judged at placement or after the clock tree with
-  the flow's power report on the workload's activity. The whole layout
-  took 5.5 minutes and the sign-off's power check 4, so each layout was
-  judged on the routed chip with the sign-off's check. No flow power
-  report was written for this release.
+* The measures were judged on the routed chip with the sign-off's power
+  check, since the whole layout took 5.5 minutes and the check 4. The
+  flow's power report after the clock tree was written afterwards
+  (section 4) and agrees with the change.
 * The proof of release 1.5's RTL against release 1.4's
   (``make eqv-lowpower-metal``) ends NOT-EQUIVALENT at
   ``u_core.u_bank1.u_sram.u_macro.A_ADDR[6]``, with the 480 bank data
