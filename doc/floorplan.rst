@@ -342,3 +342,27 @@ Release 1.4 is the first such change. It used 48 spares in ten clusters
 east of the centre. Two spare inverters could not be reached,
 because release 1.3 routed over their open outputs, and the change took
 others (Run record: release 1.4, the map-change flag in metal only).
+
+10. Release 1.5
+===============
+
+Release 1.5 is laid out on this floorplan, power grid, pin placement,
+clock plan and spare plan unchanged, with 48 more clock gates in the
+crossbar and the banks (Euxenite-ESC error-sample concentrator, section
+12). The following table gives what differs in its flow variant
+``lowpower``.
+
+========================== ====================================================
+Setting                    Release 1.5
+========================== ====================================================
+Split of a root's loads    by columns and rows (CLOCK_SPLIT_GRID), so that the
+                           spare registers on the local CLK4 root, spread over
+                           the whole core, get short wires
+Repair after routing       every net held to 0.75 ns of slew
+                           (flow/eco_lowpower.tcl)
+Gates                      placed by the placer, each at the edge of its
+                           registers' area, with a small tree behind it
+========================== ====================================================
+
+Placement reaches 61.6 % of the core for cells and SRAMs, within the band
+of 50 to 62 %. The CLK4 spokes keep their three buffers each.
