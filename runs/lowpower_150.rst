@@ -93,9 +93,9 @@ writes. Synthesis gave 54,401 cells against release 1.4's 53,366. The
 1,035 more are mostly the hold multiplexers of the bank registers.
 
 The locked bench passed all 12 runs on the patched RTL. The sign-off's
-mutant check ran on it before the first layout
-(``--only lock,design,bench,mutants``) and again in the recorded run,
-with the same draw: 26 of 30 over all modules and 19 of 20 in control
+mutant check (``--only lock,design,bench,mutants``) ran on it beside the
+first layout, started together with it and ended before that layout's
+sign-off, and again in the recorded run, with the same draw: 26 of 30 over all modules and 19 of 20 in control
 logic, against bars of 26 and 14. The following table gives every draw
 on the new logic and on the logic whose registers are now gated.
 
