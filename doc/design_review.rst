@@ -247,7 +247,7 @@ findings and the run or check that covers each.
 Id   Sev Failing case                                   Fix                                            Covered by
 ==== === ============================================== ============================================== =====================================
 PR1  S   A new gate forced open gives back release      Each gate's enable is its group's existing     the sign-off's mutant check on the
-         1.4's RTL, which no test can tell apart, and   update condition, each gated register keeps    patched RTL before the first layout
+         1.4's RTL, which no test can tell apart, and   update condition, each gated register keeps    patched RTL beside the first layout
          a gate of its own on the drop bits forced      its hold in its own next state, and registers  and in the recorded run (26 of 30,
          shut behaves like an existing survivor, so     that update together share a gate (validity    19 of 20); the run record lists each
          two draws could take the mutant bar below 26   and drop bits by half and link)                draw on the new and gated logic
