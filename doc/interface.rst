@@ -128,12 +128,12 @@ transmit reset while a window drains               the flag is unchanged, and ea
                                                    reset carries its own window's flag
 ================================================== ==========================================================
 
-In release 1.4, the map-change flag of section 5 adds the following
-cases. D is the cycle in which a drain ends (the specification, section
+In releases 1.4 and 1.5, the map-change flag of section 5 adds the
+following cases. D is the cycle in which a drain ends (the specification, section
 6.6).
 
 ================================================== ==========================================================
-Requests                                           Outcome (release 1.4)
+Requests                                           Outcome (releases 1.4, 1.5)
 ================================================== ==========================================================
 map write that commits during a drain or after D  lands in D + 2 or later and marks the next window
 map write landing and a drain end in one cycle     cannot meet, since the queue is read from D + 1 on

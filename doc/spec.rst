@@ -518,8 +518,8 @@ Resets act on the flag as follows.
 6.6 Map-change flag
 -------------------
 
-This section applies to release 1.4. In earlier releases, flags bit 2 is
-always 0.
+This section applies to releases 1.4 and 1.5. In earlier releases, flags
+bit 2 is always 0.
 
 Flags bit 2 is set in all four headers of a window when, since the
 previous drain ended, a line-map or tone-map write has landed or the
