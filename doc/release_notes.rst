@@ -464,7 +464,7 @@ after the shared flow scripts changed, and their GDS matched their sums.
 The kit's extra DRC rules ran once on release 1.3's GDS (``make
 drc-extra FLOW_VARIANT=spare``). The drc check passed in 190 minutes with
 863 rules and no marker beyond the 1,158 Pad.fR markers that it does not
-count (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips,
+count (Run record: extra DRC rules on the release 1.0, 1.3, 1.4 and 1.5 chips,
 section 4).
 
 4.4 Known weaknesses
@@ -570,8 +570,8 @@ Metal2, so 8 masks are cut again.
 The kit's extra DRC rules ran once on release 1.4's GDS (``make
 drc-extra FLOW_VARIANT=metal``). The drc check passed in 167 minutes with
 863 rules and no marker beyond the 1,158 Pad.fR markers that it does not
-count (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4
-chips, section 5).
+count (Run record: extra DRC rules on the release 1.0, 1.3, 1.4 and
+1.5 chips, section 5).
 
 Every own check passed on the routed chip: clock, crossing and port
 reports, path study, scan shift through the four chains (5,094, 5,094,
@@ -658,8 +658,11 @@ of the synthesized and the final netlist against the release 1.5 RTL are
 equivalent. ``make port-compare`` passed all 12 bench runs with no
 mismatch, and its cases (a flipped header flag, a wider ``scan_out``)
 fail as expected. ``make handoff FLOW_VARIANT=lowpower`` read back all
-26 items. The kit's extra DRC rules had not ended on the release 1.5 GDS
-when these notes were written.
+26 items. The kit's extra DRC rules ran once on the release 1.5 GDS
+(``make drc-extra FLOW_VARIANT=lowpower``), and the drc check passed in
+169 minutes with 863 rules and no marker beyond the 1,158 Pad.fR markers
+that it does not count (Run record: extra DRC rules on the release 1.0,
+1.3, 1.4 and 1.5 chips, section 6).
 
 6.3 Known weaknesses
 --------------------

@@ -3,9 +3,9 @@
    drc_extra.rst    The kit's extra DRC rules on released GDS
    ==========================================================================
 
-=================================================================
-Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips
-=================================================================
+======================================================================
+Run record: extra DRC rules on the release 1.0, 1.3, 1.4 and 1.5 chips
+======================================================================
 
 1. Run
 ======
@@ -146,3 +146,27 @@ the 1,158 Pad.fR markers that it notes and does not count:
 
 The new wires on Metal2 to Metal5, their vias and the refilled Metal2 to
 Metal5 added no marker.
+
+6. Release 1.5
+==============
+
+``make drc-extra FLOW_VARIANT=lowpower`` ran the same deck set once on
+release 1.5's GDS, laid out afresh with the clock gates for power. The
+GDS was the working build of 3ba7132's layout (raw SHA-256
+57f8c2560c43..., content sum fd3e9d00..., equal to
+runs/release_1.5_gds.sum). It ran beside release 1.5's recorded sign-off,
+two CI runs and the clean-clone ``make signoff`` on the same machine.
+
+The drc check passed its three items in 169 minutes (10,114 s), having
+run 863 KLayout rules with the density deck, and found no marker beyond
+the 1,158 Pad.fR markers that it notes and does not count:
+
+::
+
+   PASS  drc          3 of 3 items passed, 10114 s
+           pass deck: ran 863 KLayout rules, density
+           note: not counted: 1158 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: drc_violations=0
+
+The 404 buffers and 224 resized cells of the repair after routing, the
+48 new gates and the refilled layers added no marker.

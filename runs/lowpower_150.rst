@@ -330,5 +330,8 @@ insertion, 3.379 against 3.5 ns).
   scan shift or anything before the first reset.
 * Mutant 28 survives (section 3) and cannot get a better test in this
   release.
-* The kit's extra DRC rules (``make drc-extra FLOW_VARIANT=lowpower``)
-  had not ended on the release 1.5 GDS when this record was written.
+* The kit's extra DRC rules ran once on the release 1.5 GDS outside the
+  sign-off (``make drc-extra FLOW_VARIANT=lowpower``): the drc check
+  passed in 169 minutes with 863 rules and no marker beyond the 1,158
+  Pad.fR markers that it does not count (Run record: extra DRC rules on
+  the release 1.0, 1.3, 1.4 and 1.5 chips, section 6).

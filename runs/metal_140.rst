@@ -316,7 +316,7 @@ Every check below passed on the routed release 1.4 chip.
   survives all 12 runs.
 * ``make drc-extra FLOW_VARIANT=metal``: the kit's extra DRC rules passed
   in 167 minutes, 863 rules, no marker beyond the 1,158 Pad.fR markers
-  (Run record: extra DRC rules on the release 1.0, 1.3 and 1.4 chips).
+  (Run record: extra DRC rules on the release 1.0, 1.3, 1.4 and 1.5 chips).
 * Clock, crossing and port reports in both modes and at both corners,
   the path study, the TopMetal2 check, the route check, the floorplan
   check on the routed chip (used spare register on a chain, 68 unused
