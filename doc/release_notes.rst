@@ -617,7 +617,13 @@ the runs that decided the layout.
 The figures come from the whole sign-off run recorded at 5401637 on the
 layout built from 3ba7132 and from the project's own reports on the same
 routed database. The GDS content sum is fd3e9d00...
-(runs/release_1.5_gds.sum).
+(runs/release_1.5_gds.sum). ``make signoff`` in a clean clone of 5401637
+ran 101 steps of releases 1.0 to 1.5 in 222 minutes. It rebuilt every
+GDS equal to its sum, and every release ended SIGNOFF PASS (30, 31, 30,
+30, 31 and 30 checks), release 1.5's record check holding its 22 figures
+to the recorded run. 100 steps passed. The routed floorplan check of
+release 1.5 failed when the disk filled while it wrote its DEF, and passed
+when run again in the same clone after space was freed.
 
 ============================= ============= ===============================
 Target                        Specified     Release 1.5 (160 MHz)

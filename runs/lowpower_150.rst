@@ -228,6 +228,16 @@ stand at 26 of 30 and 19 of 20, coverage at 100% of lines and 98.5% of
 branches. The GDS content sum is fd3e9d00... (runs/release_1.5_gds.sum),
 and a second build folder rebuilt the same GDS.
 
+``make signoff`` in a clean clone of 5401637 ran 101 steps of releases
+1.0 to 1.5 in 222 minutes. It rebuilt release 1.5's GDS equal to its
+sum and ended SIGNOFF PASS for it with 30 checks, the record check
+holding 22 figures to the recorded run, with releases 1.0 to 1.4 SIGNOFF
+PASS and equal to their sums in the same run. 100 steps passed. The
+routed floorplan check of release 1.5 (``make final-check
+FLOW_VARIANT=lowpower``) failed when the disk filled while it wrote its
+DEF (ODB-0172, no space left on device), and passed when run again in
+the same clone after space was freed.
+
 6. Power beside release 1.4
 ===========================
 
