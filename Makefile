@@ -96,6 +96,24 @@ VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk p
                   post_gp_spare.tcl spare_domains.tcl eco_lowpower.tcl)
 endif
 
+# Release 1.6 is release 1.5's function at a 175 MHz core clock, laid out
+# afresh with release 1.3's floorplan and spares (see its section below).
+G175_VARIANT = grade175
+G175_DIR     = $(BUILD_DIR)/$(G175_VARIANT)
+G175_SRC     = $(G175_DIR)/src
+G175_SDC     = $(G175_DIR)/esc_chip_func.sdc
+G175_SYNTH   = $(G175_DIR)/synth/esc_chip.v
+G175_PERIOD  = 5.714
+
+ifeq ($(FLOW_VARIANT),$(G175_VARIANT))
+FLOW_NETLIST  = $(G175_SYNTH)
+FLOW_SDC      = $(G175_SDC)
+FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_175.mk
+VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk config_lowpower.mk \
+                  post_pdn_spare.tcl spare_cells.tcl post_gp_spare.tcl spare_domains.tcl eco_lowpower.tcl) \
+                $(addprefix $(PROJECT_DIR)/flow/,post_gp_175.tcl gate_place.tcl layer_rc.tcl timing_175.tcl)
+endif
+
 -include $(PROJECT_DIR)/tools/synth.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
@@ -284,7 +302,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report port-report path-study duty-study tm2-check final-check report-cases
+.PHONY: clock-report crossing-report port-report path-study duty-study tm2-check final-check report-cases gate-report
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -383,6 +401,19 @@ duty-study: $(REPORT_SPEF)
 	  done; done; \
 	done; exit $$failed
 
+# Every clock gate against the centre of its sinks, on any saved database of
+# the variant (REPORT_STAGE=3_place, say). No timing is read.
+GATE_DISTANCE_LIMIT ?= 100
+GATE_REPORT          = $(FLOW_REPORTS)/gates_$(REPORT_STAGE)
+
+gate-report:
+	@test -f $(REPORT_ODB) || { echo "$(REPORT_ODB) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	@if ODB_FILE=$(REPORT_ODB) REPORT_FILE=$(GATE_REPORT).rpt GATE_DISTANCE_LIMIT=$(GATE_DISTANCE_LIMIT) \
+	    $(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_gates.tcl) > $(GATE_REPORT).log 2>&1; then \
+	  grep -h ' report (' $(GATE_REPORT).log; \
+	else grep -h -E '^FAIL| report \(' $(GATE_REPORT).log || tail -n 5 $(GATE_REPORT).log; exit 1; fi
+
 tm2-check:
 	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }
 	@mkdir -p $(FLOW_REPORTS)
@@ -397,6 +428,7 @@ report-cases: $(REPORT_SPEF)
 	$(call REPORT_CASES,report_clocks.tcl,clocks)
 	$(call REPORT_CASES,report_crossings.tcl,crossings)
 	$(call REPORT_CASES,report_ports.tcl,ports)
+	$(call REPORT_CASES,report_gates.tcl,gates)
 	@for case in $(PROJECT_DIR)/tests/cases/tm2_*; do \
 	  gds=$(FLOW_BUILD)/$$(basename $$case).gds; \
 	  $(PYTHON_EXE) $$case/layout.py $$gds || exit 1; \
@@ -1099,6 +1131,145 @@ lowpower-early: lowpower-source
 # Release 1.5's GDS held to its recorded content sum
 release-check-lowpower: $(LOWPOWER_RESULTS)/esc_chip.gds
 	$(call RELEASE_GDS_CHECK,1.5,runs/release_1.5_gds.sum,$(LOWPOWER_RESULTS)/esc_chip.gds)
+
+# ------------------------------------------------------------------------------
+# Release 1.6: the 175 MHz grade of release 1.5
+# ------------------------------------------------------------------------------
+
+# Release 1.5's sources with the grade patch applied after its patches. The
+# constraints are the grade's with the CLK period of 5.714 ns and the SRAM
+# read's two-cycle path (constraints/esc_chip_read_175.sdc) added.
+G175_PATCHES = $(LOWPOWER_PATCHES) eco/grade175.patch
+G175_SOURCES = $(LOWPOWER_SOURCES) eco/grade175.patch flow/config_175.mk constraints/esc_chip_func.sdc \
+               constraints/esc_chip_read_175.sdc
+G175_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(G175_VARIANT)
+
+.PHONY: grade175-source grade175 reset-sim-175 release-check-175 grade175-early
+
+$(eval $(call stamp_rule,grade175_source,$(G175_SOURCES)))
+
+grade175-source: $(G175_DIR)/design.json
+
+$(G175_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,grade175_source)
+	rm -rf $(G175_SRC)
+	mkdir -p $(G175_SRC)/tests/cases
+	cp -r rtl tb design.json $(G175_SRC)/
+	cp tests/cases/bench_runs.txt $(G175_SRC)/tests/cases/
+	for patch in $(G175_PATCHES); do \
+	  patch -p1 --batch -d $(G175_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's/^set clk_period 6\.6667$$/set clk_period $(G175_PERIOD)/' constraints/esc_chip_func.sdc > $(G175_SDC)
+	@test "$$(grep -c '^set clk_period $(G175_PERIOD)$$' $(G175_SDC))" = 1 || \
+	  { echo "$(G175_SDC) does not set the CLK period to $(G175_PERIOD) once"; exit 1; }
+	cat constraints/esc_chip_read_175.sdc >> $(G175_SDC)
+	$(PYTHON_EXE) scripts/grade_design.py $(G175_SRC)/design.json \
+	  --source $(patsubst $(PROJECT_DIR)/%,%,$(G175_SRC)) --period $(G175_PERIOD) \
+	  --config flow/config_175.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(G175_SDC)) --output $@
+
+# Four-state run of release 1.6's RTL, from the joined RTL patches
+G175_RTL_PATCHES = $(LOWPOWER_RTL_PATCHES) eco/grade175.patch
+
+reset-sim-175: $(G175_DIR)/design.json
+	cat $(G175_RTL_PATCHES) > $(G175_DIR)/rtl.patch
+	tools/reset_sim.sh $(G175_DIR)/rtl.patch reset_175
+	@diff -r $(SIM_BUILD)/reset_175/rtl $(G175_SRC)/rtl > /dev/null || \
+	  { echo "FAIL the reset run's RTL differs from $(G175_SRC)/rtl"; exit 1; }
+	@echo "PASS the reset run's RTL is release 1.6's"
+
+# Release 1.6 from its synthesis to the chip GDS
+grade175: grade175-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(G175_VARIANT) final
+
+# The early sign-off on the placed chip
+grade175-early: grade175-source
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(G175_VARIANT) place
+	signoff run signoff/esc_chip_175.toml --early $(FLOW_BUILD)/def/$(G175_VARIANT)/3_place.def
+
+# The read rule of the two-cycle SRAM read is an assertion in esc_bank,
+# which every bench run carries. Each case under tests/cases/read_rule_*
+# patches a copy of release 1.6's sources with a schedule that breaks the
+# rule; the bench must then fail with the message its expected.txt names.
+READ_RULE_CASES = $(sort $(wildcard $(PROJECT_DIR)/tests/cases/read_rule_*))
+
+.PHONY: read-rule-cases
+
+read-rule-cases: $(G175_DIR)/design.json
+	@test -n "$(READ_RULE_CASES)" || { echo "no cases under tests/cases/read_rule_*"; exit 1; }
+	@for case in $(READ_RULE_CASES); do \
+	  name=$$(basename $$case); copy=$(BUILD_DIR)/read_rule_cases/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(G175_SRC) $$copy/src; \
+	  patch -p1 --batch -d $$copy/src < $$case/new.patch > $$copy/patch.log 2>&1 || \
+	    { echo "$$name: the patch does not apply, see $$copy/patch.log"; exit 1; }; \
+	  if BENCH_SOURCES=$$copy/src BENCH_BUILD=$$copy/bench BENCH_STOP=1 BENCH_PERIOD=$(G175_PERIOD) \
+	       tools/bench_sim.sh > $$copy/bench.log 2>&1; then \
+	    echo "$$name: the bench passed a schedule that breaks the read rule"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$copy/bench/*.log || \
+	    { echo "$$name: the bench failed, but not on the read rule, see $$copy/bench.log"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -h -m 1 -f $$case/expected.txt $$copy/bench/*.log | head -n 1)"; \
+	done
+
+# Release 1.6's GDS held to its recorded content sum
+release-check-175: $(G175_RESULTS)/esc_chip.gds
+	$(call RELEASE_GDS_CHECK,1.6,runs/release_1.6_gds.sum,$(G175_RESULTS)/esc_chip.gds)
+
+# ------------------------------------------------------------------------------
+# Wire RC per layer
+# ------------------------------------------------------------------------------
+
+# Fits each routing layer's resistance and capacitance, and each via's
+# resistance, to the sign-off's extraction of release 1.5's routed chip, and
+# writes flow/layer_rc.tcl for the grade175 layout's estimates, with the slow
+# corner's values for both corners (floorplan datasheet, section 11). Each case under
+# tests/cases/layer_rc_* edits a copy of the inputs with the sed scripts it
+# holds, named after the input they edit, and must fail on the line its
+# expected.txt names.
+.PHONY: layer-rc layer-rc-cases
+
+LAYER_RC_DEF     ?= $(FLOW_BUILD)/def/lowpower/6_final.def
+LAYER_RC_SPEFS   ?= $(BUILD_DIR)/signoff/esc_chip_lowpower/parasitics
+LAYER_RC_CORNERS  = slow=slow_1p08V_125C.spef fast=fast_1p32V_m40C.spef
+LAYER_RC_INPUTS   = $(LAYER_RC_DEF) $(addprefix $(LAYER_RC_SPEFS)/,$(foreach item,$(LAYER_RC_CORNERS),$(lastword $(subst =, ,$(item)))))
+LAYER_RC_CASES    = $(BUILD_DIR)/layer_rc/cases
+LAYER_RC_ARGS     = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                    --platform $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+                    --source "the sign-off's extraction of release 1.5's routed chip" --only slow
+
+define LAYER_RC_INPUTS_CHECK
+	@for input in $(LAYER_RC_INPUTS); do \
+	  test -f $$input || { echo "$$input is missing"; exit 1; }; \
+	done
+endef
+
+layer-rc:
+	$(LAYER_RC_INPUTS_CHECK)
+	mkdir -p $(BUILD_DIR)/layer_rc
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/layer_rc.py $(LAYER_RC_ARGS) --def $(LAYER_RC_DEF) \
+	  $(foreach item,$(LAYER_RC_CORNERS),--spef $(firstword $(subst =, ,$(item)))=$(LAYER_RC_SPEFS)/$(lastword $(subst =, ,$(item)))) \
+	  --tcl $(PROJECT_DIR)/flow/layer_rc.tcl > $(BUILD_DIR)/layer_rc/fit.txt || \
+	  { cat $(BUILD_DIR)/layer_rc/fit.txt; exit 1; }
+	cat $(BUILD_DIR)/layer_rc/fit.txt
+
+layer-rc-cases:
+	$(LAYER_RC_INPUTS_CHECK)
+	@for case in $(PROJECT_DIR)/tests/cases/layer_rc_*; do \
+	  name=$$(basename $$case); copy=$(LAYER_RC_CASES)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  for input in $(LAYER_RC_INPUTS); do \
+	    edit=$$case/$$(basename $$input).sed; \
+	    if [ -f $$edit ]; then sed -f $$edit $$input > $$copy/$$(basename $$input) || exit 1; \
+	    else ln -s $$input $$copy/$$(basename $$input); fi; \
+	  done; \
+	  if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/layer_rc.py $(LAYER_RC_ARGS) --def $$copy/$(notdir $(LAYER_RC_DEF)) \
+	       $(foreach item,$(LAYER_RC_CORNERS),--spef $(firstword $(subst =, ,$(item)))=$$copy/$(lastword $(subst =, ,$(item)))) \
+	       --tcl $$copy/layer_rc.tcl > $$copy.log 2>&1; then \
+	    echo "$$name: the fit passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$copy.log || \
+	    { echo "$$name: failed, but not on the expected item"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -m 1 '^FAIL' $$copy.log)"; \
+	  rm -rf $$copy; \
+	done
 
 # ------------------------------------------------------------------------------
 # Port comparison of two releases
