@@ -35,7 +35,8 @@ define synthesize
 endef
 
 .PHONY: synth synth-timing eqv eqv-cases eco-synth grade-synth eqv-eco eqv-eco-cases eqv-grade eqv-spare \
-        metal-synth eqv-metal-synth eqv-metal lowpower-synth eqv-lowpower-synth eqv-lowpower eqv-lowpower-metal
+        metal-synth eqv-metal-synth eqv-metal lowpower-synth eqv-lowpower-synth eqv-lowpower eqv-lowpower-metal \
+        grade175-synth eqv-175-synth eqv-175
 
 synth: $(SYNTH_DIR)/esc_chip.v
 
@@ -87,6 +88,18 @@ $(LOWPOWER_SYNTH): $(LOWPOWER_DIR)/design.json $(call stamp,synth)
 	mkdir -p $(@D)
 	cd $(LOWPOWER_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
 	    rtl/files.f $(abspath $(GRADE_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
+	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	cat $(@D)/esc_chip.area.txt
+
+# Release 1.6's patched copy at its own period, with the two-cycle SRAM read
+# in its constraints
+grade175-synth: $(G175_SYNTH)
+
+$(G175_SYNTH): $(G175_DIR)/design.json $(call stamp,synth)
+	mkdir -p $(@D)
+	cd $(G175_SRC) && gatesyn --run-record $(abspath $(@D))/synth.run.json $(PROJECT_DIR)/tools/synth.tcl \
+	    rtl/files.f $(abspath $(G175_SDC)) $(abspath $(@D)) "" $(SYNTH_THREADS) \
 	    2> $(abspath $(@D))/synth.log || { tail -20 $(abspath $(@D))/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
 	cat $(@D)/esc_chip.area.txt
@@ -202,6 +215,20 @@ eqv-lowpower: $(LOWPOWER_DIR)/design.json
 eqv-lowpower-metal: $(LOWPOWER_SYNTH) $(METAL_DIR)/design.json
 	$(MAKE) --no-print-directory -o $(LOWPOWER_SYNTH) eqv EQV_NETLIST=$(LOWPOWER_SYNTH) \
 	  RTL_FILES="$(addprefix $(METAL_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_lowpower_metal
+
+# Release 1.6's synthesized and final netlists against its own RTL. Against
+# release 1.5's RTL the read timing differs (the read register loads one edge
+# later), so no such proof is made; the port comparison stands in for it.
+eqv-175-synth: $(G175_SYNTH)
+	$(MAKE) --no-print-directory -o $(G175_SYNTH) eqv EQV_NETLIST=$(G175_SYNTH) \
+	  RTL_FILES="$(addprefix $(G175_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_175_synth
+
+G175_FINAL_NETLIST = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(G175_VARIANT)/6_final.v
+
+eqv-175: $(G175_DIR)/design.json
+	@test -f $(G175_FINAL_NETLIST) || { echo "no final netlist of release 1.6 at $(G175_FINAL_NETLIST)"; exit 1; }
+	$(MAKE) --no-print-directory -o $(G175_FINAL_NETLIST) eqv EQV_NETLIST=$(G175_FINAL_NETLIST) \
+	  RTL_FILES="$(addprefix $(G175_SRC)/,$(RTL_FILES))" EQV_DIR=$(BUILD_DIR)/eqv_175
 
 # The ECO's final netlist against the released RTL must differ, at the flag
 # bit of an engine port.
