@@ -55,6 +55,36 @@ proc rule_violations { } {
   return $counts
 }
 
+# With RC_CORNER_SCALE (corner and factor pairs), each corner is timed on the
+# extraction with its capacitance scaled by its factor, as the floorplan
+# datasheet derives from the sign-off's extraction (section 11). Without it
+# one extraction serves every corner.
+proc extract_for_timing { rules } {
+  if { ![env_var_exists_and_non_empty RC_CORNER_SCALE] } {
+    extract_parasitics -for_timing -ext_model_file $rules
+    return
+  }
+  set spef $::env(RESULTS_DIR)/eco_extracted.spef
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text - value unit] } {
+    fail "no *C_UNIT line in $spef"
+  }
+  foreach {corner factor} $::env(RC_CORNER_SCALE) {
+    set scaled [format "%.6g" [expr { $value * $factor }]]
+    regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT $scaled $unit" corner_text
+    set corner_spef [file rootname $spef]_$corner.spef
+    set stream [open $corner_spef w]
+    puts -nonewline $stream $corner_text
+    close $stream
+    read_spef -corner $corner $corner_spef
+    note "Extraction for the $corner corner: *C_UNIT $value $unit scaled by $factor"
+  }
+}
+
 proc timing_state { } {
   foreach corner $::env(CORNERS) {
     dict set state setup_$corner [worst_slack -max -corner $corner]
@@ -122,7 +152,7 @@ if { [env_var_exists_and_non_empty ECO_EDIT_FILE] } {
 
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 set before [timing_state]
 dict set before markers [count_markers $drc_file]
@@ -252,7 +282,7 @@ detailed_route {*}$route_args
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 set routed [design_is_routed]
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set after [timing_state]
 dict set after markers [count_markers $drc_file]
 

@@ -10,10 +10,22 @@
 # repairs hold in the functional mode only, where these paths have ample
 # margin, so the chains are set here. Each delay cell gives about 0.6 ns at
 # the slow corner and 0.3 ns at the fast one, in step with the clock tree.
+# LINK_HOLD_CELLS lists the masters of each link chain from the pad on, so
+# that a faster grade can trim it by less than a whole cell.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set link_masters [lrepeat 7 $master]
+if { [info exists ::env(LINK_HOLD_CELLS)] } {
+  set link_masters {}
+  foreach name $::env(LINK_HOLD_CELLS) {
+    set found [[ord::get_db] findMaster $name]
+    if { $found == "NULL" } { utl::error FLW 979 "LINK_HOLD_CELLS: no master $name." }
+    lappend link_masters $found
+  }
+}
 
-proc delay_behind_pad { block master port stages } {
+proc delay_behind_pad { block masters port } {
+  set stages [llength $masters]
   set bterm [$block findBTerm $port]
   set pad {}
   foreach iterm [[$bterm getNet] getITerms] {
@@ -28,7 +40,7 @@ proc delay_behind_pad { block master port stages } {
   set previous [odb::dbNet_create $block ${stem}_hold_net_0]
   $output connect $previous
   for {set index 1} {$index <= $stages} {incr index} {
-    set stage [odb::dbInst_create $block $master ${stem}_hold_$index]
+    set stage [odb::dbInst_create $block [lindex $masters [expr { $index - 1 }]] ${stem}_hold_$index]
     [$stage findITerm A] connect $previous
     if { $index == $stages } {
       set previous $loads
@@ -46,9 +58,9 @@ set delayed 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if { [string match link* $port] } {
-    delay_behind_pad $block $master $port 7
+    delay_behind_pad $block $link_masters $port
     incr delayed
   }
 }
-delay_behind_pad $block $master rst_n 6
-utl::info FLW 970 "Hold delay behind $delayed link pads and the rst_n pad."
+delay_behind_pad $block [lrepeat 6 $master] rst_n
+utl::info FLW 970 "Hold delay behind $delayed link pads ([llength $link_masters] cells each) and the rst_n pad."
