@@ -109,9 +109,13 @@ ifeq ($(FLOW_VARIANT),$(G175_VARIANT))
 FLOW_NETLIST  = $(G175_SYNTH)
 FLOW_SDC      = $(G175_SDC)
 FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_175.mk
+# Metal3 as well as Metal1 and Metal2 is filled at the minimum space, and
+# fill comes up to the minimum space from drawn metal, for the density of
+# Metal2 and Metal3 in the receivers' area (run record of release 1.6).
+DENSITY_FILL_ARGS = --dense Metal1,Metal2,Metal3 --tight
 VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk config_lowpower.mk \
                   post_pdn_spare.tcl spare_cells.tcl post_gp_spare.tcl spare_domains.tcl eco_lowpower.tcl) \
-                $(addprefix $(PROJECT_DIR)/flow/,post_gp_175.tcl gate_place.tcl layer_rc.tcl timing_175.tcl)
+                $(addprefix $(PROJECT_DIR)/flow/,post_gp_175.tcl gate_place.tcl layer_rc.tcl)
 endif
 
 -include $(PROJECT_DIR)/tools/synth.mk
@@ -163,7 +167,7 @@ $(eval $(call stamp_rule,density_fill,flow/density_fill.py))
 $(CHIP_GDS): $(FLOW_RESULTS)/sealed.gds $(call stamp,density_fill)
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd no_activ -rd no_metal -rd output_file=$(FLOW_RESULTS)/topmetal_fill.gds $<
-	$(PYTHON_EXE) $(PROJECT_DIR)/flow/density_fill.py --threads 4 $(FLOW_RESULTS)/topmetal_fill.gds $@
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/density_fill.py --threads 4 $(DENSITY_FILL_ARGS) $(FLOW_RESULTS)/topmetal_fill.gds $@
 
 timing: $(TIMING_REPORT)
 	cat $(TIMING_REPORT)
@@ -381,6 +385,9 @@ path-study: $(REPORT_SPEF)
 # ports only, because the path classes are functional ones.
 DUTY_CYCLES ?= 40 45 55 60
 SHIFT_SDC   ?= $(PROJECT_DIR)/constraints/esc_chip_shift.sdc
+# Duty cycles at which the shift mode is timed too; a tester drives clk 40 to
+# 50 % high in scan shift (constraints datasheet, section 6.5).
+SHIFT_DUTY_CYCLES ?= $(DUTY_CYCLES)
 
 duty-study: $(REPORT_SPEF)
 	$(REPORT_INPUTS)
@@ -392,7 +399,9 @@ duty-study: $(REPORT_SPEF)
 	    $(SHIFT_SDC) > $$folder/esc_chip_shift.sdc; \
 	  for mode in func shift; do grep -q -- '-waveform' $$folder/esc_chip_$$mode.sdc || \
 	    { echo "no duty cycle set in $$folder/esc_chip_$$mode.sdc"; exit 1; }; done; \
-	  for corner in slow fast; do for run in func/report_ports func/path_study shift/report_ports; do \
+	  runs="func/report_ports func/path_study"; \
+	  case " $(SHIFT_DUTY_CYCLES) " in *" $$duty "*) runs="$$runs shift/report_ports";; esac; \
+	  for corner in slow fast; do for run in $$runs; do \
 	    mode=$${run%/*}; script=$${run#*/}; \
 	    stem=$$folder/$${script}_$$corner; [ $$mode = func ] || stem=$${stem}_$$mode; \
 	    ODB_FILE=$(REPORT_ODB) SPEF_FILE=$(REPORT_SPEF) CORNER=$$corner MODE_SDC=$$folder/esc_chip_$$mode.sdc \
@@ -1298,14 +1307,17 @@ port-compare: $(METAL_DIR)/design.json $(LOWPOWER_DIR)/design.json
 	exit $$status
 
 # Every case under tests/cases/port_compare_* patches the new side of a
-# comparison of release 1.4 with itself, which must then fail on the item
-# that its expected.txt names.
+# comparison of a release with itself (release 1.4 unless PORT_CASE_SRC
+# names another), which must then fail on the item that its expected.txt
+# names.
+PORT_CASE_SRC ?= $(METAL_SRC)
+
 port-compare-cases: $(METAL_DIR)/design.json
 	@test -n "$(PORT_CASES)" || { echo "no cases under tests/cases/port_compare_*"; exit 1; }
 	@mkdir -p $(PORT_BUILD)
 	@for case in $(PORT_CASES); do \
 	  name=$$(basename $$case); log=$(PORT_BUILD)/$$name.log; \
-	  if BENCH_STOP=1 $(PORT_RUN) $(METAL_SRC) $(METAL_SRC) $(PORT_BUILD)/$$name $$case/new.patch \
+	  if BENCH_STOP=1 $(PORT_RUN) $(PORT_CASE_SRC) $(PORT_CASE_SRC) $(PORT_BUILD)/$$name $$case/new.patch \
 	       > $$log 2>&1; then \
 	    echo "$$name: the comparison passed a bad copy"; exit 1; \
 	  fi; \
@@ -1313,6 +1325,17 @@ port-compare-cases: $(METAL_DIR)/design.json
 	    { echo "$$name: failed, but not on the expected item, see $$log"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -m 1 -f $$case/expected.txt $$log)"; \
 	done
+
+# Release 1.6 against release 1.5 at 5.714 ns, and the cases on release 1.6
+.PHONY: port-compare-175 port-compare-cases-175
+
+port-compare-175: $(LOWPOWER_DIR)/design.json $(G175_DIR)/design.json
+	@$(MAKE) --no-print-directory port-compare PORT_REF=$(LOWPOWER_SRC) PORT_NEW=$(G175_SRC) \
+	  PORT_PERIOD=$(G175_PERIOD) PORT_BUILD=$(BUILD_DIR)/port_compare_175
+
+port-compare-cases-175: $(G175_DIR)/design.json
+	@$(MAKE) --no-print-directory port-compare-cases PORT_CASE_SRC=$(G175_SRC) \
+	  PORT_PERIOD=$(G175_PERIOD) PORT_BUILD=$(BUILD_DIR)/port_compare_175
 
 # ------------------------------------------------------------------------------
 # Power breakdown

@@ -99,6 +99,36 @@ proc delay_root { root_buffer pins target {input_pin A} {stem ""} } {
 # builder too. A root with more loads gets a level of buffers, each taking
 # a group of neighbouring loads.
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Loads sorted by x, cut into columns of equal count, each column sorted by
+# y and cut into rows; empty if a group would take more than eight loads.
+proc grid_groups { loads columns rows } {
+  set column_size [expr { int(ceil(double([llength $loads]) / $columns)) }]
+  set result {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $loads [expr { $column * $column_size }] [expr { ($column + 1) * $column_size - 1 }]]
+    if { [llength $slice] == 0 } { continue }
+    set slice [lsort -integer -index 1 $slice]
+    set row_size [expr { int(ceil(double([llength $slice]) / $rows)) }]
+    if { $row_size > 8 } { return {} }
+    for {set row 0} {$row < $rows} {incr row} {
+      set members [lrange $slice [expr { $row * $row_size }] [expr { ($row + 1) * $row_size - 1 }]]
+      if { [llength $members] > 0 } { lappend result $members }
+    }
+  }
+  return $result
+}
+
+proc largest_span { partitions } {
+  set largest 0
+  foreach members $partitions {
+    set xs [lsort -integer [lmap member $members { lindex $member 0 }]]
+    set ys [lsort -integer [lmap member $members { lindex $member 1 }]]
+    set span [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+    if { $span > $largest } { set largest $span }
+  }
+  return $largest
+}
 foreach inst [$block getInsts] {
   if { ![regexp {^clk(2|4)?_(root|local)_buf$|^clk4_spoke_\d+_buf_\d+$} [$inst getName]] } { continue }
   set net   [[$inst findITerm X] getNet]
@@ -121,6 +151,26 @@ foreach inst [$block getInsts] {
   # local CLK4 root, would leave each group a wire across the die in y. With
   # CLOCK_SPLIT_GRID set, the loads are cut into columns by x and each column
   # into groups by y.
+  # With CLOCK_SPLIT_GRID = best, every grid of at most eight groups of at
+  # most eight loads is tried, and the one whose largest group spans the
+  # least (width plus height) is kept.
+  if { [env_var_equals CLOCK_SPLIT_GRID best] } {
+    set best_span {}
+    for {set columns 1} {$columns <= 8} {incr columns} {
+      for {set rows 1} {$columns * $rows <= 8} {incr rows} {
+        set trial [grid_groups $loads $columns $rows]
+        if { $trial == {} } { continue }
+        set span [largest_span $trial]
+        if { $best_span == {} || $span < $best_span } {
+          set best_span $span
+          set partitions $trial
+        }
+      }
+    }
+    if { $best_span == {} } { utl::error FLW 992 "[$inst getName]: no grid of eight groups of eight loads." }
+    set groups [llength $partitions]
+    utl::info FLW 991 "[$inst getName]: largest group spans [format %.0f [ord::dbu_to_microns $best_span]] um."
+  }
   if { [env_var_equals CLOCK_SPLIT_GRID 1] } {
     set columns    [expr { int(ceil(sqrt($groups))) }]
     set column_size [expr { int(ceil(double([llength $loads]) / $columns)) }]

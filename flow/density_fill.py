@@ -35,6 +35,7 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 
 SEAL_MARGIN  = 2.0
 METAL_SPACE  = 0.42
+TILE_MARGIN  = 0.21
 TRANS_SPACE  = 1.0
 
 # FEOL fill keeps Seal.b (4.9 um from the seal ring's Activ), although the deck
@@ -145,8 +146,8 @@ def feol_keepout(layout, top):
     return keepout.merged()
 
 
-def metal_keepout(layout, top, number):
-    keepout = region_of(layout, top, (number, 0)).sized(um(layout, METAL_SPACE))
+def metal_keepout(layout, top, number, space=METAL_SPACE):
+    keepout = region_of(layout, top, (number, 0)).sized(um(layout, space))
     keepout += region_of(layout, top, (number, 22)).sized(um(layout, METAL_SPACE))
     keepout += region_of(layout, top, (number, 23)) + region_of(layout, top, (number, 24))
     keepout += region_of(layout, top, TRANS).sized(um(layout, TRANS_SPACE))
@@ -167,7 +168,7 @@ def fill_cell(layout, name, tile, shapes):
 
 
 def fill_job(job):
-    source, group, scratch = job
+    source, group, scratch, dense_metals, tight = job
     start = time.time()
     layout = db.Layout()
     layout.read(source)
@@ -183,9 +184,12 @@ def fill_job(job):
                   for name, tile, gatpoly, activ in FEOL_PASSES]
     else:
         number = METALS[group]
-        area = die_inside(layout, top) - metal_keepout(layout, top, number)
+        # Every fill shape keeps at least 0.21 um to its tile's edge, so with
+        # --tight the drawn metal is kept out by only the rest of the space.
+        space = METAL_SPACE - TILE_MARGIN if tight else METAL_SPACE
+        area = die_inside(layout, top) - metal_keepout(layout, top, number, space)
         passes = [(f"fill_{group.lower()}_{name}", tile, [((number, 22), box)])
-                  for name, tile, box in (DENSE_PASSES if group in DENSE_METALS else METAL_PASSES)]
+                  for name, tile, box in (DENSE_PASSES if group in dense_metals else METAL_PASSES)]
 
     for name, tile, shapes in passes:
         cell, tile_box = fill_cell(fill_layout, name, tile, shapes)
@@ -207,11 +211,20 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--groups", default="FEOL," + ",".join(METALS))
+    parser.add_argument("--dense", default=",".join(DENSE_METALS),
+                        help="metals filled at the minimum space")
+    parser.add_argument("--tight", action="store_true",
+                        help="fill up to the minimum space from drawn metal")
     args = parser.parse_args()
 
     groups = args.groups.split(",")
+    dense_metals = tuple(args.dense.split(","))
+    for metal in dense_metals:
+        if metal not in METALS:
+            raise SystemExit(f"--dense: {metal} is not one of {', '.join(METALS)}")
     with tempfile.TemporaryDirectory() as scratch_dir:
-        jobs = [(args.input, group, os.path.join(scratch_dir, f"{group}.gds")) for group in groups]
+        jobs = [(args.input, group, os.path.join(scratch_dir, f"{group}.gds"), dense_metals, args.tight)
+                for group in groups]
         with Pool(min(args.threads, len(jobs))) as pool:
             for group, count, seconds in pool.imap_unordered(fill_job, jobs):
                 print(f"{group:8s} {count:9d} fill tiles  {seconds:6.1f} s", flush=True)
@@ -219,7 +232,7 @@ def main():
         layout = db.Layout()
         layout.read(args.input)
         top = layout.top_cell()
-        for _, group, scratch in jobs:
+        for _, group, scratch, _, _ in jobs:
             layout.read(scratch)
             fill_top = layout.cell(f"density_fill_{group.lower()}")
             top.insert(db.CellInstArray(fill_top.cell_index(), db.Trans()))

@@ -1,5 +1,5 @@
 # ==============================================================================
-# input_delays.tcl    Hold delay behind the link and reset pads
+# input_delays.tcl    Hold delay at the link, reset and engine pads
 # ==============================================================================
 
 # In shift mode every input is timed against CLK at the clk pin with a
@@ -64,3 +64,50 @@ foreach bterm [$block getBTerms] {
 }
 delay_behind_pad $block [lrepeat 6 $master] rst_n
 utl::info FLW 970 "Hold delay behind $delayed link pads ([llength $link_masters] cells each) and the rst_n pad."
+
+# ECLK rises on a falling clk edge, so the engine data's hold at the pins
+# shrinks as clk's high time grows. ENGINE_HOLD_CELLS lists the delay cells
+# set ahead of each engine output pad, nearest the register first.
+proc delay_ahead_of_pad { block masters port } {
+  set bterm [$block findBTerm $port]
+  set pad {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isPad] } { set pad [$iterm getInst] }
+  }
+  set input   [$pad findITerm c2p]
+  set drivers [$input getNet]
+  lassign [$input getAvgXY] - x y
+  set stem [string map {[ _ ] {}} $port]
+
+  $input disconnect
+  set previous $drivers
+  set index 0
+  foreach master $masters {
+    incr index
+    set stage [odb::dbInst_create $block $master ${stem}_hold_$index]
+    [$stage findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${stem}_hold_net_$index]
+    [$stage findITerm X] connect $previous
+    $stage setLocation [expr { int($x) }] [expr { int($y) }]
+    $stage setPlacementStatus PLACED
+    $stage setDoNotTouch 1
+  }
+  $input connect $previous
+}
+
+if { [info exists ::env(ENGINE_HOLD_CELLS)] } {
+  set engine_masters {}
+  foreach name $::env(ENGINE_HOLD_CELLS) {
+    set found [[ord::get_db] findMaster $name]
+    if { $found == "NULL" } { utl::error FLW 979 "ENGINE_HOLD_CELLS: no master $name." }
+    lappend engine_masters $found
+  }
+  set delayed 0
+  foreach bterm [$block getBTerms] {
+    if { [string match eng* [$bterm getName]] } {
+      delay_ahead_of_pad $block $engine_masters [$bterm getName]
+      incr delayed
+    }
+  }
+  utl::info FLW 978 "Hold delay ahead of $delayed engine pads ([llength $engine_masters] cells each)."
+}
