@@ -27,26 +27,45 @@ step() {
   tail -n 25 "$log"
 }
 
-# Release 1.5 runs beside the rest as a track of its own, with its own
-# counts, which are added in at the end.
+# Releases 1.5 and 1.6 run beside the rest as tracks of their own, each
+# with its own counts, which are added in at the end. Release 1.5's port
+# comparison and mutants, and release 1.4's flag mutants, run in make
+# signoff, whose GDS sums pin those releases.
 lowpower_track() {
   passed=0
   failed=0
   failures=()
   step lpsrc      make lowpower-synth
   step lpproof    make eqv-lowpower-synth
-  step lpfunction signoff run signoff/esc_chip_lowpower.toml --only lock,design,bench,mutants \
+  step lpfunction signoff run signoff/esc_chip_lowpower.toml --only lock,design,bench \
                     --out build/signoff/ci-lowpower -j 4
-  step lpcompare  make port-compare
-  step lpcases    make port-compare-cases
   step lpearly    make lowpower-early FLOW_THREADS=4
   step lpcheck    make floorplan-check FLOW_VARIANT=lowpower FLOW_THREADS=4
   echo "$passed $failed ${failures[*]:-}" > build/ci/lowpower.counts
 }
 
-rm -f build/ci/lowpower.counts
+# Release 1.6: the patched sources' lock, design, bench and mutants, the
+# synthesis and its proof, the read rule's bad schedule, placement with the
+# early sign-off and the floorplan check.
+grade175_track() {
+  passed=0
+  failed=0
+  failures=()
+  step g175src      make grade175-synth
+  step g175proof    make eqv-175-synth
+  step g175function signoff run signoff/esc_chip_175.toml --only lock,design,bench,mutants \
+                      --out build/signoff/ci-175 -j 4
+  step g175readrule make read-rule-cases
+  step g175early    make grade175-early FLOW_THREADS=4
+  step g175check    make floorplan-check FLOW_VARIANT=grade175 FLOW_THREADS=4
+  echo "$passed $failed ${failures[*]:-}" > build/ci/grade175.counts
+}
+
+rm -f build/ci/lowpower.counts build/ci/grade175.counts
 lowpower_track > build/ci/lowpower.out 2>&1 &
 lowpower_pid=$!
+grade175_track > build/ci/grade175.out 2>&1 &
+grade175_pid=$!
 
 # Sign-off of the sources, the testbench, its mutants and its coverage
 step function signoff run signoff/esc_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
@@ -82,27 +101,28 @@ step gradebench signoff run signoff/esc_chip_160.toml --only lock,design,bench -
 step spareearly make spare-early
 step sparecheck make floorplan-check FLOW_VARIANT=spare
 
-# Release 1.4: the map-change flag's sources and synthesis, their proof, the
-# bench on the patched sources and the flag's mutants. The metal-only change
-# on release 1.3's routed chip runs in make signoff, not here.
+# Release 1.4: the map-change flag's sources and synthesis, their proof and
+# the bench on the patched sources. The metal-only change on release 1.3's
+# routed chip and the flag's mutants run in make signoff, not here.
 step metalsrc     make metal-synth
 step metalproof   make eqv-metal-synth
 step metalbench   signoff run signoff/esc_chip_metal.toml --only lock,design,bench --out build/signoff/ci-metal -j 8
-step metalmutants make metal-mutants
 step metalsplice  make splice-cases
 
-# Release 1.5's track
-wait $lowpower_pid
-cat build/ci/lowpower.out
-if [ -f build/ci/lowpower.counts ]; then
-  read -r track_passed track_failed track_failures < build/ci/lowpower.counts
-  passed=$((passed + track_passed))
-  failed=$((failed + track_failed))
-  [ -n "${track_failures:-}" ] && failures+=($track_failures)
-else
-  failed=$((failed + 1))
-  failures+=("lowpower-track")
-fi
+# Tracks of releases 1.5 and 1.6
+wait $lowpower_pid $grade175_pid
+for track in lowpower grade175; do
+  cat build/ci/$track.out
+  if [ -f build/ci/$track.counts ]; then
+    read -r track_passed track_failed track_failures < build/ci/$track.counts
+    passed=$((passed + track_passed))
+    failed=$((failed + track_failed))
+    [ -n "${track_failures:-}" ] && failures+=($track_failures)
+  else
+    failed=$((failed + 1))
+    failures+=("$track-track")
+  fi
+done
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
