@@ -1280,6 +1280,40 @@ layer-rc-cases:
 	  rm -rf $$copy; \
 	done
 
+# The sign-off's and the flow's setup slack on the sign-off's 20 worst
+# register endpoints of a variant's routed chip, at the slow corner: under
+# the sign-off's own extraction, the flow's extraction as the repair after
+# routing took it up to release 1.5 (extract), and that extraction with the
+# capacitance scaled as release 1.6's repair takes it (scaled).
+# SLACK_SKIP leaves out endpoints that match it, such as the SRAM read
+# registers, whose nets are short.
+SLACK_SIGNOFF ?= $(BUILD_DIR)/signoff/esc_chip_$(FLOW_VARIANT)
+SLACK_SKIP    ?=
+SLACK_COMPARE  = $(BUILD_DIR)/slack_compare/$(FLOW_VARIANT)$(if $(SLACK_SKIP),_skip)
+
+.PHONY: slack-compare
+
+slack-compare:
+	@test -f $(SLACK_SIGNOFF)/parasitics/slow_1p08V_125C.spef || \
+	  { echo "$(SLACK_SIGNOFF)/parasitics/slow_1p08V_125C.spef is missing"; exit 1; }
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "$(FLOW_RESULTS)/6_final.odb is missing"; exit 1; }
+	@mkdir -p $(SLACK_COMPARE)
+	@for mode in signoff extract scaled; do \
+	  LAYER_RC_MODE=$$mode LAYER_RC_REGISTERS=1 LAYER_RC_SKIP='$(SLACK_SKIP)' LAYER_RC_ENDS=$(SLACK_COMPARE)/ends.txt \
+	  LAYER_RC_OUT=$(SLACK_COMPARE)/compare_$$mode.txt LAYER_RC_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  LAYER_RC_SDC=$(abspath $(FLOW_SDC)) LAYER_RC_SPEF=$(SLACK_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  $(call LAYOUT_RUN,$(PROJECT_DIR)/flow/layer_rc_compare.tcl) > $(SLACK_COMPARE)/$$mode.log 2>&1 || \
+	    { grep -h '^FAIL' $(SLACK_COMPARE)/$$mode.log || tail -n 5 $(SLACK_COMPARE)/$$mode.log; exit 1; }; \
+	done
+	@for mode in extract scaled; do \
+	  paste $(SLACK_COMPARE)/compare_signoff.txt $(SLACK_COMPARE)/compare_$$mode.txt | grep -v '^#' | \
+	  awk -v mode=$$mode '$$1 != $$6 { print "FAIL endpoints differ: " $$1 " " $$6; bad = 1 } \
+	    { n++; s += $$2; f += $$7; d += $$7 - $$2; if ($$7 - $$2 > m) m = $$7 - $$2 } \
+	    END { if (bad || n != 20) exit 1; \
+	          printf "%-8s %d register endpoints: sign-off mean slack %.3f ns, flow %.3f ns, flow minus sign-off %+.3f ns mean, %+.3f ns at most\n", \
+	            mode, n, s / n, f / n, d / n, m }' || exit 1; \
+	done
+
 # ------------------------------------------------------------------------------
 # Port comparison of two releases
 # ------------------------------------------------------------------------------

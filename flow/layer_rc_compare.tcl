@@ -28,6 +28,26 @@ switch $mode {
     source $::env(PLATFORM_DIR)/setRC.tcl
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
+  scaled {
+    # The extraction of the repair after routing with RC_CORNER_SCALE: the
+    # slow corner's capacitance unit scaled by 1.12
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set spef [file rootname $out_file].spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    if { ![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text - value unit] } {
+      puts "FAIL  no *C_UNIT line in $spef"
+      exit 1
+    }
+    regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT [expr { $value * 1.12 }] $unit" text
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+    read_spef -corner $corner $spef
+  }
   platform {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics $::env(LAYER_RC_ESTIMATE)
@@ -47,11 +67,19 @@ switch $mode {
 # ------------------------------------------------------------------------------
 
 # The sign-off run picks the endpoints, and the other runs time the same ones.
+# With LAYER_RC_REGISTERS set, ports are left out, since the pad's net to
+# its bond pad is extracted differently by the flow and the sign-off.
 if { $mode == "signoff" } {
   set ends {}
-  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count $end_count \
+  set registers [expr { [info exists ::env(LAYER_RC_REGISTERS)] && $::env(LAYER_RC_REGISTERS) != "" }]
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 \
                   -endpoint_path_count 1 -sort_by_slack] {
-    set end [get_full_name [get_property $path endpoint]]
+    set end_pin [get_property $path endpoint]
+    if { $registers && [get_property $end_pin is_port] } { continue }
+    set end [get_full_name $end_pin]
+    if { [info exists ::env(LAYER_RC_SKIP)] && $::env(LAYER_RC_SKIP) != "" && [string match $::env(LAYER_RC_SKIP) $end] } {
+      continue
+    }
     if { [llength $ends] < $end_count && $end ni $ends } { lappend ends $end }
   }
   set stream [open $ends_file w]
