@@ -293,9 +293,10 @@ signoff:
 # session. A miss fails unless signoff/pending lists it under route_check.
 ROUTE_CHECK = $(FLOW_REPORTS)/route_check
 
-route-check: $(FLOW_RESULTS)/5_route.odb
+route-check: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final_reports.spef
 	@failed=0; for corner in slow fast; do \
-	  REPORT_FILE=$(ROUTE_CHECK)_$$corner.rpt $(FLOW_MAKE) CORNERS=$$corner run \
+	  REPORT_FILE=$(ROUTE_CHECK)_$$corner.rpt ROUTE_SPEF=$(FLOW_RESULTS)/6_final_reports.spef \
+	    $(FLOW_MAKE) CORNERS=$$corner run \
 	    RUN_LOG_NAME_STEM=route_check_$$corner RUN_SCRIPT=$(PROJECT_DIR)/flow/check_route.tcl \
 	    > $(ROUTE_CHECK)_$$corner.log 2>&1 || failed=1; \
 	  cat $(ROUTE_CHECK)_$$corner.rpt 2>/dev/null || { tail -5 $(ROUTE_CHECK)_$$corner.log; failed=1; }; \

@@ -6,11 +6,31 @@
 # library, which a session of the fast corner does not load.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The routed chip is timed on the reports' extraction of its final database
+# (ROUTE_SPEF), since the extraction handed to the timer in this session
+# puts about 2 pF on each pad's net to its bond pad, where the written one
+# has 0.39 pF (runs/clock_reports.rst). With RC_CORNER_SCALE the corner's
+# capacitance is scaled as in the repair after routing.
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(ROUTE_SPEF)
+if { [info exists ::env(RC_CORNER_SCALE)] && [dict exists $::env(RC_CORNER_SCALE) $::env(CORNERS)] } {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text - value unit] } {
+    error "no *C_UNIT line in $spef"
+  }
+  set factor [dict get $::env(RC_CORNER_SCALE) $::env(CORNERS)]
+  regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT [expr { $value * $factor }] $unit" text
+  set spef $::env(REPORTS_DIR)/route_check_$::env(CORNERS).spef
+  set stream [open $spef w]
+  puts -nonewline $stream $text
+  close $stream
+}
+read_spef $spef
 
 set report [open $::env(REPORT_FILE) w]
 proc result { name passed detail } {

@@ -86,6 +86,26 @@ dict for {row spec} $rows {
 # cut into slices of four bits, so that every register stays within about
 # 30 um of its own pin.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# Registers whose D pin a net reaches, directly or, for a read register with
+# an enable, through at most depth - 1 logic cells
+proc read_registers { net depth } {
+  set found {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } { continue }
+    set inst [$load getInst]
+    if { [[$load getMTerm] getName] == "D" } {
+      lappend found $inst
+    } elseif { $depth > 1 && [$inst findITerm CLK] == "NULL" && ![[$inst getMaster] isBlock] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend found {*}[read_registers [$output getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
 set strip_depth 16.0
 set slice_bits  4
 
@@ -104,8 +124,8 @@ dict for {bank inst} $srams {
     if { ![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } { continue }
     set pin_box [$iterm getBBox]
     set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-    foreach load [[$iterm getNet] getITerms] {
-      if { [[$load getMTerm] getName] == "D" } { lappend readers [list $pin_x [$load getInst]] }
+    foreach inst [read_registers [$iterm getNet] 3] {
+      lappend readers [list $pin_x $inst]
     }
   }
   if { [llength $readers] == 0 } {
