@@ -37,3 +37,7 @@ metal,a59ed89,signoff,0.131,0,0.070,,0,1929460,65.8
 lowpower_1,4e97300,signoff,0.083,0,0.077,0,0,1960240,66.6
 lowpower_2,ef13f59,signoff,-0.135,-0.259,0.063,0,0,,
 lowpower,3ba7132,signoff,0.322,0,0.063,0,0,1964040,66.7
+grade175_1,567167c,signoff,0.287,0,0.088,0,4,2033560,
+grade175_2,7f0e89c+,signoff slack,0.433,0,0.055,,,,
+grade175_4,7f0e89c,signoff,0.431,0,0.085,0,0,,
+grade175,2c33946,signoff,0.537,0,0.076,0,0,1974500,66.9
