@@ -1282,7 +1282,8 @@ layer-rc-cases:
 	done
 
 # The sign-off's and the flow's setup slack on the sign-off's 20 worst
-# register endpoints of a variant's routed chip, at the slow corner: under
+# register-to-register endpoints of a variant's routed chip, at the slow
+# corner: under
 # the sign-off's own extraction, the flow's extraction as the repair after
 # routing took it up to release 1.5 (extract), and that extraction with the
 # capacitance scaled as release 1.6's repair takes it (scaled).

@@ -67,15 +67,18 @@ switch $mode {
 # ------------------------------------------------------------------------------
 
 # The sign-off run picks the endpoints, and the other runs time the same ones.
-# With LAYER_RC_REGISTERS set, ports are left out, since the pad's net to
-# its bond pad is extracted differently by the flow and the sign-off.
+# With LAYER_RC_REGISTERS set, paths from or to a port are left out, since
+# the pad's net to its bond pad is extracted differently by the flow's
+# session and the sign-off.
 if { $mode == "signoff" } {
   set ends {}
   set registers [expr { [info exists ::env(LAYER_RC_REGISTERS)] && $::env(LAYER_RC_REGISTERS) != "" }]
   foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 \
                   -endpoint_path_count 1 -sort_by_slack] {
     set end_pin [get_property $path endpoint]
-    if { $registers && [get_property $end_pin is_port] } { continue }
+    if { $registers && ([get_property $end_pin is_port] || [get_property [get_property $path startpoint] is_port]) } {
+      continue
+    }
     set end [get_full_name $end_pin]
     if { [info exists ::env(LAYER_RC_SKIP)] && $::env(LAYER_RC_SKIP) != "" && [string match $::env(LAYER_RC_SKIP) $end] } {
       continue
