@@ -565,3 +565,101 @@ the ``clk`` pin. At 55 % the ``eclk1`` output fails its setup at the slow
 corner by 1.574 ns, and the 0.426 ns left at 50 % is about one percent of
 high time. The hold slacks of the shift mode do not move with the duty
 cycle, and the worst is 0.235 ns at the fast corner on ``scan_in[1]``.
+
+7. Release 1.6, 175 MHz grade
+=============================
+
+7.1 Clocks and budgets
+----------------------
+
+Release 1.6 is release 1.5 laid out afresh with CLK at 175 MHz.
+``make grade175-source`` writes its functional constraints as the
+project's file with the period line set to 5.714 ns and the two lines of
+section 7.2 appended; the scan shift constraints are unchanged. The
+budgets that follow from the period (section 6.2) are then 5.714 ns for
+``bsync`` (one period), 1.4285 ns for the static inputs and ``scan_out``
+(a quarter) and 11.428 ns for the ``rst_n`` maximum delay (two periods).
+The board's budgets in ns (section 3) do not move.
+
+======= ========================= ===================== ======= =========== ================
+Clock   Defined at                Master                MHz     Period (ns) Waveform (ns)
+======= ========================= ===================== ======= =========== ================
+CLK     ``clk`` port              none                  175     5.714       0, 2.857
+CLK2    ``u_clk2_mux/u_cell/X``   CLK, divided by 2     87.5    11.428      0, 5.714
+CLK4    ``u_clk4_mux/u_cell/X``   CLK, divided by 4     43.75   22.856      0, 11.428
+BCLK    ``bclk`` port             CLK4, divided by 1    43.75   22.856      0, 11.428
+ECLK0   ``eclk0`` port            CLK, edges 4, 6, 8    87.5    11.428      8.571, 14.285
+ECLK1   ``eclk1`` port            as ECLK0              87.5    11.428      8.571, 14.285
+======= ========================= ===================== ======= =========== ================
+
+7.2 Two-cycle SRAM read
+-----------------------
+
+========= =============================================== ======= ===============================================
+Id        Constraint                                      Mode    Reason and cover
+========= =============================================== ======= ===============================================
+E11       ``set_multicycle_path -setup 2`` from every     func    A_DOUT settles 5.4 to 5.5 ns after A_CLK at the
+          SRAM's ``A_CLK`` to its read registers'                 slow corner, more than a 5.714 ns period allows.
+          ``D``                                                   Each read register loads only on the second
+                                                                  edge after a read of its macro, enabled by the
+                                                                  bank's read flag, and no macro is read on two
+                                                                  edges in a row (specification, section 13.2)
+E12       ``set_multicycle_path -hold 1`` on the same     func    The read register does not load on the edge
+          paths                                                   between, so hold is checked at the read edge
+========= =============================================== ======= ===============================================
+
+The rule behind E11 and E12 is an assertion in esc_bank, which holds from
+the bank's first reset on and runs in every bench run; ``make
+read-rule-cases`` shows it failing on a schedule that reads a macro on
+two edges in a row. The sign-off's exceptions check lists E11 and E12
+with the ``bsync`` pair (E5, E6) as in need of the project's proof or
+assertion.
+
+7.3 Link window
+---------------
+
+The link inputs keep the budget of section 3.2 and no exception. In the
+functional mode they are timed against BCLK at its pin (3.5 to 13.5 ns);
+in scan shift against CLK at the ``clk`` pin with a minimum delay of 0 ns,
+which the chain of delay cells behind each link pad covers. At 175 MHz the
+CLK4 period loses 2.144 ns, all of it from the link setup, while scan
+shift keeps its 40 ns. Removing a whole delay cell (about 0.6 ns slow,
+0.27 ns fast) would leave shift hold at about -0.03 ns at the fast
+corner, so release 1.6 makes the last of the seven cells a short one
+(sg13g2_dlygate4sd1_1 in place of sg13g2_dlygate4sd3_1, about 0.4 ns
+less at the slow corner into its load and 0.18 ns less at the fast).
+Shift hold at the fast corner is the bound.
+
+The following table gives the window of the worst link input, as setup
+and hold slack in ns from the project's port report, before (release
+1.5's routed chip timed at 5.714 ns) and after (release 1.6's routed
+chip). The port report's extraction is heavier on the pad's net than the
+sign-off's; the sign-off's own figures follow the table.
+
+======= ====== ======================= =======================
+Mode    Corner Release 1.5 at 5.714 ns Release 1.6
+                (setup, hold)           (setup, hold)
+======= ====== ======================= =======================
+func    slow   -0.383, +10.385         +0.148, +10.077
+func    fast   +5.063, +6.499          +5.284, +6.334
+shift   slow   +26.681, +0.697         +27.142, +0.468
+shift   fast   +28.572, +0.248         +28.783, +0.098
+======= ====== ======================= =======================
+
+The sign-off's own figures for release 1.6 (run recorded at c6413e8):
+functional setup +0.537 ns and hold +9.793 ns at the slow corner, +5.452
+and +6.247 ns at the fast corner; scan shift setup +27.320 and hold
++0.413 ns at the slow corner, +28.822 and +0.148 ns at the fast corner.
+
+7.4 Engine ports and the duty cycle
+-----------------------------------
+
+ECLK rises on a falling CLK edge, so every 10 % of ``clk`` high time
+moves it by 0.571 ns at 5.714 ns. Two short delay cells ahead of each
+engine pad hold the engine data's hold over 40 to 60 % high; the duty
+study (``make duty-study DUTY_CYCLES="40 60" SHIFT_DUTY_CYCLES=40``) gave
+the worst engine setup +0.604 ns at 40 % and the worst engine hold
++0.465 ns at 60 %, both at the slow corner, and every other port class
+passing at both duty cycles and corners. In scan shift ``clk`` stays at
+40 to 50 % high (section 6.5); at 40 % the ECLK outputs keep +4.537 ns of
+setup at the slow corner.

@@ -275,3 +275,39 @@ by x alone, which left one group of spare registers a wire of about
 1.4 mm and a clock-pin slew of 153 ps at the typical corner, over the
 sign-off's 150 ps. The low-power variant now splits that root by columns
 and rows.
+
+9. Findings on release 1.6
+==========================
+
+Release 1.6 is release 1.5 at a 175 MHz core clock, laid out afresh
+(specification, section 6.6). The plan was reviewed against the
+requirements, the specification, the constraints and floorplan
+datasheets, release 1.2's path study, release 1.5's run record, the SDC,
+the bank, sequencer, clock generator and receiver RTL, the locked bench
+and the kit's SRAM, I/O and cell Liberty. The following table gives the
+findings and the run or check that covers each.
+
+==== === ============================================== ============================================== =====================================
+Id   Sev Failing case                                   Fix                                            Covered by
+==== === ============================================== ============================================== =====================================
+F1   S   With a two-cycle read alone, port 0's word     Every register stage stays; the map lookup     the port comparison of release 1.5's
+         reaches ``rd_data`` on step 5 and port 1's on  and the read enables start two cycles          and 1.6's RTL on all 12 bench runs
+         step 7, so both sample registers take stale    earlier in every slot, the first slot's from   (no mismatch) and its bad cases; the
+         words in every slot of every run               the header slot, so the first read of a        sign-off's bench
+                                                        drain uses an entry registered after the close
+F2   S   ECLK rises on a falling ``clk`` edge, so at    Two short delay cells ahead of each engine     the duty study at 175 MHz, 40 and
+         60 % high the engine hold falls to about       pad; the datasheet's 40 to 60 % range stays    60 % high, both corners (run record,
+         -0.09 ns, which the sign-off's 50 % timing                                                    section 5)
+         does not see
+F3   S   Removing a whole delay cell from each link     One of the seven long delay cells becomes a    the sign-off's port budgets and hold
+         chain gains setup but leaves scan-shift hold   short one; shift hold at the fast corner is    in both modes; the port report's link
+         at the fast corner at about -0.03 ns; a check  named as the bound; the link window is         window at both corners (constraints
+         of functional hold alone passes anything       derived again in both modes at both corners    datasheet, section 6)
+F4   S   The random-start run begins with random read   The assertion holds from the bank's first      the assertion in every bench run, and
+         flags, so an assertion guarded by the reset    reset on                                       ``make read-rule-cases``, which fails
+         alone fails before any reset                                                                  on a schedule that reads on the edge
+                                                                                                       between
+F5   M   A power goal scaled from release 1.5's limit   The locked limits bound core power at          the recorded sign-off run with both
+         passes a chip without the validity, drop and   35.7 mW and the total at 114.1 mW              goals; the power breakdown beside
+         capture gates                                                                                 release 1.5's
+==== === ============================================== ============================================== =====================================

@@ -695,3 +695,83 @@ The pad power follows the engine data, ECLK and BCLK, which the function
 fixes, so a board's supply for the pad ring is sized as for release 1.4.
 ``make handoff FLOW_VARIANT=lowpower`` builds the views into
 build/handoff/lowpower/, and all 26 of its items read back.
+
+17. Release 1.6
+===============
+
+17.1 Design
+-----------
+
+Release 1.6 is the 175 MHz speed grade of release 1.5 (Euxenite-ESC
+error-sample concentrator, section 13). It has the same function, every
+port showing release 1.5's value in every CLK cycle, the same die, pad
+ring, pinout and package, and it is laid out afresh with CLK at
+5.714 ns. Frames, packets, the reset sequences and configuration are
+counted in clock cycles, so their durations are 160/175 of release 1.5's:
+a superframe of 1,600 BCLK cycles takes 36.57 us and the 16 CLK cycles of
+the shortest chip reset take 91.4 ns.
+
+17.2 Clocks and pin timing
+--------------------------
+
+=============================== ==== ===================================== ========================================
+Pin                             Dir  Releases 1.2 to 1.5                   Release 1.6
+=============================== ==== ===================================== ========================================
+``clk``                         in   160 MHz (6.25 ns), high for 40 to     175 MHz (5.714 ns), high for 40 to 60 %
+                                     60 % of the period                    of the period
+``clk`` in scan shift           in   25 MHz at most, 40 to 50 % high       unchanged
+``bclk``                        out  40 MHz (25 ns)                        43.75 MHz (22.856 ns)
+``eclk0``, ``eclk1``            out  80 MHz (12.5 ns), rise 1.5 CLK        87.5 MHz (11.428 ns), rise 1.5 CLK
+                                     periods after CLK2                    periods after CLK2, 8.571 ns at 50 %
+``bsync``                       out  valid 6.25 ns before the sampling     valid 5.714 ns before the sampling edge
+                                     edge and held until it                and held until it
+``link*_data``, ``link*_slot``  in   new value 3.5 to 13.5 ns after BCLK   unchanged
+``eng*_data``, ``eng*_valid``   out  valid 5.5 ns before and 1.0 ns after  unchanged
+                                     ECLK
+``rst_n``                       in   low for at least 16 CLK cycles        low for at least 16 CLK cycles (91.4 ns)
+                                     (100 ns)
+=============================== ==== ===================================== ========================================
+
+A line card gets ``bsync`` at least 5.714 ns before the BCLK edge that
+samples it, 0.536 ns less than in releases 1.2 to 1.5, and a backplane
+laid out against 6.25 ns must be checked again. The link window is
+unchanged in ns and now lies in a BCLK period of 22.856 ns. ECLK follows
+the falling edge of ``clk``; two short delay cells ahead of each engine
+pad keep the engine hold over the whole range of 40 to 60 % high (duty
+study below). Scan shift runs at 25 MHz at most; the chains hold 5,100,
+5,100, 5,099 and 5,099 scan flip-flops, so a load takes 5,100 x 40 ns =
+204.0 us.
+
+17.3 Measured figures
+---------------------
+
+The figures of the routed release 1.6 (layout of 2c33946, sign-off run
+recorded at c6413e8), with ``clk`` at 50 % unless the row says otherwise.
+
+================================= ================================== =====================================
+Figure                            Value                              Source
+================================= ================================== =====================================
+BCLK at its pin after the CLK4    6.577 ns (slow)                    port report
+edge
+Link input slack                  setup 0.537 ns (slow), hold        sign-off
+                                  6.247 ns (fast); shift hold
+                                  0.148 ns (fast)
+Engine output slack               setup 1.220 ns, hold 1.156 ns      sign-off
+                                  (both slow)
+Engine setup, ``clk`` 40 % high   0.604 ns (slow)                    duty-cycle study
+Engine hold, ``clk`` 60 % high    0.465 ns (slow)                    duty-cycle study
+``bsync`` slack                   setup 2.496 ns (slow), hold        port report
+                                  11.613 ns (fast)
+ECLK output slack in shift        setup 0.809 ns (slow)              sign-off, shift mode
+CLK insertion from ``clk``, slow  2.959 to 3.300 ns, limit 3.5 ns    clock report
+Total power on the workload       110.95 mW                          sign-off, typical corner
+Power in the pads, 10 pF loads    78.43 mW                           power breakdown
+Core power                        32.52 mW                           sign-off
+Static IR drop                    3.5 mV VDD, 5.03 mV VSS            sign-off
+Pinout                            94 pads, 0 differ                  floorplan check
+================================= ================================== =====================================
+
+The pad power follows the engine data, ECLK and BCLK, which scale with
+the clock: 78.43 mW against release 1.5's 71.68 mW at 160 MHz. ``make
+handoff FLOW_VARIANT=grade175`` builds the views into
+build/handoff/grade175/, and all 26 of its items read back.

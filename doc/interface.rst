@@ -44,13 +44,33 @@ Port              Dir Width Side   Timed against    Function
 The timing at the pins is given in the following table. Times count from
 the rising edge of the named clock at its own pin.
 
-=================== ======================================================
-Signal              Timing
-=================== ======================================================
-``link*``           valid from 3.5 ns to 13.5 ns after BCLK, sampled on the next BCLK edge
-``bsync``           changes at the middle of a BCLK period
-``eng*_data, valid`` at least 5.5 ns before and 1.0 ns after each rising ECLK edge, into 10 pF
-=================== ======================================================
+====================== ========================================================
+Signal                 Timing
+====================== ========================================================
+``link*``              valid from 3.5 ns to 13.5 ns after BCLK, sampled on the next BCLK edge
+``bsync``              changes at the middle of a BCLK period
+``eng*_data, valid``   at least 5.5 ns before and 1.0 ns after each rising ECLK edge, into 10 pF
+====================== ========================================================
+
+The budgets are stated in ns and hold for every release. The clocks that
+they count from scale with the grade, as the following table gives.
+
+=============================== =============== =============== ===============
+Clock                           1.0 and 1.1     1.2 to 1.5      1.6
+=============================== =============== =============== ===============
+``clk`` (CLK)                   150 MHz         160 MHz         175 MHz
+                                6.6667 ns       6.25 ns         5.714 ns
+``bclk`` (BCLK, CLK / 4)        26.6668 ns      25 ns           22.856 ns
+``eclk0``, ``eclk1`` (CLK / 2)  13.3334 ns      12.5 ns         11.428 ns
+``bsync`` valid before the      6.6667 ns       6.25 ns         5.714 ns
+sampling BCLK edge
+=============================== =============== =============== ===============
+
+Frames, packets and the reset sequences are counted in clock cycles, so
+their durations scale with the period: at 175 MHz a superframe of 1,600
+BCLK cycles takes 36.57 us. Every port of release 1.6 shows in every CLK
+cycle what release 1.5's ports show. ``clk`` may be high for 40 to 60 %
+of its period in the functional mode in every grade from 1.2 on.
 
 3. Configuration registers
 ==========================
@@ -128,14 +148,14 @@ transmit reset while a window drains               the flag is unchanged, and ea
                                                    reset carries its own window's flag
 ================================================== ==========================================================
 
-In releases 1.4 and 1.5, the map-change flag of section 5 adds the
+In releases 1.4 to 1.6, the map-change flag of section 5 adds the
 following cases. D is the cycle in which a drain ends (the specification, section
 6.6).
 
 ================================================== ==========================================================
-Requests                                           Outcome (releases 1.4, 1.5)
+Requests                                           Outcome (releases 1.4 to 1.6)
 ================================================== ==========================================================
-map write that commits during a drain or after D  lands in D + 2 or later and marks the next window
+map write that commits during a drain or after D   lands in D + 2 or later and marks the next window
 map write landing and a drain end in one cycle     cannot meet, since the queue is read from D + 1 on
 map write landing and a window close               cannot meet, since the window waits for the write; a
                                                    close in the next cycle carries flags bit 2
@@ -156,11 +176,11 @@ following table gives for each release.
 ===== ============ =======================================================================
 Bit   Release      Meaning
 ===== ============ =======================================================================
-0     1.0 to 1.4   the window closed at its deadline
-1     1.1 to 1.4   the crossbar saw a link lost, by a loss of alignment or a receive
+0     1.0 to 1.6   the window closed at its deadline
+1     1.1 to 1.6   the crossbar saw a link lost, by a loss of alignment or a receive
                    reset, in a cycle of the window (the specification, section 6.5)
 1     1.0          always 0
-2     1.4          since the previous drain ended, a line-map or tone-map write has
+2     1.4 to 1.6   since the previous drain ended, a line-map or tone-map write has
                    landed or the datapath has been reset (the specification, section 6.6)
 2     1.0 to 1.3   always 0
 7:3   1.0 to 1.4   always 0

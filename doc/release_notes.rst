@@ -690,3 +690,95 @@ that it does not count (Run record: extra DRC rules on the release 1.0,
   tighter slew limit after routing brought both to the same worst path,
   the SRAM read (flow +0.325 ns, sign-off +0.322 ns), but the gap is
   still there on any net that the limit leaves slow.
+
+7. Release 1.6
+==============
+
+Release 1.6 is release 1.5's function at a 175 MHz core clock, laid out
+afresh on the same die, pads, pinout, package, power grid and floorplan,
+with release 1.3's spare plan (``make grade175``). Each SRAM is read in
+two cycles, and the sequencer starts its line-map lookups and reads two
+cycles earlier in every slot, so every port shows release 1.5's value in
+every CLK cycle (Euxenite-ESC error-sample concentrator, section 13).
+Run record: release 1.6, the 175 MHz grade, gives the path study before
+the change, the layouts that decided it and every figure below.
+
+7.1 Targets and results
+-----------------------
+
+The figures come from the whole sign-off run recorded at c6413e8 on the
+layout built from 2c33946 and from the project's own reports on the same
+routed database. The GDS content sum is 84621794...
+(runs/release_1.6_gds.sum), equal in a second build folder. ``make
+signoff`` has not yet been run with release 1.6 from a clean clone.
+
+============================= ============= ===================================
+Target                        Specified     Release 1.6 (175 MHz)
+============================= ============= ===================================
+Power on the workload         114.1 mW      110.95 mW
+Core power                    35.7 mW       32.52 mW (release 1.5 29.66 at 160)
+Port values against 1.5       every cycle   12 of 12 runs, no mismatch
+Cycles per sample             at most 5.0   5.000
+Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
+Window latency                at most 20    15 cycles
+Bench runs at 5.714 ns        all pass      12 of 12
+Line and branch coverage      90 %          100 % and 98.5 %
+Mutants, all and control      26, 14        26 of 30, 19 of 20
+Setup, both modes and corners 0 ns          +0.537 ns (func, slow, link input)
+Hold, both modes and corners  0 ns          +0.076 ns (fast, SRAM address)
+Engine ports, clk 40 to 60 %  0 ns          setup +0.604 ns, hold +0.465 ns
+Clock insertion, slow corner  3.5 ns        3.300 ns (CLK4)
+Clock-pin slew, typical       150 ps        101.83 ps
+Static IR drop                36 mV         3.5 mV VDD, 5.03 mV VSS
+Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
+============================= ============= ===================================
+
+7.2 Changes beside release 1.5
+------------------------------
+
+* RTL (eco/grade175.patch): the bank's read register loads on the second
+  edge after its macro's read, enabled by a two-stage read flag; the
+  sequencer's lookups and reads move two cycles earlier; an assertion
+  checks that no macro is read on two edges in a row, from the bank's
+  first reset on.
+* Constraints: the period line at 5.714 ns and a multicycle of 2 (setup)
+  and 1 (hold) from the macros' clock pins to the read registers.
+* Layout: each link chain's last delay cell is a short one; two short
+  delay cells ahead of each engine pad; clock gates moved to their sinks
+  after global placement; the flow's wire estimates fitted to the
+  sign-off's extraction and its repair after routing on the extraction
+  scaled as the sign-off scales it; no 0.75 ns slew limit; the local
+  CLK4 root split by its best grid; Metal2 and Metal3 filled up to the
+  minimum space from drawn metal.
+
+7.3 Checks
+----------
+
+Every own check passed on the routed chip: clock report, crossing and
+port reports at both corners and in both modes, the path study, the duty
+study at 40 and 60 % ``clk`` high, the gate report (704 gates within
+100 um of their sinks' centre), scan shift through the four chains
+(5,100, 5,100, 5,099 and 5,099 bits), the four-state reset run of the
+release 1.6 RTL, TopMetal2 spacing, the floorplan check on the placed and
+the routed chip, the route check, the spare report, and every report
+case. The proofs of the synthesized and the final netlist against the
+release 1.6 RTL are equivalent. ``make port-compare-175`` passed all 12
+bench runs with no mismatch, and its cases fail as expected. ``make
+read-rule-cases`` fails the bench on a schedule that reads a macro on two
+edges in a row. ``make handoff FLOW_VARIANT=grade175`` read back all 26
+items.
+
+7.4 Known weaknesses
+--------------------
+
+* The link window is the chip's tightest margin: setup +0.537 ns and
+  scan-shift hold +0.148 ns (fast) in the sign-off.
+* Release 1.6's RTL is not equivalent to release 1.5's in its read
+  timing; the port comparison stands in, from the first reset release on
+  and without scan shift.
+* The flow's estimates use the slow corner's wire values for both
+  corners, and its in-session extraction of a pad's net to its bond pad
+  is about five times the written one.
+* Capture gate 0 stands 95.6 um from its registers' centre, which lies
+  inside an SRAM.
+* Mutants 4, 15, 22, 28 and 108 survive as in release 1.5.

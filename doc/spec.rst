@@ -518,7 +518,7 @@ Resets act on the flag as follows.
 6.6 Map-change flag
 -------------------
 
-This section applies to releases 1.4 and 1.5. In earlier releases, flags
+This section applies to releases 1.4 to 1.6. In earlier releases, flags
 bit 2 is always 0.
 
 Flags bit 2 is set in all four headers of a window when, since the
@@ -800,3 +800,54 @@ Core                             49.67   33.0
 Pads                             71.70   71.70
 Total                            121.37  104.7
 ================================ ======= =======
+
+13. Release 1.6: the 175 MHz grade
+==================================
+
+13.1 Clocks and budgets
+-----------------------
+
+Release 1.6 is release 1.5's function at a 175 MHz core clock: CLK
+5.714 ns, CLK2 and ECLK 11.428 ns, CLK4 and BCLK 22.856 ns; scan shift
+stays at 25 MHz. The board's budgets are stated in ns and do not move:
+links 3.5 to 13.5 ns from BCLK at its pin, engine ports 5.5 ns setup and
+1.0 ns hold to ECLK at the pins into 10 pF. Insertion (3.5 ns), skew
+(0.6 ns), uncertainty and IR drop are as in section 10. Every port shows
+in every CLK cycle what release 1.5's ports show.
+
+13.2 Two-cycle SRAM read
+------------------------
+
+A_DOUT comes 5.4 to 5.5 ns after A_CLK at the slow corner with OCV,
+which does not fit in 5.714 ns with setup and uncertainty. Each bank's
+read register therefore loads on the second CLK edge after a read of its
+macro, enabled by a read flag that the bank registers from its input
+register, and holds its word until the next read. No macro is read on
+two edges in a row. The sequencer keeps every register stage and starts
+the line-map lookup and the read enables two cycles earlier in every
+sample slot: the lookup at step 5 of the slot ahead (for the first
+sample slot, in the header slot after the close), port 0's read enable
+at step 7 of the slot ahead and port 1's at step 1, so the two reads of a
+slot fall two edges apart and both words reach the sample registers at
+steps 5 and 6 as before. The constraints give the path from the macros'
+clock pins to the read registers two CLK periods for setup and check hold
+at the read edge; an assertion in the bank checks the rule in simulation
+from the bank's first reset on.
+
+13.3 Pads
+---------
+
+The link chains keep seven delay cells behind each link pad, the last a
+short one, so that link setup fits the 22.856 ns CLK4 period while scan
+shift, where the link inputs have a minimum delay of 0 ns against CLK,
+keeps hold at the fast corner. ECLK rises on a falling CLK edge, so its
+phase follows ``clk``'s duty cycle; two short delay cells ahead of each
+engine output pad keep the engine hold over 40 to 60 % high.
+
+13.4 Power
+----------
+
+Power scales with the clock on the same workload. The goals are the core
+at most 35.7 mW (release 1.5's 29.66 mW times 175/160, with 10 % for
+repair) and the total at most 114.1 mW (that core limit and the pads'
+78.4 mW), so the measures of section 12.2 stay in force.
