@@ -33,27 +33,28 @@ worst setup path at the slow corner. Release 1.2's routed study at
 6.25 ns and the plan's estimate stand beside them. Release 1.6's
 placement has ideal clocks, so its port, crossing and gating classes are
 not comparable with routed figures and are left out; its SRAM read
-carries the two-cycle path of section 3.
+carries the two-cycle path of section 3. The last column is release
+1.6's final routed chip (section 8), added when it was built.
 
-==================== ========== ========== ========== ==============
-Class                1.2 routed 1.6 plan   1.5 routed 1.6 first
-(setup, slow, ns)    6.25 ns    estimate   5.714 ns   placement
-==================== ========== ========== ========== ==============
-SRAM read            +0.305     -0.231     -0.212     +4.768
-Link inputs          +1.838     -0.306     -0.383     (ideal clocks)
-Map lookup           +0.677     +0.141     +0.198     +0.059
-Bank select          +0.942     +0.406     +0.806     +0.987
-Bank read registers  +1.080     +0.544     +1.567     +1.003
-Clock gates          +1.328     +0.792     +0.512     +0.989
-CLK4 to CLK          +2.829     +2.293     +2.144     +1.878
-CLK to CLK2          +2.670     +2.134     +2.232     +2.058
-CLK to CLK4          +2.964                +2.313     +2.348
-Receive recovery     +2.964                +2.313     +2.462
-Engine outputs       +2.623     +1.82      +1.987     (ideal clocks)
-bsync                +3.383                +2.811     (ideal clocks)
-SRAM write           +4.346                +3.794     +4.437
-CLK to CLK           SRAM read             -0.212     -0.051
-==================== ========== ========== ========== ==============
+==================== ========== ========== ========== ============== ==========
+Class                1.2 routed 1.6 plan   1.5 routed 1.6 first      1.6 routed
+(setup, slow, ns)    6.25 ns    estimate   5.714 ns   placement      5.714 ns
+==================== ========== ========== ========== ============== ==========
+SRAM read            +0.305     -0.231     -0.212     +4.768         +5.304
+Link inputs          +1.838     -0.306     -0.383     (ideal clocks) +0.148
+Map lookup           +0.677     +0.141     +0.198     +0.059         +0.983
+Bank select          +0.942     +0.406     +0.806     +0.987         +1.156
+Bank read registers  +1.080     +0.544     +1.567     +1.003         +1.249
+Clock gates          +1.328     +0.792     +0.512     +0.989         +1.136
+CLK4 to CLK          +2.829     +2.293     +2.144     +1.878         +2.426
+CLK to CLK2          +2.670     +2.134     +2.232     +2.058         +2.155
+CLK to CLK4          +2.964                +2.313     +2.348         +2.407
+Receive recovery     +2.964                +2.313     +2.462         +2.407
+Engine outputs       +2.623     +1.82      +1.987     (ideal clocks) +1.175
+bsync                +3.383                +2.811     (ideal clocks) +2.496
+SRAM write           +4.346                +3.794     +4.437         +3.667
+CLK to CLK           SRAM read             -0.212     -0.051         +0.897
+==================== ========== ========== ========== ============== ==========
 
 Release 1.5's chip at 5.714 ns misses on two classes only, the SRAM read
 (``u_bank4`` ``A_DOUT[27]`` into its read register, -0.212 ns) and the
@@ -295,7 +296,11 @@ Every other port class passed at 40 and 60 % at both corners: links
 +11.613 ns, which do not move with the duty cycle. In scan shift at 40 %
 the link inputs keep +0.098 ns of hold at the fast corner and the ECLK
 outputs +4.537 ns of setup at the slow corner. The datasheet's range of
-40 to 60 % stands.
+40 to 60 % stands. A run of the shift mode at 60 % as well (``make
+duty-study DUTY_CYCLES=60 SHIFT_DUTY_CYCLES=60``) gives the known limit of
+scan shift, unchanged since release 1.2: ``FAIL  ECLK outputs slack
+setup -3.463 ns`` at the slow corner, the ECLK registers launching on the
+falling edge of the 40 ns shift period; the tester keeps 40 to 50 %.
 
 6. Flow correlation
 ===================
