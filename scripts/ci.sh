@@ -61,6 +61,10 @@ grade175_track() {
   echo "$passed $failed ${failures[*]:-}" > build/ci/grade175.counts
 }
 
+# Both tracks start from the grade's patched sources, which are written
+# here once, so that the two never write them at the same time.
+step sources make grade-source
+
 rm -f build/ci/lowpower.counts build/ci/grade175.counts
 lowpower_track > build/ci/lowpower.out 2>&1 &
 lowpower_pid=$!
