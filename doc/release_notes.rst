@@ -710,7 +710,10 @@ The figures come from the whole sign-off run recorded at c6413e8 on the
 layout built from 2c33946 and from the project's own reports on the same
 routed database. The GDS content sum is 84621794...
 (runs/release_1.6_gds.sum), equal in a second build folder. ``make
-signoff`` has not yet been run with release 1.6 from a clean clone.
+signoff RELEASES=1.6`` from a clean clone of fcdce78 passed all 24 of
+release 1.6's steps in 51 minutes, the GDS equal to its sum and the
+sign-off PASS with 30 checks, its record check included. ``make
+signoff`` of all seven releases in one run has not been made.
 
 ============================= ============= ===================================
 Target                        Specified     Release 1.6 (175 MHz)

@@ -508,8 +508,17 @@ repair buffers; the clock tree is 0.34 mW under the scaled figure.
 10. Not done and known weaknesses
 =================================
 
-* ``make signoff`` of releases 1.0 to 1.6 from a clean clone, with its
-  disk tidying and peak disk use, was not run in this round.
+* ``make signoff`` of releases 1.0 to 1.6 from a clean clone in one run
+  was not made in this round. ``make signoff RELEASES=1.6`` from a clean
+  clone of fcdce78 ran release 1.6's 24 steps in 51 minutes, all passing:
+  the GDS equal to its sum (a third independent build), SIGNOFF PASS with
+  30 checks (the record check holding the run's figures to the recorded
+  ones), every own check, and the tidying, which left the variant's
+  results at 780 MB and its sign-off folder at 72 KB; the build folder
+  peaked at 7 GB. Beside it ran ``.ci/run`` of the same commit (34 of 34
+  steps, 26 minutes) and the extra DRC run. Releases 1.2 to 1.5 were
+  rebuilt in the working build after the changes to shared flow scripts,
+  each GDS equal to its sum and each route check passing.
 * The kit's extra DRC rules on release 1.6's GDS: see the extra-DRC run
   record.
 * The flow's estimates use one set of layer values, the slow corner's,
