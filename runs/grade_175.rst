@@ -516,9 +516,11 @@ repair buffers; the clock tree is 0.34 mW under the scaled figure.
   ones), every own check, and the tidying, which left the variant's
   results at 780 MB and its sign-off folder at 72 KB; the build folder
   peaked at 7 GB. Beside it ran ``.ci/run`` of the same commit (34 of 34
-  steps, 26 minutes) and the extra DRC run. Releases 1.2 to 1.5 were
-  rebuilt in the working build after the changes to shared flow scripts,
-  each GDS equal to its sum and each route check passing.
+  steps, 26 minutes) and the extra DRC run. After the changes to shared flow
+  scripts, releases 1.2 to 1.5 were rebuilt in the working build and
+  releases 1.0 and 1.1 in the CI clone of fcdce78 (``make
+  release-check``): every GDS equal to its sum, and every route check
+  run on them passing.
 * The kit's extra DRC rules on release 1.6's GDS: see the extra-DRC run
   record.
 * The flow's estimates use one set of layer values, the slow corner's,
