@@ -467,3 +467,29 @@ The layout tool's estimates from a per-corner file (``-corner slow`` and
 ``-corner``, and 17 % above the sign-off; the cause was not found. The
 slow values without ``-corner`` come within 4.3 % of the sign-off, so the
 file is written in that form.
+
+12. Release 1.6
+===============
+
+Release 1.6 keeps release 1.3's die, pad ring, macro places, power grid,
+clock roots and spare clusters. Its changes to the placement are the
+following.
+
+=========================== ================================================================
+Item                        Release 1.6
+=========================== ================================================================
+Read registers              in their strips at the SRAM pins as before; flow/macros.tcl
+                            follows A_DOUT through the read enable's logic to the register
+Clock gates                 moved to the centre of their sinks after global placement
+                            (flow/gate_place.tcl): mean 13.6 um, worst 95.6 um routed
+Link pads                   seven delay cells behind each, the last a short one
+Engine pads                 two short delay cells ahead of each
+Local CLK4 root             split by the grid of at most eight groups of at most eight
+                            loads whose largest group spans least
+Metal fill                  Metal1 to Metal3 at the minimum space, up to the minimum space
+                            from drawn metal
+=========================== ================================================================
+
+Placement reaches 61.8 % of the core for cells and SRAMs, within the band
+of 50 to 62 %, and 66.9 % with the tree and repair buffers after routing.
+The routed wire is 4.99 mm, as in release 1.5.
