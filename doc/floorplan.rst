@@ -492,4 +492,4 @@ Metal fill                  Metal1 to Metal3 at the minimum space, up to the min
 
 Placement reaches 61.8 % of the core for cells and SRAMs, within the band
 of 50 to 62 %, and 66.9 % with the tree and repair buffers after routing.
-The routed wire is 4.99 mm, as in release 1.5.
+The routed wire is 4.99 m, as in release 1.5.

@@ -176,8 +176,8 @@ nine minutes on 6 threads.
   800 um windows and ``M3Fil.h`` at one (coverage under 25 %). A scratch
   measurement of the two GDS gave Metal2 34.31 % global and 23.07 % in
   the worst window (release 1.5: 35.43 % and 25.99 %), Metal3 46.33 % and
-  24.52 % (release 1.5: 46.79 % and 26.13 %). The routed wire was 6.12 mm
-  against release 1.5's 5.0 mm: the repair after the tree kept the
+  24.52 % (release 1.5: 46.79 % and 26.13 %). The routed wire was 6.12 m
+  against release 1.5's 5.0 m: the repair after the tree kept the
   placement's buffers (release 1.5's removed 4,490 of them), and nets of
   repair buffers summed 2.67 m of half-perimeter against 1.84 m.
 
@@ -218,8 +218,8 @@ electrical checks without it. The duty study on it passed every port
 class at 40 and 60 % ``clk`` high at both corners (section 5).
 
 The routed wire stayed about 22 % over release 1.5's in the second and
-third layouts (global route 7.89 mm against 6.68 mm, detailed route
-6.11 mm against 4.99 mm), so neither the kept buffers nor the slew limit
+third layouts (global route 7.89 m against 6.68 m, detailed route
+6.11 m against 4.99 m), so neither the kept buffers nor the slew limit
 caused it. A comparison of the two routed DEFs by net name put most of
 the growth on repair buffers' nets (24,099 nets and 3.04 m against 19,959
 and 2.34 m) and the banks' nets (+0.12 m, the read registers no longer
@@ -227,7 +227,7 @@ sit in strips at the SRAM pins, since A_DOUT now feeds their enable
 multiplexer and flow/macros.tcl finds no register on it); the repairs
 at 5.714 ns insert about 2,400 more buffers (sg13g2_buf_1 to buf_8). A
 layout of the same netlist with the platform's wire values instead of
-the fitted ones, taken to global route in a scratch copy, gave 7.77 mm,
+the fitted ones, taken to global route in a scratch copy, gave 7.77 m,
 so the fitted values are not the cause. The Metal2 density in the
 receivers' area (drawn 12 to 14 %, fill 1 to 7 % in 100 um squares,
 against 10 to 11 % and 7 to 14 % in release 1.5) follows from it.
@@ -411,7 +411,7 @@ section 8).
 
 The fifth layout, built from 2c33946 (``make grade175`` from an empty
 variant folder), has the read registers back in their strips. Its routed
-wire is 4.99 mm, release 1.5's length: the 22 % more of the earlier
+wire is 4.99 m, release 1.5's length: the 22 % more of the earlier
 layouts came from the scattered read registers and the buffering of
 their nets, not from the period. A second build in another folder gave
 the same GDS content sum, 84621794... (runs/release_1.6_gds.sum).
