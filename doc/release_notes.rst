@@ -769,7 +769,11 @@ release 1.6 RTL are equivalent. ``make port-compare-175`` passed all 12
 bench runs with no mismatch, and its cases fail as expected. ``make
 read-rule-cases`` fails the bench on a schedule that reads a macro on two
 edges in a row. ``make handoff FLOW_VARIANT=grade175`` read back all 26
-items.
+items. The kit's extra DRC rules ran once on the release 1.6 GDS (``make
+drc-extra FLOW_VARIANT=grade175``), and the drc check passed in 171
+minutes with 863 rules and no marker beyond the 1,158 Pad.fR markers that
+it does not count (Run record: extra DRC rules on the release 1.0, 1.3,
+1.4, 1.5 and 1.6 chips, section 7).
 
 7.4 Known weaknesses
 --------------------

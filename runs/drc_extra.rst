@@ -3,9 +3,9 @@
    drc_extra.rst    The kit's extra DRC rules on released GDS
    ==========================================================================
 
-======================================================================
-Run record: extra DRC rules on the release 1.0, 1.3, 1.4 and 1.5 chips
-======================================================================
+===========================================================================
+Run record: extra DRC rules on the release 1.0, 1.3, 1.4, 1.5 and 1.6 chips
+===========================================================================
 
 1. Run
 ======
@@ -170,3 +170,27 @@ the 1,158 Pad.fR markers that it notes and does not count:
 
 The 404 buffers and 224 resized cells of the repair after routing, the
 48 new gates and the refilled layers added no marker.
+
+7. Release 1.6
+==============
+
+``make drc-extra FLOW_VARIANT=grade175`` ran the same deck set once on
+release 1.6's GDS, the 175 MHz grade with the tight metal fill. The GDS
+was the working build of 2c33946's layout (raw SHA-256 2b2bc11fd58a...,
+content sum 84621794..., equal to runs/release_1.6_gds.sum). It ran
+beside two clean-clone CI runs and a clean-clone ``make signoff
+RELEASES=1.6`` on the same machine.
+
+The drc check passed its three items in 171 minutes (10,247 s), having
+run 863 KLayout rules with the density deck, and found no marker beyond
+the 1,158 Pad.fR markers that it notes and does not count:
+
+::
+
+   PASS  drc          3 of 3 items passed, 10247 s
+           pass deck: ran 863 KLayout rules, density
+           note: not counted: 1158 markers inside black boxes, where a bond pad meets its I/O cell
+   figures: drc_violations=0
+
+The fill brought up to the minimum space from drawn metal on Metal1 to
+Metal3 added no marker.

@@ -521,8 +521,10 @@ repair buffers; the clock tree is 0.34 mW under the scaled figure.
   releases 1.0 and 1.1 in the CI clone of fcdce78 (``make
   release-check``): every GDS equal to its sum, and every route check
   run on them passing.
-* The kit's extra DRC rules on release 1.6's GDS: see the extra-DRC run
-  record.
+* The kit's extra DRC rules ran once on release 1.6's GDS (``make
+  drc-extra FLOW_VARIANT=grade175``): the drc check passed in 171 minutes
+  with 863 rules and no marker beyond the 1,158 Pad.fR markers that it
+  does not count (Run record: extra DRC rules, section 7).
 * The flow's estimates use one set of layer values, the slow corner's,
   for both corners; a per-corner file gave the layout tool's estimates
   17 % above the sign-off for a reason not found.
