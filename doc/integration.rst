@@ -133,11 +133,11 @@ specification, section 3.
 3.3 bsync
 ---------
 
-``bsync`` is high for one BCLK period before the superframe start edge S
-of every superframe, and for two before that of a block start, so that it
-is also high at S + 1. S is the BCLK rising edge at which the line card
-first samples ``bsync`` high. A line card at offset d launches timeslot 0
-of its frame 0 on the edge S + d, and the link stays aligned while d lies
+``bsync`` is high for one BCLK period, sampled at the superframe start
+edge S, before every superframe, and for two at a block start, sampled at
+S and S + 1. S is the BCLK rising edge at which the line card first
+samples ``bsync`` high. A line card at offset d launches timeslot 0 of
+its frame 0 on the edge S + d, and the link stays aligned while d lies
 from -F to +F inclusive (specification, section 3.3).
 
 3.4 Engine ports
@@ -178,8 +178,8 @@ Transmit, receive domains released  after the control domain, on the second risi
 
 After any reset, the links behind it are ignored until the next block
 start. The first superframe after a chip reset is itself a block start,
-so line cards that launch their frame 0 within the offset bound align
-there.
+so line cards that launch their frame 0 at an offset from 0 to +F align
+there, and earlier ones at the next block start.
 
 4.2 Soft resets
 ---------------
@@ -292,10 +292,11 @@ section 9.2.
 With ``test_mode`` high, CLK2 and CLK4 are replaced by ``clk``, the reset
 synchronizers are bypassed so that ``rst_n`` drives every reset directly,
 the soft resets are blocked and the ``scan_out`` pins are enabled. Every
-flip-flop is a scan flip-flop on one of four chains, chain k running from
-``scan_in[k]`` to ``scan_out[k]``. The two falling-edge ECLK registers
-head chain 0. The SRAMs are not scanned, and their built-in test inputs
-are tied off. The chain lengths are given in section 9.3.
+flip-flop but the two of the clock divider, which test mode bypasses, is a
+scan flip-flop on one of four chains, chain k running from ``scan_in[k]``
+to ``scan_out[k]``. The two falling-edge ECLK registers head chain 0.
+The SRAMs are not scanned, and their built-in test inputs are tied off.
+The chain lengths are given in section 9.3.
 
 Shift runs at 25 MHz at most with ``test_mode``, ``scan_en`` and
 ``rst_n`` high. The pins are timed against ``clk`` at its own pin, as the

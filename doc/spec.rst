@@ -116,6 +116,8 @@ sequence is fixed, counted in CLK cycles from the commit of the write:
 2. Cycle 8: the reset of each selected domain is asserted, for 32 CLK
    cycles (8 CLK4 periods).
 3. Cycle 40: the reset is removed and released by the synchronizers.
+   The datapath runs again from cycle 43, so after a datapath reset a
+   block start up to cycle 42 opens no window.
 4. Cycle 64: the holds are removed.
 
 The soft reset length is therefore 32 CLK cycles and the whole sequence
@@ -141,12 +143,12 @@ transmit reset.
 
 With ``test_mode`` high, CLK2 and CLK4 are replaced by CLK, the reset
 synchronizers are bypassed so that ``rst_n`` drives every reset directly,
-and the ``scan_out`` ports are enabled. Every flip-flop is a scan
-flip-flop on one of four chains. The falling-edge ECLK registers head a
-chain. Clock gates take ``scan_en`` on their test enable. The SRAMs are
-not scanned. Shift runs at 25 MHz with ``test_mode`` and ``scan_en``
-high. In functional mode ``test_mode`` and ``scan_en`` are low and every
-``scan_out`` is low.
+and the ``scan_out`` ports are enabled. Every flip-flop but the two of the
+clock divider, which test mode bypasses, is a scan flip-flop on one of
+four chains. The falling-edge ECLK registers head a chain. Clock gates
+take ``scan_en`` on their test enable. The SRAMs are not scanned. Shift
+runs at 25 MHz with ``test_mode`` and ``scan_en`` high. In functional
+mode ``test_mode`` and ``scan_en`` are low and every ``scan_out`` is low.
 
 3. Link format
 ==============
@@ -207,11 +209,10 @@ wraps. A window whose number is a multiple of 4 starts a block, and the
 window number modulo 4 is the tone group that its fragments must carry.
 
 ``bsync`` is launched by CLK at the middle of a BCLK period. It is high for
-one BCLK period before the superframe start edge S of every superframe,
-and for two before that of a block start, so that it is also high at
-S + 1. S is the BCLK rising edge at which the line card first samples
-``bsync`` high, and the chip's superframe starts in the BCLK cycle that
-begins at S.
+one BCLK period, sampled at the superframe start edge S, before every
+superframe, and for two at a block start, sampled at S and S + 1. S is
+the BCLK rising edge at which the line card first samples ``bsync`` high,
+and the chip's superframe starts in the BCLK cycle that begins at S.
 
 A line card at offset d launches timeslot 0 of its frame 0 on the BCLK
 edge S + d. The link is aligned while its offset stays within one frame,
@@ -219,16 +220,20 @@ edge S + d. The link is aligned while its offset stays within one frame,
 superframe whose edge S is nearest.
 
 A receiver out of alignment looks for slot marks. It aligns at a frame-0
-mark with an offset inside the bound whose superframe starts a block. An
-aligned link loses alignment, and drops every fragment in progress, when
+mark with an offset inside the bound whose superframe starts a block. A
+receiver that aligns processes the aligning frame from timeslot 1 on.
+Line 0's nibble counts, and the configuration nibble of its timeslot 0 is
+not taken. An aligned link loses alignment, and drops every fragment in
+progress, when
 
-* a slot mark is missing at timeslot 0 or appears in any timeslot but 0,
-  or 1 of frame 0,
+* a slot mark is missing at timeslot 0 or at timeslot 1 of frame 0, or
+  appears in any other timeslot,
 * a frame-0 mark falls outside the bound, or frames do not count 0 to 31
   between two frame-0 marks.
 
-A receiver that loses alignment at a mark never aligns at that same mark,
-so it is out of alignment for at least one CLK4 period.
+A receiver never aligns at the slot mark at which it lost alignment, so
+it is out for at least one CLK4 period. It can align at a frame-0 mark
+whose first slot mark made it lose.
 
 Every link starts out of alignment after a receive reset.
 
@@ -284,11 +289,12 @@ measure the window latency (section 6.4).
 
 A write is made only while its half is filling. A sample for a half that
 is not filling is dropped, and its line is marked dropped in that half.
-The write counts from the crossbar request. A request in the cycle of a
-close reaches the SRAM on the next clock edge, in the first cycle of the
-drain, and belongs to the closing window. Links 3 and 7 can meet a
-deadline close in this way. The first SRAM read of a drain is made on the
-seventh or eighth clock edge after the close.
+The write counts from the crossbar request, which is made in the cycle
+that starts at E + 9 + (k mod 4), two edges before the SRAM writes. A
+request in the cycle of a close belongs to the closing window, and its
+word is written at the end of the cycle after the close. Links 3 and 7 can meet a deadline close in this way.
+The first SRAM read of a drain is made on the seventh or eighth clock
+edge after the close.
 
 4.3 Validity bits
 -----------------
@@ -377,9 +383,13 @@ Rate
   ============== ============= ==========
 
   A close on completion falls in a phase 1 cycle, and a close at the
-  deadline or at the frame-2 condition in a phase 0 cycle. A close that
-  waited for a drain falls in D + 1 of that drain, a phase 1 or 3 cycle,
-  and one that waited for a map write can fall in any phase.
+  deadline or at the frame-2 condition in a phase 0 cycle. With nothing
+  holding it, a close on completion falls in the cycle that starts 13 CLK
+  cycles after the CLK4 edge at which the receiver of the last link to be
+  done takes its last fourth-sample nibble or the last nibble of its frame
+  10, whichever is later. A close that waited for a drain falls in D + 1
+  of that drain, a phase 1 or 3 cycle, and one that waited for a map write
+  can fall in any phase.
 
   A drain thus lasts at most 144L + 36 cycles, against W = 160L. A window
   closes at the latest at its deadline, the first cycle of frame 29, which
@@ -398,10 +408,10 @@ tone 2 of the window, and port 1 tone 1 and then tone 3, in step. A packet
 is
 
 * a 4-byte header: engine tone, window number, common exponent (in bits
-  3:0), flags (bit 0 set when the window closed at its deadline, bit 1 in
-  release 1.1 set when a link was lost during the window (section 6.5),
-  bit 2 in release 1.4 set when the maps may have changed (section 6.6),
-  other bits 0),
+  3:0, bits 7:4 zero), flags (bit 0 set when the window closed at its
+  deadline, bit 1 in release 1.1 set when a link was lost during the
+  window (section 6.5), bit 2 in release 1.4 set when the maps may have
+  changed (section 6.6), other bits 0),
 * N samples of 4 bytes, logical lines 0 to N - 1: I[15:8], I[7:0],
   Q[15:8], Q[7:0],
 * a validity bitmap of L bytes: bit b of byte i is logical line 8i + b,
@@ -425,7 +435,9 @@ Each port sends one byte per CLK2 cycle while ``engK_valid`` is high, and
 ``engK_data`` is zero while it is low. Bytes are counted only while valid
 is high. The sequencer hands each transmitter one word per slot of 8 CLK
 cycles: the header, then one sample per slot, then one bitmap byte per
-slot. A 4-byte word goes out on four consecutive CLK2 cycles, a bitmap byte
+slot. A word handed over in cycle H is taken by its transmitter on the
+CLK2 edge that ends cycle H + 1, which drives its first byte on the pins.
+A 4-byte word goes out on four consecutive CLK2 cycles, a bitmap byte
 in one followed by three idle cycles. The two CRC bytes follow the last
 bitmap byte directly. One empty slot follows the first packet of a window
 and two follow the second (section 6.1).
@@ -468,10 +480,10 @@ the unpacker at every capture edge, the CLK edge that ends phase 0 (section
 there, and the loss is seen in the CLK cycle that follows, which is always
 a phase 1 cycle. For a loss caused by the nibble that the receiver takes at
 CLK4 edge E (the BCLK edge that samples it at the pins), that cycle starts
-at E + 9 CLK cycles. A receiver never aligns again on the mark that made it
-lose alignment (section 3.3), so it stays out of alignment for at least one
-CLK4 period and every such loss reaches the copy, except while the receive
-domain is held. A loss while the hold stands is not seen.
+at E + 9 CLK cycles. A receiver never aligns again on the slot mark that
+made it lose alignment (section 3.3), so it stays out of alignment for at
+least one CLK4 period and every such loss reaches the copy, except while
+the receive domain is held. A loss while the hold stands is not seen.
 
 A receive reset of an aligned link is seen as a loss in the same way. The
 configuration commits the reset write in a phase 2 cycle C, and the hold
@@ -584,9 +596,10 @@ Nibble Content
 ====== =======================================
 
 Between packets the parser looks for 0xA. A packet is held whole until
-its CRC has passed and only then commits. A packet with a bad CRC is
-dropped with no effect. The parser starts over when link 0 loses
-alignment.
+its CRC has passed and only then commits. A packet commits in the phase 2
+cycle that starts 6 CLK cycles after the CLK4 edge at which link 0's
+receiver takes its last nibble. A packet with a bad CRC is dropped with
+no effect. The parser starts over when link 0 loses alignment.
 
 7.2 When writes take effect
 ---------------------------
