@@ -13,6 +13,7 @@ jobs=${JOBS:-3}
 build_threads=${BUILD_THREADS:-4}
 stop=${BENCH_STOP:-0}
 period=${BENCH_PERIOD:-6.6667}
+probes=${BENCH_PROBES:-}
 cd "$sources"
 
 # ------------------------------------------------------------------------------
@@ -33,7 +34,17 @@ mkdir -p "$build"
   grep -v '^\s*//' rtl/files.f | grep -v '^\s*$'
   echo tb/esc_model.sv
   echo tb/esc_tb.sv
+  for probe in $probes; do
+    echo "$probe"
+  done
 } > "$build/files.f"
+
+# A probe is a second top that looks inside the RTL, so it never runs on a
+# netlist.
+tops=(--top esc_tb)
+for probe in $probes; do
+  tops+=(--top "$(basename "$probe" .sv)")
+done
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -53,7 +64,7 @@ run_one() {
   log=$build/$name.log
   began=$(date +%s.%N)
   # shellcheck disable=SC2086
-  poppy sim -f "$build/files.f" --top esc_tb -nospecify --threads 1 --build-threads "$build_threads" \
+  poppy sim -f "$build/files.f" "${tops[@]}" -nospecify --threads 1 --build-threads "$build_threads" \
     --cache "$build/cache" "${start[@]}" $line +period_ns="$period" > "$log" 2>&1
   status=$?
   ended=$(date +%s.%N)
