@@ -307,7 +307,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final_reports.spef
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report port-report path-study duty-study tm2-check final-check report-cases gate-report
+.PHONY: clock-report crossing-report reset-paths port-report path-study duty-study tm2-check final-check report-cases gate-report
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -371,6 +371,12 @@ clock-report: $(REPORT_SPEF)
 
 crossing-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_crossings.tcl,func,crossings)
+
+# Every end that a soft reset's clear reaches outside its own domain, with
+# that sequence's holds set. RESET_HOLDS names other hold registers, as
+# release 1.6 had none for the datapath before its hold patch.
+reset-paths: $(REPORT_SPEF)
+	$(call TIMING_REPORTS,report_reset_paths.tcl,func,reset_paths)
 
 port-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_ports.tcl,func shift,ports)
@@ -437,6 +443,7 @@ final-check: $(FINAL_DEF)
 report-cases: $(REPORT_SPEF)
 	$(call REPORT_CASES,report_clocks.tcl,clocks)
 	$(call REPORT_CASES,report_crossings.tcl,crossings)
+	$(call REPORT_CASES,report_reset_paths.tcl,reset_paths)
 	$(call REPORT_CASES,report_ports.tcl,ports)
 	$(call REPORT_CASES,report_gates.tcl,gates)
 	@for case in $(PROJECT_DIR)/tests/cases/tm2_*; do \
@@ -484,9 +491,18 @@ CROSSING_COMMIT ?= $(shell awk -F, '$$1 == "$(CROSSING_RUN)" { commit = $$2 } EN
 
 comma := ,
 
-# One datasheet a release: the grade's is doc/crossings_160.rst.
-CROSSING_DOC ?= $(PROJECT_DIR)/doc/$(if $(filter $(GRADE_VARIANT),$(FLOW_VARIANT)),crossings_160,crossings).rst
-CROSSING_TITLE ?= Euxenite-ESC clock crossings$(if $(filter $(GRADE_VARIANT),$(FLOW_VARIANT)),$(comma) 160 MHz grade)
+# One datasheet a release, named by its layout
+CROSSING_NAME_base              = crossings
+CROSSING_NAME_$(GRADE_VARIANT)  = crossings_160
+CROSSING_NAME_$(G175_VARIANT)   = crossings_175
+CROSSING_TITLE_$(ECO_VARIANT)      = $(comma) release 1.1
+CROSSING_TITLE_$(GRADE_VARIANT)    = $(comma) 160 MHz grade
+CROSSING_TITLE_$(SPARE_VARIANT)    = $(comma) release 1.3
+CROSSING_TITLE_$(METAL_VARIANT)    = $(comma) release 1.4
+CROSSING_TITLE_$(LOWPOWER_VARIANT) = $(comma) release 1.5
+CROSSING_TITLE_$(G175_VARIANT)     = $(comma) 175 MHz grade
+CROSSING_DOC   ?= $(PROJECT_DIR)/doc/$(or $(CROSSING_NAME_$(FLOW_VARIANT)),crossings_$(FLOW_VARIANT)).rst
+CROSSING_TITLE ?= Euxenite-ESC clock crossings$(CROSSING_TITLE_$(FLOW_VARIANT))
 
 crossing-doc:
 	@for report in $(CROSSING_REPORTS); do \
@@ -1149,8 +1165,8 @@ release-check-lowpower: $(LOWPOWER_RESULTS)/esc_chip.gds
 # Release 1.5's sources with the grade patch applied after its patches. The
 # constraints are the grade's with the CLK period of 5.714 ns and the SRAM
 # read's two-cycle path (constraints/esc_chip_read_175.sdc) added.
-G175_PATCHES = $(LOWPOWER_PATCHES) eco/grade175.patch
-G175_SOURCES = $(LOWPOWER_SOURCES) eco/grade175.patch flow/config_175.mk constraints/esc_chip_func.sdc \
+G175_PATCHES = $(LOWPOWER_PATCHES) eco/grade175.patch eco/grade175_hold.patch
+G175_SOURCES = $(LOWPOWER_SOURCES) eco/grade175.patch eco/grade175_hold.patch flow/config_175.mk constraints/esc_chip_func.sdc \
                constraints/esc_chip_read_175.sdc
 G175_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/esc_chip/$(G175_VARIANT)
 
@@ -1177,7 +1193,7 @@ $(G175_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,grade175_source)
 	  --config flow/config_175.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(G175_SDC)) --output $@
 
 # Four-state run of release 1.6's RTL, from the joined RTL patches
-G175_RTL_PATCHES = $(LOWPOWER_RTL_PATCHES) eco/grade175.patch
+G175_RTL_PATCHES = $(LOWPOWER_RTL_PATCHES) eco/grade175.patch eco/grade175_hold.patch
 
 reset-sim-175: $(G175_DIR)/design.json
 	cat $(G175_RTL_PATCHES) > $(G175_DIR)/rtl.patch
@@ -1216,6 +1232,40 @@ read-rule-cases: $(G175_DIR)/design.json
 	  fi; \
 	  grep -q -f $$case/expected.txt $$copy/bench/*.log || \
 	    { echo "$$name: the bench failed, but not on the read rule, see $$copy/bench.log"; exit 1; }; \
+	  echo "$$name: failed as expected, $$(grep -h -m 1 -f $$case/expected.txt $$copy/bench/*.log | head -n 1)"; \
+	done
+
+# The datapath reset holds of release 1.6, seen inside the RTL: every bench
+# run with tb/esc_hold_probe.sv as a second top, which must see a datapath
+# reset with a queued write. Each case under tests/cases/hold_probe_* patches
+# a copy of release 1.6's sources with a hold taken out, and the probe must
+# then fail with the message its expected.txt names.
+HOLD_PROBE_BUILD = $(BUILD_DIR)/hold_probe
+HOLD_PROBE_CASES = $(sort $(wildcard $(PROJECT_DIR)/tests/cases/hold_probe_*))
+HOLD_PROBE_RUN   = BENCH_PERIOD=$(G175_PERIOD) BENCH_PROBES=tb/esc_hold_probe.sv tools/bench_sim.sh
+
+.PHONY: hold-probe hold-probe-cases
+
+hold-probe: $(G175_DIR)/design.json
+	@rm -rf $(HOLD_PROBE_BUILD)/runs; mkdir -p $(HOLD_PROBE_BUILD)
+	@BENCH_SOURCES=$(G175_SRC) BENCH_BUILD=$(HOLD_PROBE_BUILD)/runs $(HOLD_PROBE_RUN) > $(HOLD_PROBE_BUILD)/runs.log 2>&1; \
+	status=$$?; tail -n 1 $(HOLD_PROBE_BUILD)/runs.log; grep -h '^HOLD PROBE' $(HOLD_PROBE_BUILD)/runs/*.log; \
+	test $$status = 0 || { grep ' FAIL ' $(HOLD_PROBE_BUILD)/runs.log; exit 1; }
+	@grep -q '^HOLD PROBE: .* queued write landed in C + 42' $(HOLD_PROBE_BUILD)/runs/*.log || \
+	  { echo "FAIL no datapath reset with a queued write was seen"; exit 1; }
+
+hold-probe-cases: $(G175_DIR)/design.json
+	@test -n "$(HOLD_PROBE_CASES)" || { echo "no cases under tests/cases/hold_probe_*"; exit 1; }
+	@for case in $(HOLD_PROBE_CASES); do \
+	  name=$$(basename $$case); copy=$(HOLD_PROBE_BUILD)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(G175_SRC) $$copy/src; \
+	  patch -p1 --batch -d $$copy/src < $$case/new.patch > $$copy/patch.log 2>&1 || \
+	    { echo "$$name: the patch does not apply, see $$copy/patch.log"; exit 1; }; \
+	  if BENCH_SOURCES=$$copy/src BENCH_BUILD=$$copy/bench BENCH_STOP=1 $(HOLD_PROBE_RUN) > $$copy/bench.log 2>&1; then \
+	    echo "$$name: the probe passed a copy without the hold"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$copy/bench/*.log || \
+	    { echo "$$name: the bench failed, but not on the hold, see $$copy/bench.log"; exit 1; }; \
 	  echo "$$name: failed as expected, $$(grep -h -m 1 -f $$case/expected.txt $$copy/bench/*.log | head -n 1)"; \
 	done
 

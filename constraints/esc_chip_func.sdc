@@ -114,9 +114,11 @@ set_input_delay -clock CLK -max $quarter_period $static_inputs
 set_output_delay -clock CLK -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock CLK -max $quarter_period [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous. Its assertion reaches every register through the
-# clears of the reset synchronizers and must do so well within the 16 CLK
-# cycles for which it is held, so it is bounded to two CLK periods.
+# rst_n is asynchronous. Its assertion is timed up to the clears of the
+# reset synchronizers, bounded to two CLK periods well within the 16 CLK
+# cycles for which it is held. The timer has no clear-to-output arcs, so
+# from there through each domain's reset tree the assertion is not timed.
+# The tree is timed from the synchronizer's clock for the release.
 set_max_delay [format %.4f [expr {2 * $clk_period}]] -ignore_clock_latency -from [get_ports rst_n]
 # Release is timed by the synchronizers, so removal from rst_n is not checked.
 set_false_path -hold -from [get_ports rst_n]

@@ -25,7 +25,7 @@ export ECO_EDIT_FILE   =
 
 # Each link chain: six long delay cells and a short one behind the pad, for
 # link setup at 5.714 ns with scan-shift hold kept at the fast corner
-# (constraints datasheet, section 6).
+# (constraints datasheet, section 7.3).
 export LINK_HOLD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 \
                          sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 \
                          sg13g2_dlygate4sd1_1
@@ -33,5 +33,5 @@ export LINK_HOLD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygat
 # ECLK rises on a falling clk edge, so at 60 % high the engine data must
 # hold 0.571 ns longer at the pins than at the 50 % that the constraints
 # time. Two short delay cells ahead of each engine pad keep hold over the
-# range of 40 to 60 % (constraints datasheet, section 6).
+# range of 40 to 60 % (constraints datasheet, section 7.4).
 export ENGINE_HOLD_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1
