@@ -307,7 +307,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final_reports.spef
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report reset-paths port-report path-study duty-study tm2-check final-check report-cases gate-report
+.PHONY: clock-report crossing-report reset-paths reset-paths-cases port-report path-study duty-study tm2-check final-check report-cases gate-report
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -378,6 +378,10 @@ crossing-report: $(REPORT_SPEF)
 reset-paths: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_reset_paths.tcl,func,reset_paths)
 
+# The cases need release 1.6's hold registers: FLOW_VARIANT=grade175
+reset-paths-cases: $(REPORT_SPEF)
+	$(call REPORT_CASES,report_reset_paths.tcl,reset_paths)
+
 port-report: $(REPORT_SPEF)
 	$(call TIMING_REPORTS,report_ports.tcl,func shift,ports)
 
@@ -443,7 +447,6 @@ final-check: $(FINAL_DEF)
 report-cases: $(REPORT_SPEF)
 	$(call REPORT_CASES,report_clocks.tcl,clocks)
 	$(call REPORT_CASES,report_crossings.tcl,crossings)
-	$(call REPORT_CASES,report_reset_paths.tcl,reset_paths)
 	$(call REPORT_CASES,report_ports.tcl,ports)
 	$(call REPORT_CASES,report_gates.tcl,gates)
 	@for case in $(PROJECT_DIR)/tests/cases/tm2_*; do \

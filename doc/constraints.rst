@@ -308,10 +308,11 @@ E5   ``set_multicycle_path -setup 2 -start``      func    The ``bsync`` register
 E6   ``set_multicycle_path -hold 3 -start``       func    For the same reason ``bsync`` never changes at the
      from CLK to ``bsync``                                sampling edge, and hold is checked against the BCLK
                                                           edge two CLK periods before the launch.
-E7   ``set_max_delay 13.3334                      func    ``rst_n`` is asynchronous. Its assertion reaches
-     -ignore_clock_latency`` from ``rst_n``               every register through the synchronizer clears and
-                                                          is bounded to two CLK periods, well within the 16
-                                                          CLK cycles for which it is held.
+E7   ``set_max_delay 13.3334                      func    ``rst_n`` is asynchronous. Its assertion is timed
+     -ignore_clock_latency`` from ``rst_n``               up to the synchronizer clears and bounded there to
+                                                          two CLK periods, well within the 16 CLK cycles for
+                                                          which it is held. Past the clears it is not timed
+                                                          (section 7.5).
 E8   ``set_false_path -hold`` from ``rst_n``      func    The release is timed by the synchronizers, so
                                                           removal from the pin is not checked.
 E9   Macro pins ``pad`` of every output pad       both    Every output pad drives the 10 pF board load, above

@@ -116,6 +116,9 @@ soft reset write during a reset sequence           ignored
 receive reset during a fragment                    the fragment is lost, its bit stays clear
 datapath reset during a drain                      the drain stops, the transmitters drop the partial packet
                                                    and the next window opens at the next block start
+map write queued when a datapath reset commits     release 1.6 holds the queue until the reset is removed and
+                                                   the write lands in C + 42, C being the reset's commit
+                                                   cycle; releases 1.0 to 1.5 take it as the reset arrives
 transmit reset during a packet                     the rest of the packet is discarded, sending resumes at the
                                                    next packet start
 ================================================== ==========================================================

@@ -154,6 +154,15 @@ they are.
   beyond the Pad.fR ones (Run record: extra DRC rules on the release 1.0
   and 1.3 chips). They were not run on the release 1.1 GDS, and the sign-off's own
   DRC still leaves them out.
+* A soft reset's clear is not timed past its synchronizer, and nothing
+  holds what it clears from the logic that keeps running. A datapath reset
+  reaches the configuration's write queue through ``seq_idle`` and the
+  unpackers' copies of the common exponents, and a receive reset reaches
+  link 0's nibble registers and the crossbar's capture fields. A line-map
+  or tone-map write that waits in the queue during a drain can then be
+  lost, applied twice or written to another entry if a datapath reset
+  commits before the drain ends. Release 1.6 holds all of them (section
+  7.2).
 
 2. Release 1.1
 ==============
@@ -280,6 +289,7 @@ Release 1.1 adds the following to the points of section 1.5.
   as patches in eco/mutants/, and ``make eco-mutants`` requires each to
   fail a bench run. It runs them on the simulator of tools/, not on the
   sign-off's bench build, and stops each at its first failing run.
+* The unheld soft reset crossings of release 1.0 (section 1.5) stand.
 
 3. Release 1.2
 ==============
@@ -382,6 +392,7 @@ Release 1.2 adds the following to the points of sections 1.5 and 2.4.
 * The kit's extra DRC rules were not run on the grade's GDS.
 * The link-loss bench cases that no run reaches, listed in section 2.4,
   are not reached at 6.25 ns either, since the bench is release 1.1's.
+* The unheld soft reset crossings of release 1.0 (section 1.5) stand.
 
 4. Release 1.3
 ==============
@@ -483,6 +494,7 @@ section 4).
   domain to the change's.
 * The four-state reset runs on the RTL, which has no spare registers.
   Their reset is held by the floorplan check.
+* The unheld soft reset crossings of release 1.0 (section 1.5) stand.
 
 5. Release 1.4
 ==============
@@ -598,6 +610,7 @@ spares' gate reach is 176.8 um and their register reach 282.7 um
 * The global router does not see the held wiring, and a spare whose
   output release 1.3 routed over is found only by a failed route.
 * No four-state run was made of the release 1.4 netlist.
+* The unheld soft reset crossings of release 1.0 (section 1.5) stand.
 
 6. Release 1.5
 ==============
@@ -690,6 +703,7 @@ that it does not count (Run record: extra DRC rules on the release 1.0,
   tighter slew limit after routing brought both to the same worst path,
   the SRAM read (flow +0.325 ns, sign-off +0.322 ns), but the gap is
   still there on any net that the limit leaves slow.
+* The unheld soft reset crossings of release 1.0 (section 1.5) stand.
 
 7. Release 1.6
 ==============

@@ -109,16 +109,24 @@ A soft reset is requested by a configuration write (section 7). Its
 sequence is fixed, counted in CLK cycles from the commit of the write:
 
 1. Cycle 0: the outgoing crossings of the domains to be reset are held.
-   The crossbar ignores every receiver output while the receive domain is
-   held, and both transmitters drive ``eng_valid`` low and ``eng_data`` to
-   zero on their next CLK2 edge while the transmit or datapath domain is
-   held.
+   The crossbar and the configuration take nothing from the receivers
+   while the receive domain is held, and both transmitters drive
+   ``eng_valid`` low and ``eng_data`` to zero on their next CLK2 edge
+   while the transmit or datapath domain is held. While the datapath is
+   held, the configuration takes no write from its queue and the
+   unpackers keep their copies of the common exponents.
 2. Cycle 8: the reset of each selected domain is asserted, for 32 CLK
    cycles (8 CLK4 periods).
-3. Cycle 40: the reset is removed and released by the synchronizers.
-   The datapath runs again from cycle 43, so after a datapath reset a
-   block start up to cycle 42 opens no window.
-4. Cycle 64: the holds are removed.
+3. Cycle 40: the reset is removed and released by the synchronizers, and
+   the datapath hold is removed with it. The datapath runs again from
+   cycle 43, so after a datapath reset a block start up to cycle 42 opens
+   no window.
+4. Cycle 64: the other holds are removed.
+
+A line-map or tone-map write that is in the queue when the datapath hold
+is removed is taken from it in cycle 41 and lands in cycle 42. Releases
+1.0 to 1.5 have no datapath hold, and their queue takes a write in the
+cycle after the reset reaches the sequencer (release notes).
 
 The soft reset length is therefore 32 CLK cycles and the whole sequence
 64. A second reset write that commits during a sequence is ignored.
@@ -563,7 +571,8 @@ drain ends.
   A window that closes in the cycle after a landing carries the flag.
 * A datapath reset in cycle D, or while a write lands, clears the
   register and wins. A write that lands while the datapath is held in
-  reset is covered by the reset's own setting of the flag.
+  reset, such as one that waited in the queue through the reset (section
+  2.2), is covered by the reset's own setting of the flag.
 * A receive reset or a transmit reset in any of these cycles changes
   nothing, and a packet sent after a transmit reset carries its own
   window's flag.
@@ -605,7 +614,8 @@ no effect. The parser starts over when link 0 loses alignment.
 ---------------------------
 
 * Line-map and tone-map writes wait in a 4-entry queue and are applied, in
-  order, one per CLK cycle while no half is draining. A window does not
+  order, one per CLK cycle while no half is draining and the datapath is
+  not held (section 2.2). A window does not
   close while the queue holds a write. A drain lasts under 30 frames and a
   packet takes 12, so the queue never holds more than three.
 * An exponent write takes effect at once for the next half to open, so

@@ -66,8 +66,11 @@ if { [info exists ::env(RESET_HOLDS)] } {
 # every validity bit is cleared with it.
 set allowed {
   transmit {IO_BOND_pad_eng?_data_?/* IO_BOND_pad_eng?_valid/*}
-  datapath {IO_BOND_pad_eng?_data_?/* IO_BOND_pad_eng?_valid/* u_core/u_bank*/u_sram/u_macro/*}
+  datapath {u_core/u_bank*/u_sram/u_macro/*}
   receive  {}
+}
+if { [info exists ::env(RESET_LISTED)] } {
+  dict for {domain patterns} $::env(RESET_LISTED) { dict set allowed $domain $patterns }
 }
 
 # ------------------------------------------------------------------------------

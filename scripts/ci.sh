@@ -56,8 +56,12 @@ grade175_track() {
   step g175function signoff run signoff/esc_chip_175.toml --only lock,design,bench,mutants \
                       --out build/signoff/ci-175 -j 4
   step g175readrule make read-rule-cases
+  step g175holds    make hold-probe
+  step g175holdbad  make hold-probe-cases
   step g175early    make grade175-early FLOW_THREADS=4
   step g175check    make floorplan-check FLOW_VARIANT=grade175 FLOW_THREADS=4
+  step g175resets   make reset-paths FLOW_VARIANT=grade175 REPORT_STAGE=3_place FLOW_THREADS=4
+  step g175resetbad make reset-paths-cases FLOW_VARIANT=grade175 REPORT_STAGE=3_place FLOW_THREADS=4
   echo "$passed $failed ${failures[*]:-}" > build/ci/grade175.counts
 }
 

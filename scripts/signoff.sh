@@ -252,6 +252,8 @@ if selected 1.6; then
   step g175_synthproof make eqv-175-synth
   step g175_equiv      make eqv-175
   step g175_readrule   make read-rule-cases
+  step g175_holds      make hold-probe
+  step g175_holdbad    make hold-probe-cases
   step g175_compare    make port-compare-175
   step g175_comparebad make port-compare-cases-175
   step g175_signoff    signed_off signoff/esc_chip_175.toml
@@ -260,6 +262,8 @@ if selected 1.6; then
   step g175_reset      make reset-sim-175
   step g175_clocks     make clock-report FLOW_VARIANT=grade175
   step g175_crossings  make crossing-report FLOW_VARIANT=grade175
+  step g175_resets     make reset-paths FLOW_VARIANT=grade175
+  step g175_resetbad   make reset-paths-cases FLOW_VARIANT=grade175
   step g175_ports      make port-report FLOW_VARIANT=grade175
   step g175_paths      make path-study FLOW_VARIANT=grade175
   step g175_duty       make duty-study FLOW_VARIANT=grade175 DUTY_CYCLES="40 60" SHIFT_DUTY_CYCLES=40
