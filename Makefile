@@ -115,7 +115,7 @@ FLOW_CONFIG   = $(PROJECT_DIR)/flow/config_175.mk
 DENSITY_FILL_ARGS = --dense Metal1,Metal2,Metal3 --tight
 VARIANT_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,config_160.mk config_spare.mk config_lowpower.mk \
                   post_pdn_spare.tcl spare_cells.tcl post_gp_spare.tcl spare_domains.tcl eco_lowpower.tcl) \
-                $(addprefix $(PROJECT_DIR)/flow/,post_gp_175.tcl gate_place.tcl layer_rc.tcl eco_175.tcl)
+                $(addprefix $(PROJECT_DIR)/flow/,post_gp_175.tcl link_place.tcl gate_place.tcl layer_rc.tcl eco_175.tcl)
 endif
 
 -include $(PROJECT_DIR)/tools/synth.mk
