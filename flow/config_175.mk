@@ -20,7 +20,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # The repair after routing times each corner on its own extraction, with the
 # capacitance scaled as the sign-off's extraction gives it, and without
 # release 1.5's tighter slew limit, which the correlated timing does not need.
-# It leaves the link chains alone (flow/eco_175.tcl).
+# It leaves the link inputs alone (flow/eco_175.tcl).
 export RC_CORNER_SCALE = slow 1.12 fast 0.88
 export ECO_EDIT_FILE   = $(FLOW_DIR)/eco_175.tcl
 
