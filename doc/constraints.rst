@@ -664,3 +664,45 @@ the worst engine setup +0.604 ns at 40 % and the worst engine hold
 passing at both duty cycles and corners. In scan shift ``clk`` stays at
 40 to 50 % high (section 6.5); at 40 % the ECLK outputs keep +4.537 ns of
 setup at the slow corner.
+
+7.5 Reset assertions
+--------------------
+
+A reset synchronizer clears its two stages, and through them every
+register of its domain, without a clock. The router's timer has no
+clear-to-output arcs (it does not take the variable that would enable
+them), so no timed path runs through a clear. The chip reset is timed up
+to the synchronizer clears (E7), a soft reset from its register in the
+configuration to the same clears, and each domain's reset tree only for
+the release, from its synchronizer's clock. A soft reset leaves the
+control domain, and every domain it does not select, running. Release
+1.6 therefore holds every signal that leaves a domain being reset, from
+cycle 0 of the sequence until the reset is removed (specification,
+section 2.2), and needs no exception for it.
+
+``make reset-paths`` checks the holds on the layout at both corners. For
+each soft reset it takes the registers whose clears the domain's
+synchronizer drives, sets that sequence's hold registers to their held
+value by case analysis, and traces the fanout of those registers'
+outputs to every register, clock gate, SRAM and pad input outside the
+domain. A clock gate counts as inside the domain when every register
+behind it is. Every end reached fails the report, except the ends listed
+in the following table with their reasons.
+
+========= ==================== ======================= ==================================================
+Domain    Holds set            Listed ends             Reason
+========= ==================== ======================= ==================================================
+receive   ``hold_rx``          none
+transmit  ``quiet``            the 18 engine pad       quiet sets the transmit registers to their reset
+                               outputs                 values on the CLK2 edge after cycle 0, so the
+                                                       clear does not change them (the testbench checks
+                                                       the engine ports through its soft reset runs)
+datapath  ``hold_dp``,         the 516 SRAM inputs     the reset gives up the SRAM contents, because it
+          ``quiet``                                    clears every validity bit, and a bit is set again
+                                                       only by samples written after its half opens
+========= ==================== ======================= ==================================================
+
+``make reset-paths-cases FLOW_VARIANT=grade175`` fails the report on a
+datapath sequence without its own hold and on the SRAM inputs left off
+the list. ``make hold-probe`` checks the same holds inside the RTL on
+every bench run (specification, section 2.2).

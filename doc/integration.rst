@@ -208,7 +208,8 @@ Cycle  Step
        quiet from the next CLK2 edge while the transmit or datapath domain
        is selected
 8      reset of each selected domain asserted, for 32 CLK cycles
-40     reset removed and released by the synchronizers
+40     reset removed and released by the synchronizers, and in release 1.6
+       the datapath hold on the configuration's write queue removed
 64     holds removed
 ====== ===================================================================
 
