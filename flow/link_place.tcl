@@ -2,15 +2,28 @@
 # link_place.tcl    Link capture registers kept at their pads
 # ==============================================================================
 
-# Global placement can pull a link's capture register towards its receiver's
-# logic, 600 um from the pad. The delay chain that the tree stage sets behind
-# the pad then drives that wire, which costs about 0.4 ns of link setup at
-# the slow corner. Each register that a link pad feeds is put at the core
-# edge beside its pad, where the other links place theirs, and detailed
-# placement legalizes it.
+# A link's capture register can land 400 to 600 um from its pad, pulled by
+# its receiver's logic or held in the receiver's region, which for link 4
+# starts 400 um below that link's pads. The delay chain that the tree stage
+# sets behind the pad then drives that wire, which costs about 0.4 ns of
+# link setup at the slow corner. Each register that a link pad feeds is put
+# at the core edge beside its pad, where the other links place theirs. It
+# joins the group of the region it then stands in, since detailed placement
+# keeps other cells out of a region, and is legalized there.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set moved 0
+
+proc group_at { block x y } {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region == "NULL" } { continue }
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } { return $group }
+    }
+  }
+  return "NULL"
+}
 foreach bterm [$block getBTerms] {
   if { ![string match link* [$bterm getName]] } { continue }
   set pad "NULL"
@@ -25,6 +38,10 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$output getNet] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [[$inst getMaster] isSequential] } {
+      set group [$inst getGroup]
+      if { $group != "NULL" } { $group removeInst $inst }
+      set group [group_at $block $x $y]
+      if { $group != "NULL" } { $group addInst $inst }
       $inst setLocation $x $y
       incr moved
     }
