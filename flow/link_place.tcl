@@ -33,8 +33,9 @@ foreach bterm [$block getBTerms] {
   if { $pad == "NULL" } { utl::error FLW 984 "No pad on [$bterm getName]." }
   set output [$pad findITerm p2c]
   lassign [$output getAvgXY] - x y
-  set x [expr { max([$core xMin], min([$core xMax], int($x))) }]
-  set y [expr { max([$core yMin], min([$core yMax], int($y))) }]
+  set inset [ord::microns_to_dbu 10]
+  set x [expr { max([$core xMin], min([$core xMax] - $inset, int($x))) }]
+  set y [expr { max([$core yMin], min([$core yMax] - $inset, int($y))) }]
   foreach iterm [[$output getNet] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [[$inst getMaster] isSequential] } {
