@@ -41,3 +41,4 @@ grade175_1,567167c,signoff,0.287,0,0.088,0,4,2033560,
 grade175_2,7f0e89c+,signoff slack,0.433,0,0.055,,,,
 grade175_4,7f0e89c,signoff,0.431,0,0.085,0,0,,
 grade175,2c33946,signoff,0.537,0,0.076,0,0,1974500,66.9
+grade175,d9c608b,signoff,0.423,0,0.086,0,0,2018610,68.1

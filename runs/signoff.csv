@@ -41,22 +41,22 @@ esc_chip_175,bench_cycles_per_sample,5
 esc_chip_175,bench_window_cycles,6400
 esc_chip_175,bench_window_drain_cycles,5787
 esc_chip_175,bench_window_latency_cycles,15
-esc_chip_175,cell_area_um2,1.97452e+06
+esc_chip_175,cell_area_um2,2.01861e+06
 esc_chip_175,core_area_um2,3.83651e+06
-esc_chip_175,core_power_mw,32.5165
+esc_chip_175,core_power_mw,32.3775
 esc_chip_175,die_area_um2,6.9696e+06
 esc_chip_175,excepted_endpoints,796
 esc_chip_175,exceptions,10
-esc_chip_175,hold_slack_ns,0.075641
+esc_chip_175,hold_slack_ns,0.085585
 esc_chip_175,max_delays_ns,11.428
 esc_chip_175,multicycles,6
 esc_chip_175,period_ns,5.714
-esc_chip_175,power_mw,110.947
-esc_chip_175,setup_slack_ns,0.537426
-esc_chip_175,synth_cells,55318
-esc_chip_175,timed_endpoints,125019
+esc_chip_175,power_mw,110.793
+esc_chip_175,setup_slack_ns,0.422621
+esc_chip_175,synth_cells,55360
+esc_chip_175,timed_endpoints,125043
 esc_chip_175,window_drain_fraction,0.904219
-esc_chip_175,wire_length_um,4.98599e+06
+esc_chip_175,wire_length_um,5.92727e+06
 esc_chip_eco,bench_cycles_per_sample,5
 esc_chip_eco,bench_window_cycles,6400
 esc_chip_eco,bench_window_drain_cycles,5787
