@@ -631,26 +631,28 @@ corner, so release 1.6 makes the last of the seven cells a short one
 less at the slow corner into its load and 0.18 ns less at the fast).
 Shift hold at the fast corner is the bound.
 
-The following table gives the window of the worst link input, as setup
-and hold slack in ns from the project's port report, before (release
-1.5's routed chip timed at 5.714 ns) and after (release 1.6's routed
-chip). The port report's extraction is heavier on the pad's net than the
+Each link's capture register stands at the core edge beside its pad
+(flow/link_place.tcl), so the chain, not a wire, sets the delay. The
+following table gives the window of the worst link input, as setup and
+hold slack in ns from the project's port report, before (release 1.5's
+routed chip timed at 5.714 ns) and after (release 1.6's routed chip).
+The port report's extraction is heavier on the pad's net than the
 sign-off's; the sign-off's own figures follow the table.
 
 ======= ====== ======================= =======================
 Mode    Corner Release 1.5 at 5.714 ns Release 1.6
                 (setup, hold)           (setup, hold)
 ======= ====== ======================= =======================
-func    slow   -0.383, +10.385         +0.148, +10.077
-func    fast   +5.063, +6.499          +5.284, +6.334
-shift   slow   +26.681, +0.697         +27.142, +0.468
-shift   fast   +28.572, +0.248         +28.783, +0.098
+func    slow   -0.383, +10.385         +0.143, +10.084
+func    fast   +5.063, +6.499          +5.269, +6.330
+shift   slow   +26.681, +0.697         +27.178, +0.439
+shift   fast   +28.572, +0.248         +28.802, +0.063
 ======= ====== ======================= =======================
 
-The sign-off's own figures for release 1.6 (run recorded at c6413e8):
-functional setup +0.537 ns and hold +9.793 ns at the slow corner, +5.452
-and +6.247 ns at the fast corner; scan shift setup +27.320 and hold
-+0.413 ns at the slow corner, +28.822 and +0.148 ns at the fast corner.
+The sign-off's own figures for release 1.6 (run recorded at 4efb76c):
+functional setup +0.524 ns and hold +9.806 ns at the slow corner, +5.435
+and +6.245 ns at the fast corner; scan shift setup +27.361 and hold
++0.376 ns at the slow corner, +28.841 and +0.113 ns at the fast corner.
 
 7.4 Engine ports and the duty cycle
 -----------------------------------
@@ -659,10 +661,10 @@ ECLK rises on a falling CLK edge, so every 10 % of ``clk`` high time
 moves it by 0.571 ns at 5.714 ns. Two short delay cells ahead of each
 engine pad hold the engine data's hold over 40 to 60 % high; the duty
 study (``make duty-study DUTY_CYCLES="40 60" SHIFT_DUTY_CYCLES=40``) gave
-the worst engine setup +0.604 ns at 40 % and the worst engine hold
-+0.465 ns at 60 %, both at the slow corner, and every other port class
+the worst engine setup +0.711 ns at 40 % and the worst engine hold
++0.488 ns at 60 %, both at the slow corner, and every other port class
 passing at both duty cycles and corners. In scan shift ``clk`` stays at
-40 to 50 % high (section 6.5); at 40 % the ECLK outputs keep +4.537 ns of
+40 to 50 % high (section 6.5); at 40 % the ECLK outputs keep +4.645 ns of
 setup at the slow corner.
 
 7.5 Reset assertions

@@ -481,8 +481,11 @@ Item                        Release 1.6
 Read registers              in their strips at the SRAM pins as before; flow/macros.tcl
                             follows A_DOUT through the read enable's logic to the register
 Clock gates                 moved to the centre of their sinks after global placement
-                            (flow/gate_place.tcl): mean 13.6 um, worst 95.6 um routed
-Link pads                   seven delay cells behind each, the last a short one
+                            (flow/gate_place.tcl): 712 gates, mean 12.6 um, worst 89.9 um
+                            routed
+Link pads                   seven delay cells behind each, the last a short one, and the
+                            capture register at the core edge beside the pad, in the
+                            group of the region it stands in (flow/link_place.tcl)
 Engine pads                 two short delay cells ahead of each
 Local CLK4 root             split by the grid of at most eight groups of at most eight
                             loads whose largest group spans least
@@ -491,5 +494,4 @@ Metal fill                  Metal1 to Metal3 at the minimum space, up to the min
 =========================== ================================================================
 
 Placement reaches 61.8 % of the core for cells and SRAMs, within the band
-of 50 to 62 %, and 66.9 % with the tree and repair buffers after routing.
-The routed wire is 4.99 m, as in release 1.5.
+of 50 to 62 %, and 68.1 % with the tree and repair buffers after routing.

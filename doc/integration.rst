@@ -741,39 +741,39 @@ unchanged in ns and now lies in a BCLK period of 22.856 ns. ECLK follows
 the falling edge of ``clk``; two short delay cells ahead of each engine
 pad keep the engine hold over the whole range of 40 to 60 % high (duty
 study below). Scan shift runs at 25 MHz at most; the chains hold 5,100,
-5,100, 5,099 and 5,099 scan flip-flops, so a load takes 5,100 x 40 ns =
+5,100, 5,100 and 5,099 scan flip-flops, so a load takes 5,100 x 40 ns =
 204.0 us.
 
 17.3 Measured figures
 ---------------------
 
-The figures of the routed release 1.6 (layout of 2c33946, sign-off run
-recorded at c6413e8), with ``clk`` at 50 % unless the row says otherwise.
+The figures of the routed release 1.6 (layout of d9c608b, sign-off run
+recorded at 4efb76c), with ``clk`` at 50 % unless the row says otherwise.
 
 ================================= ================================== =====================================
 Figure                            Value                              Source
 ================================= ================================== =====================================
-BCLK at its pin after the CLK4    6.577 ns (slow)                    port report
+BCLK at its pin after the CLK4    6.605 ns (slow)                    port report
 edge
-Link input slack                  setup 0.537 ns (slow), hold        sign-off
-                                  6.247 ns (fast); shift hold
-                                  0.148 ns (fast)
-Engine output slack               setup 1.220 ns, hold 1.156 ns      sign-off
+Link input slack                  setup 0.524 ns (slow), hold        sign-off
+                                  6.245 ns (fast); shift hold
+                                  0.113 ns (fast)
+Engine output slack               setup 1.322 ns, hold 1.182 ns      sign-off
                                   (both slow)
-Engine setup, ``clk`` 40 % high   0.604 ns (slow)                    duty-cycle study
-Engine hold, ``clk`` 60 % high    0.465 ns (slow)                    duty-cycle study
-``bsync`` slack                   setup 2.496 ns (slow), hold        port report
-                                  11.613 ns (fast)
-ECLK output slack in shift        setup 0.809 ns (slow)              sign-off, shift mode
-CLK insertion from ``clk``, slow  2.959 to 3.300 ns, limit 3.5 ns    clock report
-Total power on the workload       110.95 mW                          sign-off, typical corner
-Power in the pads, 10 pF loads    78.43 mW                           power breakdown
-Core power                        32.52 mW                           sign-off
-Static IR drop                    3.5 mV VDD, 5.03 mV VSS            sign-off
+Engine setup, ``clk`` 40 % high   0.711 ns (slow)                    duty-cycle study
+Engine hold, ``clk`` 60 % high    0.488 ns (slow)                    duty-cycle study
+``bsync`` slack                   setup 2.514 ns (slow), hold        port report
+                                  11.615 ns (fast)
+ECLK output slack in shift        setup 0.907 ns (slow)              sign-off, shift mode
+CLK insertion from ``clk``, slow  2.906 to 3.346 ns, limit 3.5 ns    clock report
+Total power on the workload       110.79 mW                          sign-off, typical corner
+Power in the pads, 10 pF loads    78.42 mW                           power breakdown
+Core power                        32.38 mW                           sign-off
+Static IR drop                    3.4 mV VDD, 4.84 mV VSS            sign-off
 Pinout                            94 pads, 0 differ                  floorplan check
 ================================= ================================== =====================================
 
 The pad power follows the engine data, ECLK and BCLK, which scale with
-the clock: 78.43 mW against release 1.5's 71.68 mW at 160 MHz. ``make
+the clock: 78.42 mW against release 1.5's 71.68 mW at 160 MHz. ``make
 handoff FLOW_VARIANT=grade175`` builds the views into
 build/handoff/grade175/, and all 26 of its items read back.

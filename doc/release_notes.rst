@@ -720,33 +720,30 @@ the change, the layouts that decided it and every figure below.
 7.1 Targets and results
 -----------------------
 
-The figures come from the whole sign-off run recorded at c6413e8 on the
-layout built from 2c33946 and from the project's own reports on the same
-routed database. The GDS content sum is 84621794...
-(runs/release_1.6_gds.sum), equal in a second build folder. ``make
-signoff RELEASES=1.6`` from a clean clone of fcdce78 passed all 24 of
-release 1.6's steps in 51 minutes, the GDS equal to its sum and the
-sign-off PASS with 30 checks, its record check included. ``make
-signoff`` of all seven releases in one run has not been made.
+The figures come from the whole sign-off run recorded at 4efb76c on the
+layout built from d9c608b and from the project's own reports on the same
+routed database. The GDS content sum is 89abf074...
+(runs/release_1.6_gds.sum). ``make signoff RELEASES=1.6`` has not
+been run from a clean clone on this layout.
 
 ============================= ============= ===================================
 Target                        Specified     Release 1.6 (175 MHz)
 ============================= ============= ===================================
-Power on the workload         114.1 mW      110.95 mW
-Core power                    35.7 mW       32.52 mW (release 1.5 29.66 at 160)
+Power on the workload         114.1 mW      110.79 mW
+Core power                    35.7 mW       32.38 mW (release 1.5 29.66 at 160)
 Port values against 1.5       every cycle   12 of 12 runs, no mismatch
 Cycles per sample             at most 5.0   5.000
 Window drain, share of fill   at most 1.0   0.904 (5,787 of 6,400 cycles)
 Window latency                at most 20    15 cycles
 Bench runs at 5.714 ns        all pass      12 of 12
-Line and branch coverage      90 %          100 % and 98.5 %
-Mutants, all and control      26, 14        26 of 30, 19 of 20
-Setup, both modes and corners 0 ns          +0.537 ns (func, slow, link input)
-Hold, both modes and corners  0 ns          +0.076 ns (fast, SRAM address)
-Engine ports, clk 40 to 60 %  0 ns          setup +0.604 ns, hold +0.465 ns
-Clock insertion, slow corner  3.5 ns        3.300 ns (CLK4)
-Clock-pin slew, typical       150 ps        101.83 ps
-Static IR drop                36 mV         3.5 mV VDD, 5.03 mV VSS
+Line and branch coverage      90 %          100 % and 98.2 %
+Mutants, all and control      26, 14        26 of 30, 18 of 20
+Setup, both modes and corners 0 ns          +0.423 ns (func, slow, bank address)
+Hold, both modes and corners  0 ns          +0.086 ns (fast, SRAM address)
+Engine ports, clk 40 to 60 %  0 ns          setup +0.711 ns, hold +0.488 ns
+Clock insertion, slow corner  3.5 ns        3.346 ns (CLK4)
+Clock-pin slew, typical       150 ps        106.77 ps
+Static IR drop                36 mV         3.43 mV VDD, 4.84 mV VSS
 Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
 ============================= ============= ===================================
 
@@ -758,6 +755,12 @@ Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
   sequencer's lookups and reads move two cycles earlier; an assertion
   checks that no macro is read on two edges in a row, from the bank's
   first reset on.
+* RTL (eco/grade175_hold.patch): every signal that leaves a domain under
+  a soft reset is held from cycle 0. A datapath hold, removed with the
+  reset at cycle 40, stops the configuration's write queue and the
+  unpackers' exponent copies; link 0's nibbles and the crossbar's capture
+  fields are not taken while the receive hold is set. A write queued
+  before a datapath reset lands in cycle 42 (specification, section 2.2).
 * Constraints: the period line at 5.714 ns and a multicycle of 2 (setup)
   and 1 (hold) from the macros' clock pins to the read registers.
 * Layout: each link chain's last delay cell is a short one; two short
@@ -766,40 +769,53 @@ Sign-off, both modes          SIGNOFF PASS  SIGNOFF PASS, 29 checks
   sign-off's extraction and its repair after routing on the extraction
   scaled as the sign-off scales it; no 0.75 ns slew limit; the local
   CLK4 root split by its best grid; Metal2 and Metal3 filled up to the
-  minimum space from drawn metal.
+  minimum space from drawn metal; each link capture register at the core
+  edge beside its pad; the repair after routing leaves the link inputs
+  alone.
 
 7.3 Checks
 ----------
 
 Every own check passed on the routed chip: clock report, crossing and
 port reports at both corners and in both modes, the path study, the duty
-study at 40 and 60 % ``clk`` high, the gate report (704 gates within
+study at 40 and 60 % ``clk`` high, the gate report (712 gates within
 100 um of their sinks' centre), scan shift through the four chains
-(5,100, 5,100, 5,099 and 5,099 bits), the four-state reset run of the
+(5,100, 5,100, 5,100 and 5,099 bits), the four-state reset run of the
 release 1.6 RTL, TopMetal2 spacing, the floorplan check on the placed and
-the routed chip, the route check, the spare report, and every report
-case. The proofs of the synthesized and the final netlist against the
+the routed chip, the route check, the spare report, and the reset-path
+report (no unheld end in any domain, at both corners) with its cases.
+``make hold-probe`` passed all 12 bench runs with a queued write landing
+in cycle 42 of a datapath reset, and its cases fail as expected. The proofs of the synthesized and the final netlist against the
 release 1.6 RTL are equivalent. ``make port-compare-175`` passed all 12
 bench runs with no mismatch, and its cases fail as expected. ``make
 read-rule-cases`` fails the bench on a schedule that reads a macro on two
 edges in a row. ``make handoff FLOW_VARIANT=grade175`` read back all 26
-items. The kit's extra DRC rules ran once on the release 1.6 GDS (``make
-drc-extra FLOW_VARIANT=grade175``), and the drc check passed in 171
-minutes with 863 rules and no marker beyond the 1,158 Pad.fR markers that
-it does not count (Run record: extra DRC rules on the release 1.0, 1.3,
-1.4, 1.5 and 1.6 chips, section 7).
+items. The kit's extra DRC rules passed on the GDS
+before the soft reset holds (content sum 84621794..., 171 minutes, 863
+rules, no marker beyond the 1,158 Pad.fR markers; Run record: extra DRC
+rules, section 7); they have not been run to an end on this GDS.
 
 7.4 Known weaknesses
 --------------------
 
-* The link window is the chip's tightest margin: setup +0.537 ns and
-  scan-shift hold +0.148 ns (fast) in the sign-off.
+* The link window is the chip's tightest margin: setup +0.524 ns and
+  scan-shift hold +0.113 ns (fast) in the sign-off.
+* The holds of the soft reset sequence are checked by the reset-path
+  report and the hold probe, not by timing: the router's timer has no
+  clear-to-output arcs. No bench case delivers a link 0 nibble inside a
+  receive hold.
 * Release 1.6's RTL is not equivalent to release 1.5's in its read
   timing; the port comparison stands in, from the first reset release on
   and without scan shift.
 * The flow's estimates use the slow corner's wire values for both
   corners, and its in-session extraction of a pad's net to its bond pad
   is about five times the written one.
-* Capture gate 0 stands 95.6 um from its registers' centre, which lies
-  inside an SRAM.
-* Mutants 4, 15, 22, 28 and 108 survive as in release 1.5.
+* The worst clock gate, bank 7's address gate, stands 89.9 um from its
+  registers' centre.
+* In the sign-off's draw of this RTL, mutants 4, 14, 21 and 26 (all)
+  and 110 (control) survive; they change the same expressions as
+  release 1.5's survivors 4, 15, 22, 28 and 108. Control mutant 92, the
+  load of link 2's result parity in the crossbar's new field capture
+  stuck off, survives as well, although the same fault written into the
+  RTL (the register held at 0) fails 9 of the 12 bench runs in the
+  project's simulator; the cause of the difference was not found.

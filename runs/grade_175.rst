@@ -406,10 +406,12 @@ gating check fell from +1.697 to +1.484 ns at 160 MHz. On the final
 layout the clock-gate class keeps +1.136 ns at 175 MHz (path study,
 section 8).
 
-8. Final layout and sign-off
-============================
+8. Layout of 2c33946 and its sign-off
+======================================
 
-The fifth layout, built from 2c33946 (``make grade175`` from an empty
+This layout was release 1.6 until the soft reset holds were added; the
+layout of d9c608b replaced it (Run record: soft reset holds of release
+1.6), and its figures are there. The fifth layout, built from 2c33946 (``make grade175`` from an empty
 variant folder), has the read registers back in their strips. Its routed
 wire is 4.99 m, release 1.5's length: the 22 % more of the earlier
 layouts came from the scattered read registers and the buffering of
