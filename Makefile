@@ -1195,11 +1195,12 @@ $(G175_DIR)/design.json: $(GRADE_DIR)/design.json $(call stamp,grade175_source)
 	  --source $(patsubst $(PROJECT_DIR)/%,%,$(G175_SRC)) --period $(G175_PERIOD) \
 	  --config flow/config_175.mk --sdc $(patsubst $(PROJECT_DIR)/%,%,$(G175_SDC)) --output $@
 
-# Four-state run of release 1.6's RTL, from the joined RTL patches
+# Four-state run of release 1.6's RTL, from the rtl/ parts of its patches
 G175_RTL_PATCHES = $(LOWPOWER_RTL_PATCHES) eco/grade175.patch eco/grade175_hold.patch
 
 reset-sim-175: $(G175_DIR)/design.json
-	cat $(G175_RTL_PATCHES) > $(G175_DIR)/rtl.patch
+	cat $(G175_RTL_PATCHES) | awk '/^diff /{ keep = ($$3 ~ /^a\/rtl\//) } /^--- /{ keep = ($$2 ~ /^a\/rtl\//) } keep' \
+	  > $(G175_DIR)/rtl.patch
 	tools/reset_sim.sh $(G175_DIR)/rtl.patch reset_175
 	@diff -r $(SIM_BUILD)/reset_175/rtl $(G175_SRC)/rtl > /dev/null || \
 	  { echo "FAIL the reset run's RTL differs from $(G175_SRC)/rtl"; exit 1; }
