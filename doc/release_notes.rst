@@ -814,8 +814,7 @@ rules, section 7); they have not been run to an end on this GDS.
   registers' centre.
 * In the sign-off's draw of this RTL, mutants 4, 14, 21 and 26 (all)
   and 110 (control) survive; they change the same expressions as
-  release 1.5's survivors 4, 15, 22, 28 and 108. Control mutant 92, the
-  load of link 2's result parity in the crossbar's new field capture
-  stuck off, survives as well, although the same fault written into the
-  RTL (the register held at 0) fails 9 of the 12 bench runs in the
-  project's simulator; the cause of the difference was not found.
+  release 1.5's survivors 4, 15, 22, 28 and 108. Control mutant 92
+  clears link 2's result parity in the crossbar when the register is
+  clocked without its load; its clock gate has the same enable, so in
+  functional mode that never happens and no port can differ.

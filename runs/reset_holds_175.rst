@@ -160,6 +160,16 @@ from 78,469 to 82,482, almost all of it repair buffers (22,458 against
 buffered nets of the receive reset and ``scan_en``, which was not studied
 further. The core power fell from 32.52 to 32.38 mW.
 
+The sign-off's draw of mutants changes with the RTL. Over all modules,
+numbers 4, 14, 21 and 26 survive, the same expressions as release 1.5's
+4, 15, 22 and 28; in the control draw, 110 (release 1.5's 108) and 92.
+Mutant 92 is new logic: in the sign-off's mutated netlist link 2's
+result parity register takes ``load ? new : held & ~mutant``, so it
+clears when clocked without its load. Its clock gate (``u_field_gate``)
+has the same enable as the load, so in functional mode the hold branch
+is never taken; an RTL change that held the register at 0 instead fails
+9 of the 12 bench runs.
+
 The project's own checks on the same routed database all passed:
 
 =========================== ===============================================================
