@@ -209,7 +209,16 @@ Read rule                   the bad schedule fails the bench as expected
 Hand-off views              ``make handoff FLOW_VARIANT=grade175``, 26 of 26 items read back
 =========================== ===============================================================
 
-6. Not done
+6. Clean clones
+===============
+
+From clean clones of e71dfd5, run side by side with the extra DRC run:
+``make signoff RELEASES=1.6`` passed all 28 of release 1.6's steps in 99
+minutes (the GDS equal to 89abf074..., SIGNOFF PASS with 30 checks, the
+record check included, build folder peak 7 GB), and ``.ci/run`` passed
+38 of 38 steps in 49 minutes.
+
+7. Not done
 ===========
 
 * ``make drc-extra`` on this GDS: started on the GDS of d9c608b; no result yet.
