@@ -221,7 +221,9 @@ record check included, build folder peak 7 GB), and ``.ci/run`` passed
 7. Not done
 ===========
 
-* ``make drc-extra`` on this GDS: started on the GDS of d9c608b; no result yet.
+* ``make drc-extra`` on this GDS: started on the GDS of d9c608b beside the clean-clone runs, it had
+  not ended after 190 minutes (the run on the GDS before the holds took
+  171 minutes alone), so this GDS has no extra-DRC result.
 * The ``dpreset`` test queues one write, so the landing of further
   queued writes one a cycle after cycle 42 is not checked.
 * The receive hold on link 0's nibbles has no bench case (section 3).
