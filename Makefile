@@ -155,9 +155,21 @@ final: $(CHIP_GDS)
 
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
+# The generator labels the ring "PDK version:" and the git commit of the
+# folder that holds the kit's cell scripts. The ceiling stops git from looking
+# above that folder, which is no git checkout, so the label reads "Unknown (Not a Git
+# repo or Git not installed)" however the kit was installed, and the GDS
+# content sums hold. Git then writes "fatal: not a git repository" on its
+# error stream; that one line is kept in the stage's log and not shown.
+KIT_CELL_SCRIPTS = $(KIT_KLAYOUT)/python/sg13g2_pycell_lib
+SEALRING_LOG     = $(FLOW_REPORTS)/sealring_stderr.log
+
 $(FLOW_RESULTS)/sealed.gds: $(FLOW_RESULTS)/6_final.gds
-	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=2640 -rd height=2640 -rd input=$< -rd output=$@
+	@mkdir -p $(FLOW_REPORTS)
+	GIT_CEILING_DIRECTORIES=$(KIT_CELL_SCRIPTS) $(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=2640 -rd height=2640 -rd input=$< -rd output=$@ 2> $(SEALRING_LOG); \
+	  status=$$?; grep -v -x -F 'fatal: not a git repository (or any of the parent directories): .git' \
+	    $(SEALRING_LOG) >&2; exit $$status
 
 # The kit's filler takes TopMetal1 and TopMetal2 only. Its Activ step runs
 # for hours on this die, so Activ, GatPoly and Metal1-5 come from our own
@@ -307,7 +319,7 @@ route-check: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final_reports.spef
 # Layout reports
 # ------------------------------------------------------------------------------
 
-.PHONY: clock-report crossing-report reset-paths reset-paths-cases port-report path-study duty-study tm2-check final-check report-cases gate-report
+.PHONY: clock-report crossing-report reset-paths reset-paths-cases port-report path-study duty-study tm2-check final-check report-cases gate-report gate-report-cases
 
 # The reports read the routed chip with its extracted wires. REPORT_STAGE
 # picks an earlier database of the variant (4_cts, say), whose wires are then
@@ -434,6 +446,23 @@ gate-report:
 	  grep -h ' report (' $(GATE_REPORT).log; \
 	else grep -h -E '^FAIL| report \(' $(GATE_REPORT).log || tail -n 5 $(GATE_REPORT).log; exit 1; fi
 
+# Every case under tests/cases/gates_* edits the database so that the gate
+# report must fail on the item its expected.txt names. The cases move bank
+# clock gates, which releases 1.5 and 1.6 have and releases 1.0 to 1.4 do not.
+gate-report-cases:
+	@test -f $(REPORT_ODB) || { echo "$(REPORT_ODB) is missing"; exit 1; }
+	@mkdir -p $(FLOW_REPORTS)
+	@for case in $(PROJECT_DIR)/tests/cases/gates_*; do \
+	  stem=$(FLOW_REPORTS)/$$(basename $$case); \
+	  if ODB_FILE=$(REPORT_ODB) REPORT_FILE=$$stem.rpt GATE_DISTANCE_LIMIT=$(GATE_DISTANCE_LIMIT) EDIT_FILE=$$case/edit.tcl \
+	      $(call LAYOUT_RUN,$(FLOW_SCRIPTS)report_gates.tcl) > $$stem.log 2>&1; then \
+	    echo "$$(basename $$case): the report passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q -f $$case/expected.txt $$stem.rpt || \
+	    { echo "$$(basename $$case): failed, but not on the expected item, see $$stem.log"; exit 1; }; \
+	  echo "$$(basename $$case): failed as expected, $$(grep -m 1 '^FAIL' $$stem.rpt)"; \
+	done
+
 tm2-check:
 	@test -f $(REPORT_GDS) || { echo "$(REPORT_GDS) is missing"; exit 1; }
 	@mkdir -p $(FLOW_REPORTS)
@@ -448,7 +477,6 @@ report-cases: $(REPORT_SPEF)
 	$(call REPORT_CASES,report_clocks.tcl,clocks)
 	$(call REPORT_CASES,report_crossings.tcl,crossings)
 	$(call REPORT_CASES,report_ports.tcl,ports)
-	$(call REPORT_CASES,report_gates.tcl,gates)
 	@for case in $(PROJECT_DIR)/tests/cases/tm2_*; do \
 	  gds=$(FLOW_BUILD)/$$(basename $$case).gds; \
 	  $(PYTHON_EXE) $$case/layout.py $$gds || exit 1; \

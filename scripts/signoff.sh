@@ -268,6 +268,7 @@ if selected 1.6; then
   step g175_paths      make path-study FLOW_VARIANT=grade175
   step g175_duty       make duty-study FLOW_VARIANT=grade175 DUTY_CYCLES="40 60" SHIFT_DUTY_CYCLES=40
   step g175_gates      make gate-report FLOW_VARIANT=grade175
+  step g175_gatebad    make gate-report-cases FLOW_VARIANT=grade175
   step g175_tm2        make tm2-check FLOW_VARIANT=grade175 REPORT_GDS=build/flow/results/ihp-sg13g2/esc_chip/grade175/esc_chip.gds
   step g175_placed     make floorplan-check FLOW_VARIANT=grade175
   step g175_outline    make final-check FLOW_VARIANT=grade175
