@@ -380,9 +380,11 @@ After global placement flow/gate_place.tcl moves every clock gate
 of its sink registers, traced through buffers and gates behind it, off
 macros, fixed cells and other groups' regions; detailed placement then
 legalizes it. ``make gate-report`` gives each gate's distance from the
-centre of its sinks and fails on one over 100 um (case
-tests/cases/gates_gate_far, which moves a gate 800 um, fails as
-expected). Distances are Manhattan between cell centres, the measure that
+centre of its sinks and fails on one over 100 um. ``make
+gate-report-cases`` runs tests/cases/gates_gate_far, which moves bank 4's
+data gate 800 um and must fail on that gate; it needs a release with the
+bank clock gates (1.5 or 1.6) and runs in ``make signoff`` on release
+1.6's routed chip. Distances are Manhattan between cell centres, the measure that
 gives release 1.5's capture gates 295 to 392 um.
 
 ================== ======= =========================== ===========================
