@@ -22,12 +22,15 @@ registers.
 
 The die is 2,640 um square (6.97 mm2) with its seal ring. The kit's
 seal ring generator writes two texts on layer TEXT (63/0) in the ring's
-cell: the registration size and area, and "PDK version: Unknown (Not a
-Git repo or Git not installed)". The build keeps the generator from
-looking up a git commit of the kit, so the second text, and with it the
-GDS content sum, does not depend on whether the kit is a git checkout. Each side has
-25 pad sites of 80 um, each with a 70 um bond pad, and the pads follow
-the order given in Euxenite-ESC floorplan, section 2. Inputs use
+cell, ``sealring``: "Device registration size: x=2640.0 um ; y=2640.0
+um" with "Calculated area: 7.0e-06 sq mm" (the generator's own figure;
+the die is 6.97 mm2), and "PDK version: Unknown (Not a Git repo or Git
+not installed)". The build keeps the generator from looking up a git
+commit of the kit, so the second text, and with it the GDS content sum,
+does not depend on whether the kit is a git checkout.
+
+Each side has 25 pad sites of 80 um, each with a 70 um bond pad, and the
+pads follow the order given in Euxenite-ESC floorplan, section 2. Inputs use
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The pads on each
 side are counted in the following table.
 
